@@ -1,0 +1,420 @@
+====================
+Rabaul-HDM interface
+====================
+
+Rabaul-HDM has three interfaces. Samples arrive from carrier recovery and LLRs
+leave for the FEC decoder, both on the compute clock ``clk``. An AHB-Lite slave
+on the fabric clock ``ahb_hclk`` gives you configuration, status and access to
+every table and histogram word. The arithmetic behind the LLRs and the tables
+is given in the Rabaul-HDM Specification, section Function.
+
+Ports
+-----
+
+.. table:: Ports
+
+   ====================  ===  ====  ============  ============================
+   Port                  Dir  Bits  Clock         Function
+   ====================  ===  ====  ============  ============================
+   ``clk``               in   1                   compute clock, 941 ps
+   ``rst_n``             in   1     none          compute reset, low-active,
+                                                  asynchronous
+   ``smp_valid``         in   1     ``clk``       four samples present
+   ``smp_data``          in   64    ``clk``       I and Q of each lane
+   ``smp_dec``           in   16    ``clk``       decision of each lane
+   ``llr_valid``         out  1     ``clk``       16 LLRs present
+   ``llr_data``          out  96    ``clk``       four 6-bit LLRs per lane
+   ``ahb_hclk``          in   1                   fabric clock, 2.5 ns,
+                                                  asynchronous to ``clk``
+   ``ahb_hresetn``       in   1     ``ahb_hclk``  fabric reset, low-active,
+                                                  released on a rising edge
+   ``ahb_hsel``          in   1     ``ahb_hclk``  AHB-Lite slave select
+   ``ahb_haddr``         in   12    ``ahb_hclk``  byte address
+   ``ahb_htrans``        in   2     ``ahb_hclk``  transfer type
+   ``ahb_hwrite``        in   1     ``ahb_hclk``  write
+   ``ahb_hsize``         in   3     ``ahb_hclk``  transfer size
+   ``ahb_hwdata``        in   32    ``ahb_hclk``  write data
+   ``ahb_hready``        in   1     ``ahb_hclk``  previous transfer done
+   ``ahb_hreadyout``     out  1     ``ahb_hclk``  this slave done
+   ``ahb_hrdata``        out  32    ``ahb_hclk``  read data
+   ``ahb_hresp``         out  1     ``ahb_hclk``  ERROR response
+   ``scan_en``           in   1     none          scan shift enable, 0 in
+                                                  functional mode
+   ``test_mode``         in   1     none          1 in scan, bypasses the
+                                                  ``rst_n`` synchronizer
+   ``scan_in``           in   8     both          scan chain inputs
+   ``scan_out``          out  8     both          scan chain outputs, 0 until
+                                                  scan is inserted
+   ====================  ===  ====  ============  ============================
+
+Samples and LLRs
+----------------
+
+Lanes 0 and 1 belong to polarization X and lanes 2 and 3 to polarization Y.
+For lane k (0 to 3) and label bit b (0 to 3) the fields are placed as follows.
+
+.. table:: Lane fields
+
+   ==========================================  ===============================
+   Field                                       Bits
+   ==========================================  ===============================
+   I, 8-bit two's complement                   ``smp_data[16k+7:16k]``
+   Q, 8-bit two's complement                   ``smp_data[16k+15:16k+8]``
+   decision ``{i_level, q_level}``             ``smp_dec[4k+3:4k]``
+   LLR of label bit b, 6-bit two's complement  ``llr_data[24k+6b+5:24k+6b]``
+   ==========================================  ===============================
+
+The sample port has no backpressure. Every rising edge of ``clk`` at which
+``smp_valid`` is high takes a sample on all four lanes, outside reset. If
+``smp_valid`` is sampled high at edge n, ``llr_valid`` and the LLRs of that
+sample are sampled at edge n + 8, so the latency is exactly 8 cycles and
+``llr_valid`` is ``smp_valid`` delayed by 8 cycles. ``llr_data`` has meaning
+only while ``llr_valid`` is high. Otherwise it holds its last value, and it is
+unknown after power-up until the first LLRs leave.
+
+The builders and the bus reach the lane tables only in idle cycles, the
+cycles with ``smp_valid`` low. You must leave at least one idle cycle in
+every 64 consecutive cycles. If the stream breaks that rule the LLRs stay
+correct, but a running build overruns and a table command waits.
+
+Bus
+---
+
+The slave follows AHB-Lite with a 32-bit data bus and a 4 KB window. It takes a
+transfer at a rising edge of ``ahb_hclk`` with ``ahb_hsel`` and ``ahb_hready``
+high. ``ahb_haddr[1:0]`` are ignored.
+
+.. table:: Bus responses
+
+   =====================================================  ====================
+   Transfer                                               Response
+   =====================================================  ====================
+   IDLE or BUSY                                           OKAY, no wait state
+   NONSEQ or SEQ, size other than 32 bits                 ERROR, no effect
+   NONSEQ or SEQ while the bridge sees the compute reset  ERROR, no effect
+   NONSEQ or SEQ to an unmapped address                   OKAY after wait
+                                                          states, reads 0,
+                                                          writes ignored
+   NONSEQ or SEQ to a register                            OKAY after wait
+                                                          states
+   =====================================================  ====================
+
+An ERROR response takes two cycles, the first with ``ahb_hreadyout`` low and
+the second with it high, ``ahb_hresp`` high in both. Every 32-bit transfer
+crosses to the compute domain by a four-phase request and acknowledge, and
+the bridge holds ``ahb_hreadyout`` low until the acknowledge returns. A read
+takes about four wait states and a write about five, one more with some phases
+of the two clocks. A transfer that follows at once waits about three more,
+while the previous handshake returns to zero. The bus never waits on an SRAM,
+because memory access is posted.
+
+Registers
+---------
+
+Addresses are byte offsets. Registers are 32 bits wide and little endian. Bits
+not listed read 0 and ignore writes, and the three counters wrap at 16 bits.
+
+.. table:: Register map
+
+   ==============  =============  =========  ==========  =====================
+   Offset          Name           Access     Reset       Contents
+   ==============  =============  =========  ==========  =====================
+   0x000           ``ID``         RO         0x48440104  0x48440100 ORed with
+                                                         LANES
+   0x004           ``CTRL``       RW         0           counting, automatic
+                                                         builds, window
+   0x008           ``BUILD``      WO                     build requests, table
+                                                         valid, reads 0
+   0x00C           ``STATUS``     RO, W1C    0           tables, builders,
+                                                         memory command
+   0x010           ``CFG_X``      RW         0x020       gain and shift of X
+   0x014           ``CFG_Y``      RW         0x020       gain and shift of Y
+   0x018           ``BUILDS``     RO         0           [15:0] builds
+                                                         completed by X,
+                                                         [31:16] by Y
+   0x01C           ``IGNORED``    RO         0           [15:0] build requests
+                                                         ignored for X,
+                                                         [31:16] for Y
+   0x020           ``OVERRUNS``   RO         0           [15:0] overrun events
+                                                         of X, [31:16] of Y
+   0x030           ``MEM_ADDR``   RW         0           word and target
+   0x034           ``MEM_CMD``    WO                     starts a command,
+                                                         reads 0
+   0x040 to 0x04C  ``MEM_DATA0``  RW         0           word bits 31:0 up to
+                   to 3                                  127:96
+   ==============  =============  =========  ==========  =====================
+
+.. table:: Fields
+
+   ====================  ======  =============================================
+   Register              Bits    Field
+   ====================  ======  =============================================
+   ``CTRL``              0, 1    ``COUNT_X``, ``COUNT_Y``: the histogram
+                                 counts
+   ``CTRL``              2, 3    ``AUTO_X``, ``AUTO_Y``: build whenever the
+                                 window is reached
+   ``CTRL``              11:8    ``WINDOW``: a window is 2^(WINDOW+8) counted
+                                 samples, for both polarizations
+   ``BUILD``             0, 1    ``FRESH_X``, ``FRESH_Y``: clear the histogram
+                                 and build after one window
+   ``BUILD``             4, 5    ``NOW_X``, ``NOW_Y``: build at once
+   ``BUILD``             8, 9    ``VALID_X``, ``VALID_Y``: declare the tables
+                                 complete
+   ``BUILD``             12, 13  ``INVALID_X``, ``INVALID_Y``: declare the
+                                 tables invalid
+   ``STATUS``            0, 1    ``TABLE_VALID_X``, ``TABLE_VALID_Y``
+   ``STATUS``            2, 3    ``BUSY_X``, ``BUSY_Y``: a build runs
+   ``STATUS``            4, 5    ``ARMED_X``, ``ARMED_Y``: a fresh build waits
+                                 for its window
+   ``STATUS``            6, 7    ``OVERRUN_X``, ``OVERRUN_Y``: sticky, write 1
+                                 to clear
+   ``STATUS``            8, 9,   ``MEM_BUSY``, ``MEM_DONE``, ``MEM_REFUSED``
+                         10
+   ``CFG_X``, ``CFG_Y``  7:0     ``GAIN``, the quantizer gain g
+   ``CFG_X``, ``CFG_Y``  9:8     ``SHIFT``, the LLR shift
+   ``MEM_ADDR``          7:0     ``WORD``, the bin address
+   ``MEM_ADDR``          11:8    ``TARGET``: 0 to 3 lane table, 8 histogram X,
+                                 9 histogram Y
+   ``MEM_CMD``           0       1 write, 0 read
+   ====================  ======  =============================================
+
+A ``BUILD`` bit acts only when written as 1. ``STATUS`` bits other than the two
+overrun flags ignore writes.
+
+Memory commands
+---------------
+
+To read a word, write ``MEM_ADDR`` and then ``MEM_CMD`` with bit 0 clear, poll
+``STATUS`` until ``MEM_BUSY`` is 0, and read ``MEM_DATA0`` to ``MEM_DATA3`` if
+``MEM_DONE`` is 1. To write a word, write ``MEM_ADDR`` and the four
+``MEM_DATA`` registers first, then ``MEM_CMD`` with bit 0 set. In both words
+byte p holds point p.
+
+A command starts when ``MEM_CMD`` is written. It copies ``MEM_ADDR`` and
+``MEM_DATA`` and sets ``MEM_BUSY`` to 1 and ``MEM_DONE`` and ``MEM_REFUSED`` to
+0. It ends with ``MEM_BUSY`` at 0 and either ``MEM_DONE`` (served) or
+``MEM_REFUSED`` at 1, and a served read loads the word into ``MEM_DATA``. A
+command that is refused as it starts goes straight to ``MEM_REFUSED`` without
+showing ``MEM_BUSY``. A write to ``MEM_CMD`` while ``MEM_BUSY`` is 1 is
+ignored.
+
+.. table:: Command rules
+
+   ==============  ======================  ===================================
+   Target          Served                  Refused
+   ==============  ======================  ===================================
+   lane table      at the next idle cycle  if that polarization's builder is
+                                           busy when the command starts or at
+                                           any time before service
+   histogram       in the cycle after the  unless that ``COUNT`` bit is 0,
+                   command starts          that builder is idle and no take is
+                                           in progress
+   any other                               always
+   ==============  ======================  ===================================
+
+A table command waits for an idle cycle with ``MEM_BUSY`` at 1 for as long as
+the stream has none. A histogram read returns 0 for a bin that has not been
+written since the histogram was last cleared, and a histogram write marks its
+bin as written. A table write reaches one lane only. To load a polarization's
+tables by hand, write the same words into both of its lanes and then set
+``VALID``.
+
+Builds
+------
+
+``FRESH`` clears the histogram and its count of samples, sets ``ARMED`` and
+starts a build once one window of samples has been counted, which needs
+``COUNT`` set. ``NOW``
+starts a build at once from the histogram as it stands. With ``AUTO`` set, a
+build starts whenever the count reaches the window, which it compares every
+cycle. ``ARMED`` clears when the build starts, ``BUSY`` is 1 from the start to
+the last table write, and ``BUILDS`` counts up when it ends. ``TABLE_VALID`` is
+set by the write of the last word.
+
+A build reads the histogram from its start to its last histogram read, and
+counting pauses for that time. The histogram and the sample count are then
+cleared and counting resumes in the next cycle. The schedule of the table
+writes and the length of a build are given in the Rabaul-HDM Specification,
+section Table writes. Each word whose slot passes without an idle cycle sets
+``OVERRUN`` and adds one to ``OVERRUNS``.
+
+Requests that meet
+------------------
+
+Where two requests can meet on one register, memory or unit, the outcome is as
+follows. The edge at which a bus write lands is not aligned to the stream, so
+the order between a register write and a given sample is free.
+
+.. table:: Outcomes
+
+   +----------------------------+------------------------------------------------+
+   | Requests                   | Outcome                                        |
+   +============================+================================================+
+   | table command, build of    | The command is refused if the build runs when  |
+   | that polarization          | ``MEM_CMD`` is written or starts before the    |
+   |                            | command is served. A command served before the |
+   |                            | build starts lands first, and the build later  |
+   |                            | overwrites the word.                           |
+   +----------------------------+------------------------------------------------+
+   | table command, build of    | Both are served, in the same idle cycle if it  |
+   | the other polarization     | falls so.                                      |
+   +----------------------------+------------------------------------------------+
+   | histogram command,         | Refused while ``COUNT`` is set or a take is in |
+   | counting                   | progress. Counting cannot start before         |
+   |                            | service, because setting ``COUNT`` takes       |
+   |                            | another bus transfer.                          |
+   +----------------------------+------------------------------------------------+
+   | histogram command, build   | Refused for the whole build, from its start to |
+   | of that polarization       | its last table write, and not only while it    |
+   |                            | reads the histogram. A build cannot start      |
+   |                            | before service, because nothing is counted     |
+   |                            | while ``COUNT`` is 0.                          |
+   +----------------------------+------------------------------------------------+
+   | build, counting            | A take in progress finishes its write-back     |
+   |                            | before the builder's first histogram read.     |
+   |                            | Samples offered while the builder reads are    |
+   |                            | not counted.                                   |
+   +----------------------------+------------------------------------------------+
+   | ``FRESH`` or ``NOW``       | No effect, and ``IGNORED`` counts one for each |
+   | during a build             | such ``BUILD`` write.                          |
+   +----------------------------+------------------------------------------------+
+   | window reached with        | The build starts when the running one ends,    |
+   | ``AUTO`` during a build    | and nothing is counted as ignored.             |
+   +----------------------------+------------------------------------------------+
+   | ``FRESH`` while armed      | The histogram and the count are cleared again  |
+   |                            | and the window restarts.                       |
+   +----------------------------+------------------------------------------------+
+   | ``NOW`` while armed        | The build starts at once and ``ARMED`` clears. |
+   +----------------------------+------------------------------------------------+
+   | ``FRESH`` and ``NOW`` in   | ``NOW`` wins, and the build starts at once     |
+   | one write                  | without clearing.                              |
+   +----------------------------+------------------------------------------------+
+   | ``VALID`` and ``INVALID``  | The table-valid bit is cleared. The same holds |
+   | in one write               | for ``INVALID`` in the cycle of a build's last |
+   |                            | word.                                          |
+   +----------------------------+------------------------------------------------+
+   | ``VALID`` or ``INVALID``   | Takes effect at once. The build still sets the |
+   | during a build             | bit with its last word.                        |
+   +----------------------------+------------------------------------------------+
+   | ``CFG`` write while        | A sample uses the gain in force when it is     |
+   | samples stream             | quantized (before edge 1), the table-valid bit |
+   |                            | in force at its SRAM read (edge 2) and the     |
+   |                            | shift in force at its LLR register (edge 7). A |
+   |                            | sample in flight can combine an old gain with  |
+   |                            | a new shift.                                   |
+   +----------------------------+------------------------------------------------+
+   | ``CTRL`` write while       | ``COUNT`` acts at the next take cycle.         |
+   | samples stream             | ``AUTO`` and ``WINDOW`` act at the next        |
+   |                            | comparison, so lowering ``WINDOW`` below the   |
+   |                            | count starts an automatic or armed build at    |
+   |                            | once.                                          |
+   +----------------------------+------------------------------------------------+
+   | ``MEM_ADDR`` or            | The command keeps the values it copied when it |
+   | ``MEM_DATA`` write during  | started. A read's completion loads             |
+   | a command                  | ``MEM_DATA``, but a bus write to the same      |
+   |                            | register in the same cycle wins.               |
+   +----------------------------+------------------------------------------------+
+   | overrun clear and a new    | The flag stays set.                            |
+   | overrun in one cycle       |                                                |
+   +----------------------------+------------------------------------------------+
+   | reset during a bus         | See Resets.                                    |
+   | transfer                   |                                                |
+   +----------------------------+------------------------------------------------+
+
+Resets
+------
+
+Both clocks must run while either reset is asserted.
+
+.. table:: A reset of one domain
+
+   ===============  ==========================================================
+   Reset            Effect
+   ===============  ==========================================================
+   ``rst_n``        Every sample in the pipeline is dropped and ``llr_valid``
+                    is 0. All registers take their reset values. Both
+                    histograms are emptied, both builders stop and disarm,
+                    and both table-valid bits clear, so LLRs are 0 until a
+                    build completes or ``VALID`` is written. A pending memory
+                    command is dropped. SRAM contents are kept, including any
+                    word already written. The bridge is not reset. From the
+                    cycle it sees the compute reset until it sees it end, it
+                    answers every NONSEQ or SEQ transfer with ERROR, and a
+                    transfer waiting on the compute side ends with ERROR. A
+                    register write whose acknowledge reached the bridge first
+                    ends with OKAY and is then undone by the reset.
+   ``ahb_hresetn``  The bridge returns to idle with ``ahb_hreadyout`` high and
+                    takes no transfer. A transfer in progress gets no
+                    response. A write in flight takes effect whole or not at
+                    all, because the bridge's address and write-data registers
+                    have no reset and do not load during the reset. The
+                    compute side drops its acknowledge. The stream, the
+                    registers, counting, builds and a pending memory command
+                    carry on.
+   both             Both effects. After both releases the bridge answers ERROR
+                    until it sees the compute reset end.
+   ===============  ==========================================================
+
+No port takes a transfer while the logic behind it is in reset. Samples are
+ignored during the compute reset, the bridge takes nothing during its own
+reset, and it answers ERROR while it sees the compute reset.
+
+The minimum lengths below come from the synchronizers and the handshake. The
+compute domain itself clears in one edge of its synchronous reset.
+
+.. table:: Minimum reset lengths
+
+   +-----------------+----------------+------------------------------------------+
+   | Reset           | Minimum        | Reason                                   |
+   +=================+================+==========================================+
+   | ``rst_n``       | 16 ``clk``     | The bridge needs up to four ``ahb_hclk`` |
+   |                 | cycles (15.1   | cycles (10 ns) to see the compute reset  |
+   |                 | ns)            | through its two-flop synchronizer, one   |
+   |                 |                | edge lost to metastability, and to       |
+   |                 |                | withdraw a pending request. The          |
+   |                 |                | withdrawal must reach the compute side   |
+   |                 |                | before that side leaves reset, or it     |
+   |                 |                | would serve the stale request. 16 cycles |
+   |                 |                | leave 5 ns over that.                    |
+   +-----------------+----------------+------------------------------------------+
+   | ``ahb_hresetn`` | 4 ``ahb_hclk`` | The request falls at the first edge of   |
+   |                 | cycles (10 ns) | the reset. The compute side sees it fall |
+   |                 |                | through its synchronizer and drops its   |
+   |                 |                | acknowledge within four ``clk`` cycles   |
+   |                 |                | (3.8 ns). The acknowledge's fall must    |
+   |                 |                | then pass the bridge's two-flop          |
+   |                 |                | synchronizer before the first transfer   |
+   |                 |                | after release can be checked against it, |
+   |                 |                | two edges after the release. Four cycles |
+   |                 |                | cover the chain with one ``ahb_hclk``    |
+   |                 |                | cycle to spare.                          |
+   +-----------------+----------------+------------------------------------------+
+   | ``rst_n`` in    | one ``clk``    | ``test_mode`` bypasses the synchronizer, |
+   | test mode       | edge           | so ``rst_n`` must then be driven         |
+   |                 |                | synchronously to ``clk``.                |
+   +-----------------+----------------+------------------------------------------+
+
+.. table:: First edge after a reset
+
+   +-----------------+--------------------------+-------------------------------+
+   | Reset released  | First sample taken       | First bus transfer served     |
+   +=================+==========================+===============================+
+   | ``rst_n``       | the fourth rising edge   | address phase at the third    |
+   |                 | of ``clk`` that samples  | rising edge of ``ahb_hclk``   |
+   |                 | ``rst_n`` high (the      | after the compute reset ends  |
+   |                 | fifth if the first       | (the fourth if the first      |
+   |                 | misses it)               | misses it). Earlier transfers |
+   |                 |                          | get ERROR.                    |
+   +-----------------+--------------------------+-------------------------------+
+   | ``rst_n`` in    | the first rising edge of | as above                      |
+   | test mode       | ``clk`` with ``rst_n``   |                               |
+   |                 | high                     |                               |
+   +-----------------+--------------------------+-------------------------------+
+   | ``ahb_hresetn`` | not affected             | the first rising edge of      |
+   |                 |                          | ``ahb_hclk`` after the        |
+   |                 |                          | release edge                  |
+   +-----------------+--------------------------+-------------------------------+
+
+The compute reset ends three edges of ``clk`` after ``rst_n`` is first sampled
+high. Software that starts after both resets can read ``ID`` until it gets
+OKAY.

@@ -1,0 +1,462 @@
+========================
+Rabaul-HDM specification
+========================
+
+Rabaul-HDM is the 16-QAM demapper slice of a coherent optical DSP. It turns
+received samples into bit log-likelihood ratios (LLRs) for the FEC decoder.
+Four lanes run side by side, two for each polarization, so every valid cycle
+takes four samples and gives 16 LLRs, without stalls. Each lane quantizes its
+sample onto a 16 x 16 grid of bins, reads one 128-bit word of 16 point
+likelihoods from its own table, and reduces them to four LLRs with a network of
+min* operators. The tables are learnt on line. Each polarization counts
+carrier-recovery decisions per bin in a histogram, and a table builder smooths
+and normalizes that histogram and writes it back as -log tables while the
+stream is idle. The block is one flat level, ``rabaul_hdm``, in ASAP7 with a
+941 ps compute clock.
+
+The ports, the registers and the outcome of every request are given in the
+Rabaul-HDM Interface. This document describes how the block works and derives
+its main sizes and margins.
+
+Sizing
+------
+
+The parameter ``LANES`` sets the size, and it is 4. It must be even, because
+both polarizations carry the same symbol rate. Lanes 0 to LANES/2-1 belong to
+polarization X and the rest to Y. Each lane adds one 256 x 128 SRAM, 16 sample
+bits with a 4-bit decision, and 24 LLR bits. Two lanes cannot give 16 LLRs a
+cycle. Six lanes need eight SRAM columns and four streets of at least 14 um,
+which makes the core at least 190 um wide and puts the starting utilization
+near 30%. LANES therefore stays at 4 unless the first synthesis shows that 6
+comes nearer the estimate of 48,000 placed cells and still fits a 46% outline.
+If 4 lanes miss that estimate, the planned size is corrected here. Every width
+below is given for 4 lanes.
+
+.. table:: Units
+
+   =====================  ===========  =======================================
+   Module                 Count        Function
+   =====================  ===========  =======================================
+   ``rabaul_hdm``         1            top, clock gates, reset synchronizers
+   ``hdm_ingress``        1            port registers, one ``hdm_quantizer``
+                                       per lane, bin registers
+   ``hdm_lane``           4            table SRAM, ``hdm_minstar_network``,
+                                       ``hdm_llr_scale``, output register
+   ``hdm_minstar``        36 per lane  one min* operator, compare on a
+                                       Han-Carlson adder (``hdm_hc_adder``)
+   ``hdm_histogram``      2            read-modify-write counting, bin-written
+                                       bitmap
+   ``hdm_table_builder``  2            totals, 3 x 3 smoothing,
+                                       ``hdm_neglog``, table writes
+   ``hdm_regs``           1            register file, memory command engine
+   ``hdm_ahb_bridge``     1            AHB-Lite slave on the fabric clock
+   wrappers                            ``hdm_sram_256x128``,
+                                       ``hdm_clock_gate``, ``hdm_sync``,
+                                       ``hdm_reset_sync``
+   =====================  ===========  =======================================
+
+Function
+--------
+
+A sample is an I and Q pair of 8-bit two's complement values with a 4-bit
+decision ``d``, the point that carrier recovery chose. Each axis is quantized
+with the 8-bit unsigned gain ``g`` of the lane's polarization::
+
+   bin(x) = clamp(floor(x * g / 256) + 8, 0, 15)
+
+The product is shifted right arithmetically, so negative values round towards
+minus infinity. The table and histogram address is ``16 * bin(I) + bin(Q)``.
+
+A point index is ``p = 4 * i_level + q_level``, with levels 0 to 3 for the
+amplitudes -3, -1, +1 and +3. Its label is ``{gray(i_level), gray(q_level)}``
+with the Gray code 0 to 00, 1 to 01, 2 to 11 and 3 to 10, so label bits 3 and
+2 come from I. The decision ``d`` uses the same point index. Bits ``8p+7:8p``
+of a table word hold the entry of point p, an unsigned -log likelihood.
+
+For each label bit b and value v, the eight points whose bit b equals v are
+taken in ascending p and reduced by a tree of seven min* operators. Level 1
+pairs the first and second, third and fourth, and so on, level 2 pairs the
+results, and level 3 gives ``M(b, v)``. The operator is::
+
+   min*(a, b) = min(a, b) - f(|a - b|)
+
+where ``f`` is 3 for a difference of 0, 2 for 1 to 3, 1 for 4 to 8 and 0
+above 8. This is ``round(4 * ln(1 + exp(-d / 4)))``. Table entries are 0 to 255
+and each level subtracts at most 3, so every value stays within -9 to 255 and
+9-bit signed arithmetic cannot overflow.
+
+The LLR of bit b is ``M(b=1) - M(b=0)``, within -264 to 264, and it is positive
+when 0 is the likelier value. It is scaled by the polarization's ``shift`` (0 to
+3) with rounding half away from zero and saturated::
+
+   y = sign(x) * ((|x| + (shift ? 2^(shift-1) : 0)) >> shift)
+   llr = clamp(y, -31, 31)
+
+The result is a 6-bit two's complement value. A sample that read its table
+while that polarization's table-valid bit was 0 leaves with all four LLRs at 0.
+
+.. table:: Number formats
+
+   =====================  ==============================  ====================
+   Quantity               Format                          Range
+   =====================  ==============================  ====================
+   I, Q                   8-bit two's complement          -128 to 127
+   gain                   8-bit unsigned                  0 to 255
+   bin                    4-bit unsigned                  0 to 15
+   decision, point index  4-bit ``{i_level, q_level}``    0 to 15
+   table entry            8-bit unsigned                  0 to 255, a built
+                                                          table 0 to 55 or 255
+   min* value             9-bit two's complement          -9 to 255
+   LLR before scaling     10-bit two's complement         -264 to 264
+   LLR                    6-bit two's complement          -31 to 31
+   histogram count        8-bit unsigned, saturating      0 to 255
+   =====================  ==============================  ====================
+
+The reference model fixes every case bit for bit.
+
+The min* network
+----------------
+
+The eight trees hold 32 first-level and 16 second-level operators, but with
+ascending pairs and Gray labels many of them repeat. The pairs (2j, 2j+1)
+serve label bits 1, 2 and 3 alike, and the four second-level operators of
+bits 2 and 3 each serve both bits. The network therefore holds 36 distinct
+operators per lane. Each is written once in ``hdm_minstar_network`` and read
+by every tree that uses it, so synthesis has nothing to merge.
+
+.. table:: Operators per lane
+
+   =====  =========  ========  ===============================================
+   Level  In trees   Distinct  Sharing
+   =====  =========  ========  ===============================================
+   1      32         16        pairs (2j, 2j+1) serve bits 1, 2 and 3, and
+                               pairs such as (0, 3) and (1, 2) serve bit 0
+   2      16         12        four serve bits 2 and 3, eight serve bits 0
+                               and 1
+   3      8          8         one root ``M(b, v)`` per bit and value
+   =====  =========  ========  ===============================================
+
+Every likelihood feeds four trees. Each operator forms ``a - b`` on a
+Han-Carlson prefix adder, whose sign picks the minimum and whose magnitude
+picks ``f``. A level needs about 300 ps, which fits one stage.
+
+Pipeline and latency
+--------------------
+
+Edges are numbered from the port. A sample is at the port in the cycle before
+edge 0.
+
+.. table:: Pipeline
+
+   =======  ===========================================  =====================
+   Edge     Register                                     Placed
+   =======  ===========================================  =====================
+   0        port registers ``smp_valid``, ``smp_data``,  west ends of the
+            ``smp_dec``                                  bands
+   1        bin address, decision, ``bin_valid``, after  west ends of the
+            the quantizer                                bands
+   2        SRAM captures the address (lane read,        macro
+            histogram take)
+   3        128-bit table word                           street, at the read
+                                                         pins
+   4, 5, 6  min* levels 1, 2 and 3 (16, 12 and 8 values  street, then the band
+            of 9 bits)                                   beside the read pins
+   7        LLR output register (``llr_data``,           band
+            ``llr_valid``)
+   =======  ===========================================  =====================
+
+The receiver samples the LLRs at edge 8, so the latency is 8 cycles, one less
+than the nine allowed. The spare cycle is kept for an egress register in case
+routed timing needs one.
+
+An idle cycle is an edge 2 with no lane read, that is, with ``bin_valid``
+low. Only in an idle cycle may a builder or the bus use a lane SRAM. The data
+registers of each stage are clock-gated by that stage's valid bit, so an idle
+cycle's SRAM output never enters the pipeline. The SRAMs themselves run on the
+free-running clock and every access is selected by its chip and write enables.
+
+Each polarization has a table-valid bit. The compute reset clears it, and it is
+set when a build writes its last word or when software declares a table that
+it loaded complete. The bit is sampled with the SRAM read and carried with the
+sample to the LLR stage.
+
+Histogram and table builder
+---------------------------
+
+Counting
+~~~~~~~~
+
+Each polarization has a histogram of 256 words, one per bin, whose byte p is
+the 8-bit saturating count of decision p in that bin. A phase bit alternates
+take cycles and write cycles. It resets to 0 and toggles every cycle, so the
+sample taken at port edge n (n = 0 at the first edge after the reset ends) can
+be counted only when n is even. A take happens at edge 2 of such a sample when
+the polarization's ``COUNT`` bit is set and its builder is not reading. It
+reads the bin of the next lane of the polarization in round-robin order. At
+the following edge the word is written back with byte ``d`` incremented,
+saturating at 255.
+
+The increment runs from the SRAM's read data straight back to its write data in
+one cycle. A take on the next take cycle therefore always sees the write, and
+no forwarding is needed. A 256-bit bin-written bitmap replaces clearing the
+SRAM. A bin whose bit is clear reads as zero, and every write-back or bus write
+sets its bit. The compute reset and the builder's clear empty the whole
+histogram in one cycle.
+
+Builds
+~~~~~~
+
+A build starts in one of three ways. ``NOW`` starts it at once from the
+histogram as it stands. ``FRESH`` clears the histogram and the take counter,
+arms the builder and starts the build when the counter reaches the window of
+``2^(WINDOW+8)`` takes. With ``AUTO`` set, a build starts whenever the counter
+reaches the window. A request while a build runs is counted and ignored.
+
+The first pass reads every histogram word and sums each point's total
+``S_p = sum h_p(bin) * m(bin)``, where m is 16 for inner bins, 12 for edge bins
+and 9 for corner bins, because the 3 x 3 kernel ``[1 2 1] x [1 2 1]`` is
+zero-padded. The second pass forms the smoothed count ``s_p`` of each bin from
+its 3 x 3 neighbourhood, with weights 1, 2, 1 along each axis and zero outside
+the grid, and computes its entry::
+
+   entry = round(-4 * ln(s_p / S_p))     255 where s_p = 0 or S_p = 0
+
+Because ``s_p <= S_p <= 980,220``, every finite entry is 0 to 55.
+``hdm_neglog`` computes it exactly by binary search as the number of k in 0 to
+62 with ``S_p * 2^F >= s_p * C_k``, where ``C_k = round(exp((k + 0.5) / 4) *
+2^F)``. A ratio never meets a rounding boundary exactly, because e raised to a
+nonzero rational power is irrational. F is 32. The reference model finds the
+smallest F that is exact for every reachable pair (s_p, S_p), and F must not
+be below it.
+
+Counting stops while the builder reads the histogram, which is nearly the
+whole build, because the second pass reads each word's neighbourhood in that
+word's slot. At the builder's last histogram read the bitmap and the take
+counter are cleared, and counting resumes in the next cycle.
+
+Table writes
+~~~~~~~~~~~~
+
+The builder writes each finished word into both lane tables of its polarization
+together. Word n has a slot, one every 64 cycles, and it is written at the
+first idle cycle at or after that slot. The stream has at least one idle cycle
+in every 64, so each word is written before the next is ready. If a slot passes
+without an idle cycle, the builder flags one overrun for that word and waits
+for the next idle cycle. If you hold ``smp_valid`` high for longer than a slot,
+the build falls behind but no word is lost. Slot 0 begins when the first pass
+ends, so a build lasts about 256 reads plus 256 slots of 64 cycles, 16,640
+cycles or 15.7 us.
+
+While a build runs, the table holds new words up to the last one written and
+old words above it, and samples read whichever word is there. The
+table-valid bit is set by the write of word 255.
+
+Memories
+--------
+
+The block contains six single-port 256 x 128 SRAMs (``fakeram_256x128``), one
+table per lane and one histogram per polarization. Read data is valid in the
+cycle after the edge that captured the address, and a read during a write
+returns the old word.
+
+.. table:: Memory use by cycle
+
+   ==========  ===============  =====================  =======================
+   Memory      User             Cycle                  Condition
+   ==========  ===============  =====================  =======================
+   table       lane read        edge 2 of every valid  ``bin_valid`` high
+                                sample
+   table       builder write    idle cycle at or       build running
+                                after the word's slot
+   table       bus command      next idle cycle after  builder idle until
+                                the command starts     service
+   histogram   take             take cycle (phase 0)   ``bin_valid``,
+                                                       ``COUNT`` set, builder
+                                                       not reading
+   histogram   write-back       cycle after a take
+   histogram   builder read     any cycle while        no write-back pending
+                                reading
+   histogram   bus command      cycle after the        ``COUNT`` clear,
+                                command starts         builder idle, no take
+                                                       in progress
+   ==========  ===============  =====================  =======================
+
+A lane read has priority at the SRAM port, then a builder write, then the bus.
+The conditions keep every pair of users apart, so the priority never decides
+an outcome.
+
+Clocks, resets and modes
+------------------------
+
+The compute clock ``clk`` (941 ps) runs everything but the bus slave, which
+runs on the fabric clock ``ahb_hclk`` (2.5 ns, asynchronous, named ``hclk`` in
+the constraints). Both clocks run at 10 ns in scan shift. No clock is divided,
+and the half-rate histogram uses its phase bit as an enable. Every flop has a
+synchronous reset or none, because the ASAP7 scan flops have no asynchronous
+reset.
+
+``rst_n`` is asynchronous and low-active. Three flops in ``hdm_reset_sync``
+bring it into the compute domain as the active-high ``reset``, and
+``test_mode`` bypasses them. ``ahb_hresetn`` follows AMBA and is released on a
+rising edge of ``ahb_hclk``. The bridge uses it directly as a synchronous
+reset, so the bridge can take a transfer in the first cycle after release.
+Each reset also enters the other domain through a two-flop synchronizer.
+
+The bridge and the register file exchange a four-phase request and
+acknowledge. Address, write data and read data are held stable while the
+request is up, so they cross as qualified data and need no synchronizer of
+their own. The bridge's address and write-data registers have no reset and do
+not load during a fabric reset, which keeps a write in flight whole. What each
+reset does, its minimum length and the first edge at which a sample or a
+transfer is taken are given in the Rabaul-HDM Interface, section Resets.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+``test_mode`` are both 1. Every flop is a scan flop (SDFH) in one of eight
+chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. A chain stays in one clock
+domain or crosses with a lockup latch, and it never ends on the first stage of
+a synchronizer. Clock gates take ``scan_en`` as their test enable. The chains
+are stitched by location after global placement.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a 5:4 rectangle. Utilization is the standard-cell area of the
+scan netlist over the core area outside the macros, and it starts at 46%. The
+outline is set from the measured cell area at RTL freeze. Until then the
+estimate below holds.
+
+.. table:: Outline at the estimate
+
+   =====================  ====================================================
+   Quantity               Value
+   =====================  ====================================================
+   standard cells         3,800 um2 (estimate): 36 operators and about 480
+                          scan flops per lane, two builders of about 1,000
+                          flops, two 256-bit bitmaps
+   SRAMs                  6 x 16.72 um x 84.0 um = 8,427 um2
+   core area              8,427 + 3,800 / 0.46 = 16,688 um2
+   core at 5:4            144.4 um wide, 115.5 um tall
+   three streets          (144.4 - 6 x 16.72) / 3 = 14.7 um each
+   two bands              (115.5 - 84.0) / 2 = 15.8 um each
+   =====================  ====================================================
+
+Rows narrower than 14 um beside a macro get no taps, so no street or band may
+be narrower. At the estimate the streets clear that floor by 0.7 um. The
+floor binds once the width falls to 6 x 16.72 + 3 x 14 = 142.3 um, a core of
+142.3 um by 113.8 um, which at 46% holds 3,570 um2 of cells. Below that cell
+area the street floor, not the utilization target, sets the outline, and the
+utilization falls under 46%.
+
+Columns
+~~~~~~~
+
+One 84 um macro fits the core height, so the six SRAMs stand in one row across
+the middle with a band above and below. Each macro has all its pins on one long
+side, read data first (37 um), then write data, address and clock. The macros
+face the streets in pairs and abut back to back. M5 to M7 route over them.
+
+.. table:: Columns at the estimate
+
+   ==============  ===========================================  ==============
+   x (um)          Column                                       Orientation
+   ==============  ===========================================  ==============
+   0.0 to 16.7     lane 0 SRAM, pins east, read data at top     R180
+   16.7 to 31.4    street A, first levels of lanes 0 and 1
+   31.4 to 48.1    lane 1 SRAM, pins west, read data at bottom  R0
+   48.1 to 64.9    histogram X SRAM                             R180
+   64.9 to 79.6    street H, both histogram units
+   79.6 to 96.3    histogram Y SRAM                             R0
+   96.3 to 113.0   lane 2 SRAM                                  R180
+   113.0 to 127.7  street B, first levels of lanes 2 and 3
+   127.7 to 144.4  lane 3 SRAM                                  R0
+   ==============  ===========================================  ==============
+
+The columns scale with the measured area. A street cannot hold two lanes at
+46%, so each lane keeps its table word register and first level at its read
+pins, and its later levels, LLR stage and output register extend into the band
+beside those pins. That is the north band for lanes 0 and 2 and the south band
+for lanes 1 and 3. Each lane region is budgeted at 46%, about 950 um2 at the
+estimate.
+
+The west 17 um of both bands hold the port registers and quantizers, with the
+sample pins on the west edge within the bands. The LLR pins sit on the east
+edge within the bands. Builder X sits in the north band over street H and
+builder Y in the south band. Builder X is about 100 um of route from lane 0's
+write pins and crosses lane 1's SRAM on M5 to M7, and builder Y mirrors it.
+The register file and the bridge sit in the north band under the bus pins.
+
+Clock tree
+~~~~~~~~~~
+
+The compute clock enters on the south edge. The SRAM clock pins are clocked
+about 40 ps ahead of the flops that drive them. The reason is hold at FF. The
+SRAM model has typical figures only, so it takes a 10% derate, which gives a 55
+ps hold (estimate). With the 8 ps hold uncertainty an SRAM input needs 63 ps
+after the clock, while a scan flop's clock to output at FF is 33 to 45 ps, 31
+ps at the low end after the 5% derate. That leaves 32 ps short on every one of
+the 138 inputs of each SRAM, which would otherwise take hold buffers in crowded
+streets. The 40 ps offset turns that into 8 ps of slack (estimate) before any
+wire delay. The setup paths into the SRAMs pay for it (see Timing budgets), and
+the paths out of the SRAMs gain the same 40 ps.
+
+Power grid
+~~~~~~~~~~
+
+The mesh is carried on M9, with straps of both nets over every street, band and
+SRAM, and via stacks down to the M1 and M2 followpins and to the SRAMs' M4
+pins. M8 runs horizontally like the rails, so an M8 strap would block the via
+stacks of the other net's rails beneath it. M8 straps are therefore either
+narrow and centred on rails of their own net, or laid only over the SRAMs.
+Signals stay on M2 to M7.
+
+Static drop must stay within 3% per rail, 21 mV at 0.7 V. Each SRAM is taken
+to draw 4 mW, as the statement of work assumes, which is 5.7 mA at 0.7 V. The
+macro model is typical only, so every drop figure below is an estimate. The
+six SRAMs draw 34 mA, so with their current alone the grid may present at
+most 0.6 ohm from the block's pins to the furthest SRAM pin. The logic's
+current is added from the activity of the sustained workload run, and the
+first full sign-off pass shows whether the M9 pitch must tighten.
+
+Timing budgets
+--------------
+
+At SS (0.63 V, 100 C) a stage has 941 ps less 28 ps setup uncertainty, the scan
+flop's clock to output of 73 to 120 ps and about 24 ps setup, and the rest
+loses 5% to derate. Paths at an SRAM use its derated model, 240 ps clock to
+output and 55 ps setup (estimates).
+
+.. table:: Stage budgets at SS
+
+   ===================================  ===========================  =========
+   Path                                 Derivation (ps)              Logic and
+                                                                     wire (ps)
+   ===================================  ===========================  =========
+   flop to flop                         (913 - 120..73 - 24) x 0.95  730 to
+                                                                     775
+   bin register to SRAM address         (913 - 120 - 55 - 40)        663
+                                        x 0.95                       (est.)
+   SRAM read data to table word         (913 - 240 + 40 - 24)        655
+                                        x 0.95                       (est.)
+   histogram increment, SRAM to SRAM    (913 - 240 - 55) x 0.95      587
+                                                                     (est.)
+   sample pin to port register          (941 - 612 - 28 - 24)        263
+                                        x 0.95
+   output register to LLR pin           (941 - 376 - 28 - 120)       396
+                                        x 0.95
+   ===================================  ===========================  =========
+
+In the first row 913 is the period less the setup uncertainty, and the clock
+to output runs from 120 ps down to 73 ps. The 40 ps terms are the SRAM clock
+offset. A min* level and the quantizer each need about 300 ps. The quantizer's
+bin register drives the SRAM addresses in a cycle of its own because the far
+lane's SRAM is up to 150 um away. The histogram increment keeps about 450 ps of
+its budget for the 16-to-1 byte select, the increment and the write mux, and
+leaves the rest for the wire between the pins and street H. The LLR outputs of
+lanes 0 and 1 travel about 110 um to the east edge. That is the route that
+would take the spare ninth cycle if routed timing needs it.
+
+LVT is the base flavour and SLVT is used only where repair needs it, counted by
+a project script against the limit of 35% of cells.
