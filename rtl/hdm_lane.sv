@@ -136,7 +136,9 @@ module hdm_lane (
     llr <= llr_next;
   end
 
-  // Flag a table access that meets a read, since the read takes the port
-  assert property (@(posedge clk) disable iff (reset) !(rd_valid && (bld_we || mem_en)));
+  // Flag a table access that meets a read, since the read takes the port.
+  // The check waits for a known reset, because four-state simulation starts
+  // with the synchronizer unknown.
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(rd_valid && (bld_we || mem_en)));
 
 endmodule

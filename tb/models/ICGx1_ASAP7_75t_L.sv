@@ -1,0 +1,19 @@
+// Clock gate model
+
+// Clock gate with latch on the low phase
+module ICGx1_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enabled;
+
+  always_latch begin
+    if (!CLK) enabled = ENA || SE;
+  end
+
+  assign GCLK = CLK && enabled;
+
+endmodule
