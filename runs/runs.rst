@@ -1,0 +1,14 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. The commit is the
+one whose files the run used. Slack is at the SS corner with 5% OCV, the
+SRAM's 10% derate and the clock uncertainty in. Area is the standard-cell
+area without taps and fill. A dash means the stage was not reached.
+
+.. csv-table:: Runs of the flow
+   :header: "No.", "Commit", "Stage reached", "WNS (ps)", "TNS (ps)", "Hold (ps)", "Overflow", "DRC", "Area (um2)", "Record"
+
+   1, dcca3c4, synthesis, --, --, --, --, --, "4,664", Trial size and lane count
+   2, dcca3c4, "synthesis, 6 lanes", --, --, --, --, --, "5,844", Trial size and lane count
+   3, 77dad13, global route, +57.5, 0, --, 5 edges, --, "5,215 (scan netlist)", Trial placement
