@@ -3,7 +3,7 @@ Rabaul-HDM integration notes
 ============================
 
 Rabaul-HDM is delivered as one hard block, ``rabaul_hdm``, in ASAP7. It holds
-six SRAM macros and about 48,000 placed cells (estimate), and the DSP carries
+six SRAM macros and about 37,500 placed cells, and the DSP carries
 60 instances of it. These notes give what you need to place, connect, power and
 time the block in the chip. Its ports and registers are described in the
 Rabaul-HDM Interface.
@@ -36,10 +36,10 @@ model with a 10% derate, so their slack figures are estimates.
 Outline and pins
 ----------------
 
-The outline is a 5:4 rectangle, fixed from the measured cell area at RTL
-freeze. Its size at the estimate is derived in the Rabaul-HDM Specification,
-section Floorplan. Each group of pins sits on the side that faces its partner
-in the data flow.
+The outline is a 5:4 rectangle, fixed from the measured cell area of the scan
+netlist. The die is 159.462 um by 127.980 um, and its derivation is given in
+the Rabaul-HDM Specification, section Floorplan. Each group of pins sits on
+the side that faces its partner in the data flow.
 
 .. table:: Pins by side
 
@@ -55,8 +55,8 @@ in the data flow.
    =====  ==========================================  ====  ==================
 
 The pin layers and positions are given in the LEF. Signals inside the block
-use layers up to M7 and its power grid uses M8 and M9, so no chip signal may
-cross the block.
+use layers up to M7 and its power grid uses M9, and the LEF obstructs M1 to
+M9, so no chip signal may cross the block.
 
 Clocks and resets
 -----------------
@@ -73,8 +73,9 @@ Clocks and resets
 No clock is divided inside the block and no generated clock leaves it. Every
 crossing between the two clocks goes through a synchronizer or carries data
 held stable by the four-phase handshake, so the chip needs no timing between
-the two domains of this block. The block's clock insertion delay is given in
-its Liberty views.
+the two domains of this block. The block's clock insertion delay will be given
+in its Liberty views once the clock trees are built, which has not yet been
+done.
 
 ``rst_n`` may be asserted and released at any time, because it is synchronized
 inside. ``ahb_hresetn`` follows AMBA and must be released on a rising edge of
@@ -88,15 +89,17 @@ Scan
 Every flop is on one of eight chains, ``scan_in[k]`` to ``scan_out[k]``. In
 scan shift set ``scan_en`` and ``test_mode`` high and run both clocks at
 10 ns. ``test_mode`` also hands the compute reset straight to ``rst_n``, so
-drive ``rst_n`` synchronously to ``clk`` in test. The chains are stitched by
-location after placement, and the delivered netlist gives their order.
+drive ``rst_n`` synchronously to ``clk`` in test. The chains hold 650 or 651
+flops each and are stitched by location after placement. One chain starts
+with the 85 flops on ``ahb_hclk`` and crosses to ``clk`` through a lockup
+latch. The delivered netlist gives the order.
 
 Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V nominal. Its
-power pins are the M9 straps of both nets, which run over every street, band
-and SRAM. Connect the chip grid to those straps.
+power pins are the M9 straps of both nets, which run over every SRAM column
+and every street. Connect the chip grid to those straps.
 
 The static drop limit is shared between the chip and the block, because their
 drops add. The block keeps its own drop within 3% per rail (21 mV at 0.7 V)
@@ -104,13 +107,17 @@ from its M9 pins to every cell and SRAM pin, so your chip grid must hold the
 drop at the block's pins within the rest of the chip's budget. For that you
 need the block's current. The six SRAMs are taken at 4 mW each, 34 mA in all
 (estimate). The logic's current comes from the activity of the sustained
-workload run and is given in the run records with the sign-off drop.
+workload run and will be given in the run records with the sign-off drop.
+Static drop has not yet been run.
 
 Timing budgets
 --------------
 
-The block meets its timing against the budgets below at SS with 5% OCV, and
-meets hold at FF. The chip must keep the partners' side of each budget.
+The block is timed against the budgets below at SS with 5% OCV. At placement,
+with ideal clocks, it meets them with +57.5 ps of worst slack on global
+routes. The clock trees, routing and hold at FF have not yet been run, so
+these figures are not final. The chip must keep the partners' side of each
+budget.
 
 .. table:: Port budgets
 

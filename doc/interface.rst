@@ -102,11 +102,23 @@ high. ``ahb_haddr[1:0]`` are ignored.
 An ERROR response takes two cycles, the first with ``ahb_hreadyout`` low and
 the second with it high, ``ahb_hresp`` high in both. Every 32-bit transfer
 crosses to the compute domain by a four-phase request and acknowledge, and
-the bridge holds ``ahb_hreadyout`` low until the acknowledge returns. A read
-takes about four wait states and a write about five, one more with some phases
-of the two clocks. A transfer that follows at once waits about three more,
-while the previous handshake returns to zero. The bus never waits on an SRAM,
-because memory access is posted.
+the bridge holds ``ahb_hreadyout`` low until the acknowledge returns.
+
+.. table:: Data phase length
+
+   =========================  ==================  ===========================
+   Transfer                   ``ahb_hclk``        With a late synchronizer
+                              cycles
+   =========================  ==================  ===========================
+   read                       4 or 5 (3 or 4      6
+                              wait states)
+   write                      5 or 6              7
+   =========================  ==================  ===========================
+
+The phase of the two clocks decides between the shorter lengths. A transfer
+that follows another at once also waits for the previous handshake to return
+to zero, and its data phase was measured at 6 cycles. The bus never waits on
+an SRAM, because memory access is posted.
 
 Registers
 ---------
@@ -278,8 +290,15 @@ the order between a register write and a given sample is free.
    | ``FRESH`` or ``NOW``       | No effect, and ``IGNORED`` counts one for each |
    | during a build             | such ``BUILD`` write.                          |
    +----------------------------+------------------------------------------------+
-   | window reached with        | The build starts when the running one ends,    |
-   | ``AUTO`` during a build    | and nothing is counted as ignored.             |
+   | window reached with        | Nothing starts when the running build ends.    |
+   | ``AUTO`` during a build    | The count holds while the builder reads and is |
+   |                            | cleared at its last histogram read, so the     |
+   |                            | next automatic build waits for a new window.   |
+   |                            | Nothing is counted as ignored.                 |
+   +----------------------------+------------------------------------------------+
+   | ``FRESH`` in the cycle the | ``FRESH`` wins. The histogram and the count    |
+   | count reaches the window   | are cleared and the window restarts, and no    |
+   |                            | build starts.                                  |
    +----------------------------+------------------------------------------------+
    | ``FRESH`` while armed      | The histogram and the count are cleared again  |
    |                            | and the window restarts.                       |
@@ -287,11 +306,12 @@ the order between a register write and a given sample is free.
    | ``NOW`` while armed        | The build starts at once and ``ARMED`` clears. |
    +----------------------------+------------------------------------------------+
    | ``FRESH`` and ``NOW`` in   | ``NOW`` wins, and the build starts at once     |
-   | one write                  | without clearing.                              |
+   | one write                  | without clearing, and nothing is counted as    |
+   |                            | ignored. During a build such a write counts    |
+   |                            | one in ``IGNORED``.                            |
    +----------------------------+------------------------------------------------+
-   | ``VALID`` and ``INVALID``  | The table-valid bit is cleared. The same holds |
-   | in one write               | for ``INVALID`` in the cycle of a build's last |
-   |                            | word.                                          |
+   | ``VALID`` and ``INVALID``  | The table-valid bit is cleared. ``INVALID``    |
+   | in one write               | also wins in the cycle of a build's last word. |
    +----------------------------+------------------------------------------------+
    | ``VALID`` or ``INVALID``   | Takes effect at once. The build still sets the |
    | during a build             | bit with its last word.                        |
@@ -340,17 +360,19 @@ Both clocks must run while either reset is asserted.
                     word already written. The bridge is not reset. From the
                     cycle it sees the compute reset until it sees it end, it
                     answers every NONSEQ or SEQ transfer with ERROR, and a
-                    transfer waiting on the compute side ends with ERROR. A
-                    register write whose acknowledge reached the bridge first
-                    ends with OKAY and is then undone by the reset.
+                    transfer still waiting for its acknowledge ends with
+                    ERROR. A register write either was served first, and the
+                    reset then clears the register, or ends with ERROR and
+                    never takes effect.
    ``ahb_hresetn``  The bridge returns to idle with ``ahb_hreadyout`` high and
                     takes no transfer. A transfer in progress gets no
-                    response. A write in flight takes effect whole or not at
-                    all, because the bridge's address and write-data registers
-                    have no reset and do not load during the reset. The
-                    compute side drops its acknowledge. The stream, the
-                    registers, counting, builds and a pending memory command
-                    carry on.
+                    response. A write in flight is dropped if it has not yet
+                    passed its first data cycle. Otherwise it takes effect
+                    whole or not at all, because the bridge's address and
+                    write-data registers have no reset and do not load during
+                    the reset. The compute side drops its acknowledge. The
+                    stream, the registers, counting, builds and a pending
+                    memory command carry on.
    both             Both effects. After both releases the bridge answers ERROR
                     until it sees the compute reset end.
    ===============  ==========================================================
@@ -367,27 +389,23 @@ compute domain itself clears in one edge of its synchronous reset.
    +-----------------+----------------+------------------------------------------+
    | Reset           | Minimum        | Reason                                   |
    +=================+================+==========================================+
-   | ``rst_n``       | 16 ``clk``     | The bridge needs up to four ``ahb_hclk`` |
-   |                 | cycles (15.1   | cycles (10 ns) to see the compute reset  |
-   |                 | ns)            | through its two-flop synchronizer, one   |
-   |                 |                | edge lost to metastability, and to       |
-   |                 |                | withdraw a pending request. The          |
+   | ``rst_n``       | 11 ``clk``     | The bridge sees the compute reset        |
+   |                 | cycles (10.4   | through its two-flop synchronizer and    |
+   |                 | ns)            | withdraws a pending request. The         |
    |                 |                | withdrawal must reach the compute side   |
    |                 |                | before that side leaves reset, or it     |
-   |                 |                | would serve the stale request. 16 cycles |
-   |                 |                | leave 5 ns over that.                    |
+   |                 |                | would serve the stale request. This      |
+   |                 |                | needs more than four ``ahb_hclk``        |
+   |                 |                | cycles (10 ns).                          |
    +-----------------+----------------+------------------------------------------+
-   | ``ahb_hresetn`` | 4 ``ahb_hclk`` | The request falls at the first edge of   |
-   |                 | cycles (10 ns) | the reset. The compute side sees it fall |
-   |                 |                | through its synchronizer and drops its   |
-   |                 |                | acknowledge within four ``clk`` cycles   |
-   |                 |                | (3.8 ns). The acknowledge's fall must    |
-   |                 |                | then pass the bridge's two-flop          |
-   |                 |                | synchronizer before the first transfer   |
-   |                 |                | after release can be checked against it, |
-   |                 |                | two edges after the release. Four cycles |
-   |                 |                | cover the chain with one ``ahb_hclk``    |
-   |                 |                | cycle to spare.                          |
+   | ``ahb_hresetn`` | sampled low at | The request falls at the first edge of   |
+   |                 | 3 rising edges | the reset. The compute side sees it fall |
+   |                 | of             | through its synchronizer and drops its   |
+   |                 | ``ahb_hclk``   | acknowledge, and the acknowledge's fall  |
+   |                 | (7.5 ns)       | returns through the bridge's             |
+   |                 |                | synchronizer. Three edges cover that     |
+   |                 |                | chain, so the first transfer after       |
+   |                 |                | release sees no stale acknowledge.       |
    +-----------------+----------------+------------------------------------------+
    | ``rst_n`` in    | one ``clk``    | ``test_mode`` bypasses the synchronizer, |
    | test mode       | edge           | so ``rst_n`` must then be driven         |
@@ -400,21 +418,22 @@ compute domain itself clears in one edge of its synchronous reset.
    | Reset released  | First sample taken       | First bus transfer served     |
    +=================+==========================+===============================+
    | ``rst_n``       | the fourth rising edge   | address phase at the third    |
-   |                 | of ``clk`` that samples  | rising edge of ``ahb_hclk``   |
-   |                 | ``rst_n`` high (the      | after the compute reset ends  |
-   |                 | fifth if the first       | (the fourth if the first      |
-   |                 | misses it)               | misses it). Earlier transfers |
-   |                 |                          | get ERROR.                    |
+   |                 | of ``clk`` after         | rising edge of ``ahb_hclk``   |
+   |                 | ``rst_n`` rises (the     | after the internal compute    |
+   |                 | fifth if the release     | reset falls (the fourth if    |
+   |                 | falls in the first       | the synchronizer resolves     |
+   |                 | flop's setup or hold     | late). Earlier transfers end  |
+   |                 | window)                  | with ERROR.                   |
    +-----------------+--------------------------+-------------------------------+
    | ``rst_n`` in    | the first rising edge of | as above                      |
-   | test mode       | ``clk`` with ``rst_n``   |                               |
-   |                 | high                     |                               |
+   | test mode       | ``clk`` after ``rst_n``  |                               |
+   |                 | rises                    |                               |
    +-----------------+--------------------------+-------------------------------+
-   | ``ahb_hresetn`` | not affected             | the first rising edge of      |
-   |                 |                          | ``ahb_hclk`` after the        |
-   |                 |                          | release edge                  |
+   | ``ahb_hresetn`` | not affected             | address phase at the first    |
+   |                 |                          | rising edge of ``ahb_hclk``   |
+   |                 |                          | after the release             |
    +-----------------+--------------------------+-------------------------------+
 
-The compute reset ends three edges of ``clk`` after ``rst_n`` is first sampled
-high. Software that starts after both resets can read ``ID`` until it gets
-OKAY.
+The internal compute reset falls at the third rising edge of ``clk`` after
+``rst_n`` rises. Software that starts after both resets can read ``ID`` until
+it gets OKAY.

@@ -25,12 +25,17 @@ The parameter ``LANES`` sets the size, and it is 4. It must be even, because
 both polarizations carry the same symbol rate. Lanes 0 to LANES/2-1 belong to
 polarization X and the rest to Y. Each lane adds one 256 x 128 SRAM, 16 sample
 bits with a 4-bit decision, and 24 LLR bits. Two lanes cannot give 16 LLRs a
-cycle. Six lanes need eight SRAM columns and four streets of at least 14 um,
-which makes the core at least 190 um wide and puts the starting utilization
-near 30%. LANES therefore stays at 4 unless the first synthesis shows that 6
-comes nearer the estimate of 48,000 placed cells and still fits a 46% outline.
-If 4 lanes miss that estimate, the planned size is corrected here. Every width
-below is given for 4 lanes.
+cycle.
+
+The first synthesis at four lanes gave 36,256 cells and 5,207 flops, with
+4,664 um2 of standard cells beside 8,427 um2 of SRAM. Placement gave 37,528
+standard cells, 2,670 taps and the 6 SRAMs. A trial synthesis at six lanes
+gave 46,692 cells and would come nearer the estimate of 48,000 placed cells.
+Eight SRAM columns and four streets of at least 14 um need a core 190 um
+wide, however, while 46% utilization at 5:4 gives about 177 um. LANES
+therefore stays at 4, and the planned size is corrected to about 37,500
+placed cells. The counts per unit are given in the run records Trial size
+and lane count and Trial placement. Every width below is given for 4 lanes.
 
 .. table:: Units
 
@@ -105,7 +110,7 @@ while that polarization's table-valid bit was 0 leaves with all four LLRs at 0.
    bin                    4-bit unsigned                  0 to 15
    decision, point index  4-bit ``{i_level, q_level}``    0 to 15
    table entry            8-bit unsigned                  0 to 255, a built
-                                                          table 0 to 55 or 255
+                                                          table 3 to 55 or 255
    min* value             9-bit two's complement          -9 to 255
    LLR before scaling     10-bit two's complement         -264 to 264
    LLR                    6-bit two's complement          -31 to 31
@@ -166,8 +171,9 @@ edge 0.
    =======  ===========================================  =====================
 
 The receiver samples the LLRs at edge 8, so the latency is 8 cycles, one less
-than the nine allowed. The spare cycle is kept for an egress register in case
-routed timing needs one.
+than the nine allowed. The testbench's workload run measures that latency and
+16 LLRs in every valid cycle. The spare cycle is kept for an egress register
+in case routed timing needs one.
 
 An idle cycle is an edge 2 with no lane read, that is, with ``bin_valid``
 low. Only in an idle cycle may a builder or the bus use a lane SRAM. The data
@@ -203,6 +209,11 @@ SRAM. A bin whose bit is clear reads as zero, and every write-back or bus write
 sets its bit. The compute reset and the builder's clear empty the whole
 histogram in one cycle.
 
+A clear wins over a write at the same edge. A clear in a take cycle still
+counts that sample, into the cleared histogram, and the take counter restarts
+at 1. A clear in a write-back cycle loses that sample, and a bus write in the
+cycle of a clear leaves its bin reading zero.
+
 Builds
 ~~~~~~
 
@@ -210,7 +221,9 @@ A build starts in one of three ways. ``NOW`` starts it at once from the
 histogram as it stands. ``FRESH`` clears the histogram and the take counter,
 arms the builder and starts the build when the counter reaches the window of
 ``2^(WINDOW+8)`` takes. With ``AUTO`` set, a build starts whenever the counter
-reaches the window. A request while a build runs is counted and ignored.
+reaches the window. The take counter is 24 bits wide and saturates, and it is
+compared every cycle with the ``WINDOW`` in force. A request while a build
+runs is counted and ignored.
 
 The first pass reads every histogram word and sums each point's total
 ``S_p = sum h_p(bin) * m(bin)``, where m is 16 for inner bins, 12 for edge bins
@@ -221,31 +234,52 @@ the grid, and computes its entry::
 
    entry = round(-4 * ln(s_p / S_p))     255 where s_p = 0 or S_p = 0
 
-Because ``s_p <= S_p <= 980,220``, every finite entry is 0 to 55.
-``hdm_neglog`` computes it exactly by binary search as the number of k in 0 to
-62 with ``S_p * 2^F >= s_p * C_k``, where ``C_k = round(exp((k + 0.5) / 4) *
-2^F)``. A ratio never meets a rounding boundary exactly, because e raised to a
-nonzero rational power is irrational. F is 32. The reference model finds the
-smallest F that is exact for every reachable pair (s_p, S_p), and F must not
-be below it.
+The reference model shows that ``S_p >= 2.25 * s_p`` for every reachable pair,
+and ``S_p <= 980,220``, so every finite entry is 3 to 55. ``hdm_neglog``
+computes it exactly by binary search as the number of k in 0 to 62 with
+``S_p * 2^F >= s_p * C_k``, where ``C_k = round(exp((k + 0.5) / 4) * 2^F)``.
+A ratio never meets a rounding boundary exactly, because e raised to a nonzero
+rational power is irrational. F is 25, which gives 63 thresholds of 48 bits.
+The model's exhaustive proof over the reachable set of (s_p, S_p) shows that
+25 is the smallest exact fraction. At F = 24 the pair s_p = 3151,
+S_p = 26383 gives 8 where the exact entry is 9.
 
 Counting stops while the builder reads the histogram, which is nearly the
-whole build, because the second pass reads each word's neighbourhood in that
-word's slot. At the builder's last histogram read the bitmap and the take
+whole build, because the second pass reads each word's neighbourhood during
+the build. At the builder's last histogram read the bitmap and the take
 counter are cleared, and counting resumes in the next cycle.
 
 Table writes
 ~~~~~~~~~~~~
 
 The builder writes each finished word into both lane tables of its polarization
-together. Word n has a slot, one every 64 cycles, and it is written at the
-first idle cycle at or after that slot. The stream has at least one idle cycle
-in every 64, so each word is written before the next is ready. If a slot passes
-without an idle cycle, the builder flags one overrun for that word and waits
-for the next idle cycle. If you hold ``smp_valid`` high for longer than a slot,
-the build falls behind but no word is lost. Slot 0 begins when the first pass
-ends, so a build lasts about 256 reads plus 256 slots of 64 cycles, 16,640
-cycles or 15.7 us.
+together. Cycles are counted from B, the first cycle with ``BUSY`` high. B is
+the cycle after a ``NOW`` pulse, or two cycles after the take that fills the
+window.
+
+.. table:: Build schedule
+
+   ==============================  ===========================================
+   Cycle                           Step
+   ==============================  ===========================================
+   B+1 to B+256                    pass 1 reads bins 0 to 255
+   B+257+64n to B+265+64n          pass 2 reads the neighbours of word n
+   B+267+64n to B+316+64n          entry search of word n
+   B+321+64n to B+384+64n          slot of word n
+   B+16581                         last histogram read, histogram and take
+                                   counter cleared
+   B+16582                         reading low, counting resumes
+   B+16641 at the earliest         write of word 255
+   ==============================  ===========================================
+
+Each word is written in the first idle cycle of its slot. The stream has at
+least one idle cycle in every 64, so each word is written before the next is
+ready. A slot with no idle cycle pulses overrun in the cycle after it, the
+word waits for the next idle cycle, and every later slot moves by the wait.
+If you hold ``smp_valid`` high for longer than a slot, the build falls behind
+but no word is lost. Done pulses and ``BUSY`` falls in the cycle after the
+last write, so at one idle cycle in 64 a build keeps ``BUSY`` high for 16,642
+to 16,705 cycles (15.7 us).
 
 While a build runs, the table holds new words up to the last one written and
 old words above it, and samples read whichever word is there. The
@@ -266,8 +300,9 @@ returns the old word.
    ==========  ===============  =====================  =======================
    table       lane read        edge 2 of every valid  ``bin_valid`` high
                                 sample
-   table       builder write    idle cycle at or       build running
-                                after the word's slot
+   table       builder write    first idle cycle in    build running
+                                or after the word's
+                                slot
    table       bus command      next idle cycle after  builder idle until
                                 the command starts     service
    histogram   take             take cycle (phase 0)   ``bin_valid``,
@@ -312,10 +347,12 @@ transfer is taken are given in the Rabaul-HDM Interface, section Resets.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
 ``test_mode`` are both 1. Every flop is a scan flop (SDFH) in one of eight
-chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. A chain stays in one clock
-domain or crosses with a lockup latch, and it never ends on the first stage of
-a synchronizer. Clock gates take ``scan_en`` as their test enable. The chains
-are stitched by location after global placement.
+chains of 650 or 651 flops from ``scan_in[7:0]`` to ``scan_out[7:0]``. The
+chains are stitched by location after global placement. One chain starts
+with the 85 flops of the fabric domain and crosses to ``clk`` through a
+``DLLx1`` lockup latch clocked by ``hclk``. The others stay in the compute
+domain, and no chain ends on a synchronizer flop. Clock gates take
+``scan_en`` as their test enable, and ``scan_en`` is buffered as a tree.
 
 Floorplan
 ---------
@@ -325,30 +362,28 @@ Outline
 
 The outline is a 5:4 rectangle. Utilization is the standard-cell area of the
 scan netlist over the core area outside the macros, and it starts at 46%. The
-outline is set from the measured cell area at RTL freeze. Until then the
-estimate below holds.
+outline is set from the measured cell area of the scan netlist.
 
-.. table:: Outline at the estimate
+.. table:: Outline as built
 
    =====================  ====================================================
    Quantity               Value
    =====================  ====================================================
-   standard cells         3,800 um2 (estimate): 36 operators and about 480
-                          scan flops per lane, two builders of about 1,000
-                          flops, two 256-bit bitmaps
+   standard cells         5,215 um2, scan netlist
    SRAMs                  6 x 16.72 um x 84.0 um = 8,427 um2
-   core area              8,427 + 3,800 / 0.46 = 16,688 um2
-   core at 5:4            144.4 um wide, 115.5 um tall
-   three streets          (144.4 - 6 x 16.72) / 3 = 14.7 um each
-   two bands              (115.5 - 84.0) / 2 = 15.8 um each
+   core area at 46%       8,427 + 5,215 / 0.46 = 19,764 um2
+   core at 5:4            157.302 um wide, 125.820 um tall, on whole sites
+                          and rows
+   die                    159.462 um x 127.980 um, a 1.08 um margin
+   utilization            45.9% at the floorplan, 46.9% after repair
+   three streets          (157.302 - 6 x 16.72) / 3 = 18.99 um each
+   two bands              20.79 um (south) and 21.03 um (north), because the
+                          SRAM row sits on a row boundary
    =====================  ====================================================
 
 Rows narrower than 14 um beside a macro get no taps, so no street or band may
-be narrower. At the estimate the streets clear that floor by 0.7 um. The
-floor binds once the width falls to 6 x 16.72 + 3 x 14 = 142.3 um, a core of
-142.3 um by 113.8 um, which at 46% holds 3,570 um2 of cells. Below that cell
-area the street floor, not the utilization target, sets the outline, and the
-utilization falls under 46%.
+be narrower. A street loses the 2.16 um keep-out on both of its pin edges,
+which leaves rows of about 14.6 um.
 
 Columns
 ~~~~~~~
@@ -358,28 +393,31 @@ the middle with a band above and below. Each macro has all its pins on one long
 side, read data first (37 um), then write data, address and clock. The macros
 face the streets in pairs and abut back to back. M5 to M7 route over them.
 
-.. table:: Columns at the estimate
+.. table:: Columns as built
 
-   ==============  ===========================================  ==============
-   x (um)          Column                                       Orientation
-   ==============  ===========================================  ==============
-   0.0 to 16.7     lane 0 SRAM, pins east, read data at top     R180
-   16.7 to 31.4    street A, first levels of lanes 0 and 1
-   31.4 to 48.1    lane 1 SRAM, pins west, read data at bottom  R0
-   48.1 to 64.9    histogram X SRAM                             R180
-   64.9 to 79.6    street H, both histogram units
-   79.6 to 96.3    histogram Y SRAM                             R0
-   96.3 to 113.0   lane 2 SRAM                                  R180
-   113.0 to 127.7  street B, first levels of lanes 2 and 3
-   127.7 to 144.4  lane 3 SRAM                                  R0
-   ==============  ===========================================  ==============
+   ================  ===========================================  ===========
+   x (um)            Column                                       Orientation
+   ================  ===========================================  ===========
+   0.00 to 16.72     lane 0 SRAM, pins east, read data at top     R180
+   16.72 to 35.71    street A, first levels of lanes 0 and 1
+   35.71 to 52.43    lane 1 SRAM, pins west, read data at bottom  R0
+   52.43 to 69.15    histogram X SRAM                             R180
+   69.15 to 88.15    street H, both histogram units
+   88.15 to 104.87   histogram Y SRAM                             R0
+   104.87 to 121.59  lane 2 SRAM                                  R180
+   121.59 to 140.58  street B, first levels of lanes 2 and 3
+   140.58 to 157.30  lane 3 SRAM                                  R0
+   ================  ===========================================  ===========
 
-The columns scale with the measured area. A street cannot hold two lanes at
-46%, so each lane keeps its table word register and first level at its read
-pins, and its later levels, LLR stage and output register extend into the band
-beside those pins. That is the north band for lanes 0 and 2 and the south band
-for lanes 1 and 3. Each lane region is budgeted at 46%, about 950 um2 at the
-estimate.
+The x positions are taken from the west edge of the core. A street cannot
+hold two lanes at 46%, so each lane keeps its table word register and first
+level at its read pins, and its later levels, LLR stage and output register
+extend into the band beside those pins. That is the north band for lanes 0
+and 2 and the south band for lanes 1 and 3. Each lane is held in a placement
+region made of the read half of its street and part of the band beyond its
+read end, sized at 46% of the lane's cell area. Without the regions the
+placer drew lanes 0 and 1 towards their LLR pins and builder X took street A,
+as the run record Trial placement shows.
 
 The west 17 um of both bands hold the port registers and quantizers, with the
 sample pins on the west edge within the bands. The LLR pins sit on the east
@@ -391,7 +429,8 @@ The register file and the bridge sit in the north band under the bus pins.
 Clock tree
 ~~~~~~~~~~
 
-The compute clock enters on the south edge. The SRAM clock pins are clocked
+The clock trees have not yet been built, so this section gives the plan. The
+compute clock enters on the south edge. The SRAM clock pins are clocked
 about 40 ps ahead of the flops that drive them. The reason is hold at FF. The
 SRAM model has typical figures only, so it takes a 10% derate, which gives a 55
 ps hold (estimate). With the 8 ps hold uncertainty an SRAM input needs 63 ps
@@ -405,11 +444,12 @@ the paths out of the SRAMs gain the same 40 ps.
 Power grid
 ~~~~~~~~~~
 
-The mesh is carried on M9, with straps of both nets over every street, band and
-SRAM, and via stacks down to the M1 and M2 followpins and to the SRAMs' M4
-pins. M8 runs horizontally like the rails, so an M8 strap would block the via
-stacks of the other net's rails beneath it. M8 straps are therefore either
-narrow and centred on rails of their own net, or laid only over the SRAMs.
+The rails are followpins on M1 and M2. The mesh is carried on M9, with a
+strap of each net over every SRAM column and every street, and via stacks down
+to the rails and to the SRAMs' M4 supply pins. The straps sit a third and two
+thirds across each column, which keeps the stacks clear of the SRAM pin
+edges. There are no M8 straps, because M8 runs horizontally like the rails and
+a strap there would block the via stacks of the other net's rails beneath it.
 Signals stay on M2 to M7.
 
 Static drop must stay within 3% per rail, 21 mV at 0.7 V. Each SRAM is taken
@@ -418,7 +458,9 @@ macro model is typical only, so every drop figure below is an estimate. The
 six SRAMs draw 34 mA, so with their current alone the grid may present at
 most 0.6 ohm from the block's pins to the furthest SRAM pin. The logic's
 current is added from the activity of the sustained workload run, and the
-first full sign-off pass shows whether the M9 pitch must tighten.
+first full sign-off pass shows whether the M9 pitch must tighten. Static drop
+has not yet been run. The floorplan checks only that every shape of each net
+joins its pins.
 
 Timing budgets
 --------------
@@ -460,3 +502,8 @@ would take the spare ninth cycle if routed timing needs it.
 
 LVT is the base flavour and SLVT is used only where repair needs it, counted by
 a project script against the limit of 35% of cells.
+
+At placement, with ideal clocks at SS, 5% OCV and the SRAM's 10% derate, the
+worst slack is +59.8 ps after repair and +57.5 ps on global routes, and SLVT
+is 10.9% of cells (run record Trial placement). The clock trees, routing and
+hold at FF have not yet been run.

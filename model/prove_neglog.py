@@ -12,7 +12,7 @@ import hdm_model as model
 
 PRECISION = 256
 COUNT_LIMIT = 255
-RTL_FRACTION = 32
+RTL_FRACTION = 25
 
 
 # Neighbourhood classes
