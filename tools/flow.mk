@@ -8,3 +8,7 @@ SYNTH = SYNTH_THREADS=$(FLOW_THREADS) SYNTH_OUT=$(SYNTH_DIR) gatesyn tools/synth
 
 # Layout: one script of flow/ in a fresh session, reading and writing its own database format
 LAYOUT = laypnr -exit -no_splash -threads $(FLOW_THREADS)
+
+# Equivalence of a netlist with the RTL; the placed netlist adds scan, taps and fill
+EQUIVALENCE = tools/eqcheck.sh
+EQUIVALENCE_PLACED = EQ_STAGES=$(SYNTH_DIR)/stages EQ_IGNORED="TAPCELL* FILLER* DECAP*" tools/eqcheck.sh
