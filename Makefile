@@ -11,7 +11,7 @@ export FLOW_HOME
 
 include tools/flow.mk
 
-.PHONY: all synth floorplan place repair cts cts-repair place-report picture check check-floorplan check-floorplan-fails slvt-share ci early clean FORCE
+.PHONY: model-test bench-check equivalence-placed all synth floorplan place repair cts cts-repair route eco finish gds timing place-report picture check check-floorplan check-floorplan-fails slvt-share ci early clean FORCE
 .DELETE_ON_ERROR:
 
 all: repair place-report picture check
@@ -93,6 +93,73 @@ $(BUILD)/cts_repair/inputs.sha256: $(BUILD)/cts/$(DESIGN).odb $(LIBRARY) flow/co
 $(BUILD)/cts_repair/$(DESIGN).odb: $(BUILD)/cts_repair/inputs.sha256
 	$(call layout,cts_repair,$(BUILD)/cts/$(DESIGN).odb)
 
+# Global and detailed routing
+route: $(BUILD)/route/$(DESIGN).odb
+
+$(BUILD)/route/inputs.sha256: $(BUILD)/cts_repair/$(DESIGN).odb $(LIBRARY) flow/corners.tcl flow/route.tcl FORCE
+	$(checksum)
+
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
+	$(call layout,route,$(BUILD)/cts_repair/$(DESIGN).odb)
+
+# Timing ECO on the routed design, in functional mode and then in shift mode
+eco: $(BUILD)/eco_shift/$(DESIGN).odb
+
+$(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(DESIGN).odb $(LIBRARY) flow/corners.tcl flow/eco.tcl FORCE
+	$(checksum)
+
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha256
+	$(call layout,eco,$(BUILD)/route/$(DESIGN).odb)
+
+$(BUILD)/eco_shift/inputs.sha256: $(BUILD)/eco/$(DESIGN).odb $(LIBRARY) constraints/shift.sdc flow/corners.tcl \
+    flow/eco.tcl flow/eco_shift.tcl FORCE
+	$(checksum)
+
+$(BUILD)/eco_shift/$(DESIGN).odb: $(BUILD)/eco_shift/inputs.sha256
+	$(call layout,eco_shift,$(BUILD)/eco/$(DESIGN).odb)
+
+# Fill and final checks
+finish: $(BUILD)/finish/$(DESIGN).odb
+
+$(BUILD)/finish/inputs.sha256: $(BUILD)/eco_shift/$(DESIGN).odb $(LIBRARY) flow/finish.tcl FORCE
+	$(checksum)
+
+$(BUILD)/finish/$(DESIGN).odb: $(BUILD)/finish/inputs.sha256
+	$(call layout,finish,$(BUILD)/eco_shift/$(DESIGN).odb)
+
+# Final DEF, netlist and GDS for sign-off, the GDS merged from the platform's cell layouts
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x128
+
+gds: $(BUILD)/final/$(DESIGN).gds
+
+$(BUILD)/final/inputs.sha256: $(BUILD)/finish/$(DESIGN).odb scripts/merge_gds.py FORCE
+	$(checksum)
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/inputs.sha256
+	@echo "== gds"
+	@cp $(BUILD)/finish/$(DESIGN).def $(BUILD)/finish/$(DESIGN).v $(@D)/
+	@$(PYTHON) scripts/merge_gds.py $(BUILD)/finish/$(DESIGN).def $@ --tech $(PLATFORM)/KLayout/asap7.lyt \
+	    $(foreach lef,$(GDS_LEFS),--lef $(PLATFORM)/lef/$(lef).lef) \
+	    $(foreach vt,L SL,--cells $(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	    --allow-empty fakeram_256x128 > $(@D)/merge_gds.log 2>&1 \
+	    || { tail -n 30 $(@D)/merge_gds.log; echo "gds: failed, see $(@D)/merge_gds.log"; exit 1; }
+	@grep '^merge_gds: wrote' $(@D)/merge_gds.log
+
+# Timing of the final layout on extracted wires, each mode and corner in a session of its own
+MODES := func shift
+CORNERS := slow fast typical
+
+timing: $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(BUILD)/timing/$(mode)_$(corner).log))
+
+$(BUILD)/timing/%.log: $(BUILD)/finish/$(DESIGN).odb $(LIBRARY) constraints/shift.sdc flow/corners.tcl flow/corner_report.tcl
+	@mkdir -p $(@D)
+	@FLOW_CORNER=$(lastword $(subst _, ,$*)) FLOW_WIRES=extracted FLOW_INPUT=$< \
+	    FLOW_SDC=constraints/$(firstword $(subst _, ,$*)).sdc FLOW_STAGE_DIR=$(BUILD)/timing/$* \
+	    $(LAYOUT) flow/corner_report.tcl > $@.new 2>&1 || { tail -n 30 $@.new; exit 1; }
+	@mv $@.new $@
+	@grep '^corner_report: ' $@ | sed -n '1,3p' | sed 's/^corner_report/$*/'
+
 # Congestion and timing on global routes of the repaired placement
 place-report: $(BUILD)/report/congestion.rpt
 
@@ -139,15 +206,35 @@ check-floorplan-fails: $(BUILD)/repair/$(DESIGN).odb
 slvt-share: $(BUILD)/repair/$(DESIGN).odb
 	$(PYTHON) scripts/slvt_share.py $(BUILD)/repair/$(DESIGN).def
 
-# Continuous integration: the flow through placement and its checks
-ci: repair check early
+# Reference model, its tests and the proof of the table-entry method
+model-test:
+	@mkdir -p $(BUILD)
+	$(PYTHON) -m unittest discover -s model -v
+	$(PYTHON) model/prove_neglog.py
+	@if $(PYTHON) model/prove_neglog.py --fail-demo > $(BUILD)/model-fail-demo.log 2>&1; then \
+	    echo "prove_neglog: passed a fraction that is too small"; exit 1; \
+	fi
+	@tail -n 2 $(BUILD)/model-fail-demo.log
+	@echo "prove_neglog: failed the too-small fraction as it should"
+
+# Sign-off checks of the design, the testbench and its mutants
+bench-check:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD)/signoff-bench
+
+# Equivalence of the placed netlist, with scan stitched, to the RTL
+equivalence-placed: $(BUILD)/repair/$(DESIGN).odb
+	$(EQUIVALENCE_PLACED) $(BUILD)/repair/$(DESIGN).v placed scan
+
+# Continuous integration
+ci: model-test bench-check repair check equivalence-placed early
 
 # Constraints and taps before routing
 early: $(BUILD)/repair/$(DESIGN).odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/repair/$(DESIGN).def
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/repair/$(DESIGN).def --out $(BUILD)/signoff-early
 
 clean:
 	rm -rf $(SYNTH_DIR) $(BUILD)/floorplan $(BUILD)/place $(BUILD)/repair $(BUILD)/cts $(BUILD)/cts_repair \
+	    $(BUILD)/route $(BUILD)/eco $(BUILD)/eco_shift $(BUILD)/finish $(BUILD)/final $(BUILD)/timing \
 	    $(BUILD)/report $(BUILD)/pictures $(BUILD)/check
 
 FORCE:
