@@ -12,3 +12,7 @@ LAYOUT = laypnr -exit -no_splash -threads $(FLOW_THREADS)
 # Equivalence of a netlist with the RTL; the placed netlist adds scan, taps and fill
 EQUIVALENCE = tools/eqcheck.sh
 EQUIVALENCE_PLACED = EQ_STAGES=$(SYNTH_DIR)/stages EQ_IGNORED="TAPCELL* FILLER* DECAP*" tools/eqcheck.sh
+
+# Scan flush and four-state reset check of the RTL or a netlist
+SCAN_FLUSH = tools/scan_flush.sh
+XCHECK = tools/xcheck.sh
