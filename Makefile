@@ -11,7 +11,7 @@ export FLOW_HOME
 
 include tools/flow.mk
 
-.PHONY: model-test bench-check equivalence-placed all synth floorplan place repair cts cts-repair route eco finish gds timing place-report picture check check-floorplan check-floorplan-fails slvt-share ci early clean FORCE
+.PHONY: scan-flush scan-flush-fails xcheck xcheck-netlist xcheck-fails model-test bench-check equivalence-placed all synth floorplan place repair cts cts-repair route eco finish gds timing place-report picture check check-floorplan check-floorplan-fails slvt-share ci early clean FORCE
 .DELETE_ON_ERROR:
 
 all: repair place-report picture check
@@ -206,6 +206,32 @@ check-floorplan-fails: $(BUILD)/repair/$(DESIGN).odb
 slvt-share: $(BUILD)/repair/$(DESIGN).odb
 	$(PYTHON) scripts/slvt_share.py $(BUILD)/repair/$(DESIGN).def
 
+# Scan flush of the placed netlist through every chain
+scan-flush: $(BUILD)/repair/$(DESIGN).odb
+	$(SCAN_FLUSH) $(BUILD)/repair/$(DESIGN).v
+
+# The flush must fail on a copy with one chain cut open and on one with a flop bypassed
+scan-flush-fails: $(BUILD)/repair/$(DESIGN).odb
+	@if $(SCAN_FLUSH) $(BUILD)/repair/$(DESIGN).v --cut 5; then echo "scan_flush: passed a cut chain"; exit 1; fi
+	@grep -q '^scan_flush: chain 5 .* FAIL' build/checks/scan_flush_cut5/sim.log \
+	    || { echo "scan_flush: failed without naming the cut chain"; exit 1; }
+	@if $(SCAN_FLUSH) $(BUILD)/repair/$(DESIGN).v --bypass 2; then echo "scan_flush: passed a bypassed flop"; exit 1; fi
+	@grep -q '^scan_flush: chain 2 shifts as' build/checks/scan_flush_bypass2/sim.log \
+	    || { echo "scan_flush: failed without measuring the shortened chain"; exit 1; }
+	@echo "scan_flush: failed both damaged netlists as it should"
+
+# Four-state reset check of the RTL and of the placed netlist
+xcheck:
+	$(XCHECK)
+
+xcheck-netlist: $(BUILD)/repair/$(DESIGN).odb
+	$(XCHECK) $(BUILD)/repair/$(DESIGN).v
+
+# The check must fail when the resets are skipped
+xcheck-fails:
+	@if $(XCHECK) +skip_reset; then echo "xcheck: passed without reset"; exit 1; fi
+	@echo "xcheck: failed without reset as it should"
+
 # Reference model, its tests and the proof of the table-entry method
 model-test:
 	@mkdir -p $(BUILD)
@@ -226,7 +252,7 @@ equivalence-placed: $(BUILD)/repair/$(DESIGN).odb
 	$(EQUIVALENCE_PLACED) $(BUILD)/repair/$(DESIGN).v placed scan
 
 # Continuous integration
-ci: model-test bench-check repair check equivalence-placed early
+ci: model-test xcheck xcheck-fails bench-check repair check scan-flush scan-flush-fails xcheck-netlist equivalence-placed early
 
 # Constraints and taps before routing
 early: $(BUILD)/repair/$(DESIGN).odb

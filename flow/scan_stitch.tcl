@@ -96,19 +96,55 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set chain_segments($chain) $segments
 }
 
-# Keep synchronizer flops off the end of each chain
+# Collect the compute reset net and the buffers and inverters below it
+set reset_nets {}
+set pending [list [[[$block findInst u_reset_sync.u_bypass] findITerm Y] getNet]]
+while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    dict set reset_nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            lappend pending [[$inst findITerm Y] getNet]
+        }
+    }
+}
+
+# Tell whether the gate in front of a flop's D pin reads the reset
+proc reset_flop {inst} {
+    global reset_nets
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { continue }
+        foreach input [[$iterm getInst] getITerms] {
+            if {![$input isInputSignal] || [$input getNet] eq "NULL"} { continue }
+            if {[dict exists $reset_nets [[$input getNet] getName]]} { return 1 }
+        }
+    }
+    return 0
+}
+
+# End each chain on a flop that the reset clears, so that scan_out is known
+# after reset in functional mode, and never on a synchronizer stage
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set order [lindex $chain_segments($chain) end]
     set last [expr {[llength $order] - 1}]
     while {$last > 0} {
         set inst [lindex $order $last]
-        if {![synchronizer_stage $inst]} { break }
+        if {![synchronizer_stage $inst] && [reset_flop $inst]} { break }
         incr last -1
+    }
+    if {$last == 0} {
+        error "scan_stitch: chain $chain holds no flop that the reset clears"
     }
     if {$last < [llength $order] - 1} {
         set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
         lset chain_segments($chain) end $order
     }
+    puts "scan_stitch: chain $chain ends on [[lindex $order end] getName]"
 }
 
 # Return the net on a pin, making one if it has none
