@@ -106,6 +106,21 @@ foreach {slot orientation} $sram_columns {
     }
     incr index
 }
+
+# Move each SRAM by less than a track so that its M4 pins lie on M4 tracks.
+# R0 and R180 pins fall half a pitch apart, so one shared bottom edge can't
+# serve both, and off-track pins get no access point in detailed routing.
+set m4_grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] track_origin track_count track_step
+foreach {slot orientation} $sram_columns {
+    set box [[$sram($slot) findITerm {addr_in[0]}] getBBox]
+    set residue [expr {(([$box yMin] + [$box yMax]) / 2 - $track_origin) % $track_step}]
+    set shift [expr {$residue > $track_step / 2 ? $track_step - $residue : -$residue}]
+    lassign [$sram($slot) getLocation] sram_x sram_y
+    $sram($slot) setPlacementStatus PLACED
+    $sram($slot) setLocation $sram_x [expr {$sram_y + $shift}]
+    $sram($slot) setPlacementStatus FIRM
+}
 puts [format "floorplan: streets %.2f um, bands %.2f and %.2f um" $street \
     [expr {$sram_bottom - $core_bottom}] [expr {$core_top - $sram_top}]]
 

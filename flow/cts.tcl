@@ -1,0 +1,160 @@
+# Clock trees
+
+set corners {slow fast}
+source [file join [file dirname [info script]] corners.tcl]
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Release the lane regions. They held each lane together through global
+# placement, but they also keep every clock buffer out of the lanes, whose
+# leaves then hang on 40 um wires with 85 ps edges and 130 ps of skew.
+foreach group [$block getGroups] {
+    foreach inst [$group getInsts] {
+        $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
+# Price clock wires on M5
+set_wire_rc -clock -layer M5
+
+# Take the SRAM clock pins off the tree
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} { continue }
+    set clock_pin [$inst findITerm clk]
+    $clock_pin disconnect
+    lappend srams $inst
+}
+puts "cts: [llength $srams] SRAM clock pins taken off the tree"
+
+# Build the trees from BUFx8 to BUFx16f, 24 registers a leaf at most
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+    -sink_clustering_size 24 -sink_clustering_max_diameter 30 -balance_levels
+detailed_placement
+estimate_parasitics -placement
+
+# Collect the nets of the free-running compute tree, from the port down to
+# the clock gates, with the output pin that drives each
+set tree_nets {}
+set front [list [[$block findBTerm clk] getNet]]
+while {[llength $front] > 0} {
+    set next {}
+    foreach net $front {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm getIoType] eq "OUTPUT"} {
+                set driver [$inst getName]/[[$iterm getMTerm] getName]
+            } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend next [[$inst findITerm Y] getNet]
+            }
+        }
+        lappend tree_nets $net $driver
+    }
+    set front $next
+}
+puts "cts: [expr {[llength $tree_nets] / 2}] nets on the free-running tree of clk"
+
+# Return the distance from a point to the nearest pin of a net, in microns
+proc net_distance {net x y} {
+    set best 1e9
+    foreach iterm [$net getITerms] {
+        lassign [centre [$iterm getInst]] pin_x pin_y
+        set best [expr {min($best, abs($pin_x - $x) + abs($pin_y - $y))}]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        set best [expr {min($best, abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y))}]
+    }
+    return [expr {$best / double($::dbu)}]
+}
+
+# Give each SRAM a clock driver of its own beside its clock pin, and feed
+# it from the point of the free-running tree that clocks the SRAM about
+# sram_clock_lead ahead of the flops that drive its inputs, at the fast
+# corner. That lead carries the SRAM's hold at FF without hold buffers.
+set sram_clock_lead 40.0
+set sram_clock_reach 40.0
+set sram_clock_cells {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+foreach sram $srams {
+    set name [$sram getName]
+    set slot [sram_slot $name]
+    set clock_pin [$sram findITerm clk]
+
+    # Place the driver at the pin
+    set box [$clock_pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set driver [odb::dbInst_create $block [$db findMaster [lindex $sram_clock_cells end]] sram_clock_$slot]
+    $driver setLocation $pin_x $pin_y
+    $driver setPlacementStatus PLACED
+    set net [odb::dbNet_create $block sram_clock_$slot]
+    $net setSigType CLOCK
+    [$driver findITerm Y] connect $net
+    $clock_pin connect $net
+
+    # Find the mean arrival at the flops that drive the SRAM
+    set flops [driving_clock_pins $name]
+    set flop_arrival [mean_arrival $flops fast]
+    set target [expr {$flop_arrival - $sram_clock_lead}]
+
+    # Try the tree nets in reach whose arrival lies nearest the target, each
+    # with drivers of four sizes, and keep the pair that comes nearest
+    set ranked {}
+    foreach {tree_net tree_driver} $tree_nets {
+        if {[net_distance $tree_net $pin_x $pin_y] > $sram_clock_reach} { continue }
+        set time [expr {$tree_driver eq "" ? 0.0 : [clock_arrival [get_pins $tree_driver] fast]}]
+        lappend ranked [list [expr {abs($time + 12.0 - $target)}] $tree_net]
+    }
+    set best {}
+    set best_error 1e9
+    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 4] {
+        set tree_net [lindex $candidate 1]
+        [$driver findITerm A] connect $tree_net
+        foreach cell $sram_clock_cells {
+            $driver swapMaster [$db findMaster $cell]
+            estimate_parasitics -placement
+            set time [clock_arrival [get_pins $name/clk] fast]
+            if {$time ne "" && abs($time - $target) < $best_error} {
+                set best [list $tree_net $cell]
+                set best_error [expr {abs($time - $target)}]
+            }
+        }
+        [$driver findITerm A] disconnect
+    }
+    if {$best eq ""} {
+        error "cts: no tree net within $sram_clock_reach um of the clock pin of $name"
+    }
+    lassign $best tree_net cell
+    [$driver findITerm A] connect $tree_net
+    $driver swapMaster [$db findMaster $cell]
+    estimate_parasitics -placement
+    set slow_lead [expr {[mean_arrival $flops slow] - [clock_arrival [get_pins $name/clk] slow]}]
+    set fast_lead [expr {$flop_arrival - [clock_arrival [get_pins $name/clk] fast]}]
+    puts [format "cts: %s clocked from %s by %s, %.1f ps ahead of its %d flops at the fast corner and %.1f at the slow" \
+        $slot [$tree_net getName] $cell $fast_lead [llength $flops] $slow_lead]
+}
+detailed_placement
+check_placement
+
+# Report insertion and skew of each clock at both corners
+estimate_parasitics -placement
+set report_dir $stage_dir/reports
+file mkdir $report_dir
+foreach clock {clk hclk} {
+    foreach corner $corners {
+        report_insertion cts $clock $corner
+    }
+}
+report_cts -out_file $report_dir/cts.txt
+report_clock_latency > $report_dir/latency.txt
+report_clock_skew >> $report_dir/latency.txt
+report_clock_skew -hold >> $report_dir/latency.txt
+
+save_stage cts
