@@ -11,7 +11,7 @@ export FLOW_HOME
 
 include tools/flow.mk
 
-.PHONY: signoff scan-flush scan-flush-fails xcheck xcheck-netlist xcheck-fails model-test bench-check equivalence-placed all synth floorplan place repair cts cts-repair route eco finish gds timing place-report picture check check-floorplan check-floorplan-fails slvt-share ci early clean FORCE
+.PHONY: picture-final signoff scan-flush scan-flush-fails xcheck xcheck-netlist xcheck-fails model-test bench-check equivalence-placed all synth floorplan place repair cts cts-repair route eco finish gds timing place-report picture check check-floorplan check-floorplan-fails slvt-share ci early clean FORCE
 .DELETE_ON_ERROR:
 
 all: repair place-report picture check
@@ -159,6 +159,13 @@ $(BUILD)/timing/%.log: $(BUILD)/finish/$(DESIGN).odb $(LIBRARY) constraints/shif
 	    $(LAYOUT) flow/corner_report.tcl > $@.new 2>&1 || { tail -n 30 $@.new; exit 1; }
 	@mv $@.new $@
 	@grep '^corner_report: ' $@ | sed -n '1,3p' | sed 's/^corner_report/$*/'
+
+# Picture of the routed block, and the small copy that the README shows
+picture-final: $(BUILD)/final/$(DESIGN).gds scripts/draw_layout.py
+	@mkdir -p $(BUILD)/pictures
+	$(PYTHON) scripts/draw_layout.py $(BUILD)/final/$(DESIGN).def $(BUILD)/pictures/routed.png \
+	    $(foreach unit,$(HIGHLIGHTS),--highlight '$(unit)')
+	convert $(BUILD)/pictures/routed.png -resize 640x -colors 64 PNG8:doc/images/routed.png
 
 # Full sign-off of the final layout, with the project's own checks first
 signoff: gds timing
