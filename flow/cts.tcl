@@ -91,7 +91,7 @@ foreach sram $srams {
     set box [$clock_pin getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set driver [odb::dbInst_create $block [$db findMaster [lindex $sram_clock_cells end]] sram_clock_$slot]
+    set driver [odb::dbInst_create $block [$db findMaster [lindex $sram_clock_cells end]] sram_clock_${slot}_driver]
     $driver setLocation $pin_x $pin_y
     $driver setPlacementStatus PLACED
     set net [odb::dbNet_create $block sram_clock_$slot]

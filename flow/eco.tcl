@@ -29,7 +29,7 @@ set hold_margin 5.0
 if {$setup_before >= 0.0 && $hold_before >= $hold_margin} {
     puts "eco: no violations, the routed design is kept as it is"
     save_stage eco
-    return
+    exit
 }
 
 # Note each cell's master, place and nets before the repair

@@ -181,7 +181,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         [$latch findITerm CLK] connect [[$inst findITerm CLK] getNet]
         $latch setLocation {*}[$inst getLocation]
         $latch setPlacementStatus PLACED
-        set net [odb::dbNet_create $block "scan_lockup_${chain}_$length"]
+        set net [odb::dbNet_create $block "scan_lockup_${chain}_${length}_q"]
         [$latch findITerm Q] connect $net
         puts "scan_stitch: chain $chain crosses from $domain_of([$inst getName]) with a lockup latch"
     }
@@ -203,7 +203,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         }
     }
     $scan_out connect $net
-    $net rename "scan_out\[$chain\]"
     puts "scan_stitch: chain $chain has $length flops"
 }
 global_connect
@@ -252,7 +251,7 @@ while {[llength $loads] > $scan_fanout} {
     set loads {}
     for {set first 0} {$first < [llength $ordered]} {incr first $scan_fanout} {
         set name scan_enable_${level}_[expr {$first / $scan_fanout}]
-        set inst [odb::dbInst_create $block $buffer $name]
+        set inst [odb::dbInst_create $block $buffer ${name}_buffer]
         set net [odb::dbNet_create $block $name]
         [$inst findITerm Y] connect $net
         set x 0

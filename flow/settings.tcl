@@ -37,9 +37,10 @@ set vt_flavours {L SL}
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
-# Power grid
+# Power grid. The strap width sets the width of the M5 pads in each stack,
+# which must be an odd multiple of the 24 nm minimum (19 here).
 set strap_layer M9
-set strap_width 0.544
+set strap_width 0.456
 
 # Scan
 set scan_chains 8
