@@ -127,8 +127,6 @@ module rabaul_hdm_tb;
   real clk_offset_ns = 0.0;
   real hclk_offset_ns = 0.0;
   int errors = 0;
-  int warnings = 0;
-  bit finishing = 1'b0;
 
   longint unsigned stream_rng = 64'h9E37_79B9_7F4A_7C15;
   longint unsigned test_rng = 64'hD1B5_4A32_D192_ED03;
@@ -180,13 +178,11 @@ module rabaul_hdm_tb;
   } sample_t;
 
   longint cycle = 0;
-  longint hcycle = 0;
   logic [SYNC_STAGES-1:0] sync_replica = '1;
   bit reset_seen = 1'b0;
   bit judge = 1'b0;
   longint first_edge = 0;
   longint rst_n_rise_edge = -1;
-  longint reset_release_edge = -1;
   int reset_releases = 0;
   realtime reset_change_time[$];
   bit reset_change_value[$];
@@ -245,7 +241,6 @@ module rabaul_hdm_tb;
   logic [7:0] log_dec[2][$];
   longint log_edge[2][$];
   int log_rr[2];
-  longint takes_total[2];
 
   // Coverage of the datapath functions
   bit cover_on = 1'b0;
@@ -265,7 +260,7 @@ module rabaul_hdm_tb;
   int take_limit = -1;
   int take_limit_pol = 0;
   bit random_idle = 1'b0;
-  logic [LANES-1:0][7:0] known_addr[LANES][$];
+  logic [7:0] known_addr[LANES][$];
   int inverse_count[2][16];
   logic [7:0] inverse_x[2][16][256];
   logic [16*LANES-1:0] replay_data[$];
@@ -305,23 +300,6 @@ module rabaul_hdm_tb;
 
   function automatic void candidate_llrs(int pol, int c);
     for (int w = 0; w < WORDS; w++) cand_llr[pol][c][w] = word_llrs(bld_cand[pol][c][w]);
-  endfunction
-
-  function automatic bit reset_value_at(realtime t);
-    bit value;
-    value = 1'b1;
-    foreach (reset_change_time[i]) begin
-      if (reset_change_time[i] <= t) value = reset_change_value[i];
-    end
-    return value;
-  endfunction
-
-  function automatic bit reset_stable(realtime t0, realtime t1, bit value);
-    if (reset_value_at(t0) != value) return 1'b0;
-    foreach (reset_change_time[i]) begin
-      if (reset_change_time[i] > t0 && reset_change_time[i] <= t1) return 1'b0;
-    end
-    return 1'b1;
   endfunction
 
   // Recompute the samples that reach each bin under a gain
@@ -419,6 +397,7 @@ module rabaul_hdm_tb;
     end
     pol_valid[pol] = 1'b1;
     bld_active[pol] = 1'b0;
+    note($sformatf("pol %s: built table confirmed (candidate %0d, %0d takes after the window)", pol_name(pol), c, c));
   endfunction
 
   // One histogram take of a polarization
@@ -429,7 +408,6 @@ module rabaul_hdm_tb;
     hist_model[pol][s.addr[lane]] = count_decision(hist_model[pol][s.addr[lane]], int'(s.dec[lane]));
     rr_ptr[pol] ^= 1;
     take_count[pol]++;
-    takes_total[pol]++;
     if ((auto_eff[pol] || armed_eff[pol]) && count_known[pol] && take_count[pol] == window_takes) begin
       build_begin(pol);
       armed_eff[pol] = 1'b0;
@@ -636,8 +614,7 @@ module rabaul_hdm_tb;
         c = first_alive(pol);
         if (bld_wlo[pol][c] >= WORDS) begin
           build_commit(pol);
-          note($sformatf("pol %s build table in use from the sample taken at edge %0d (candidate %0d)",
-                         pol_name(pol), s.take_edge, c));
+          note($sformatf("pol %s: built table in use from the sample taken at edge %0d", pol_name(pol), s.take_edge));
         end
       end
       return;
@@ -791,7 +768,7 @@ module rabaul_hdm_tb;
     logic [16*LANES-1:0] data_next;
     logic [4*LANES-1:0] dec_next;
     cycle++;
-    reset_now = !sync_replica[SYNC_STAGES-1];
+    reset_now = test_mode ? !rst_n : !sync_replica[SYNC_STAGES-1];
 
     // Judge the output register
     if (judge) begin
@@ -855,7 +832,6 @@ module rabaul_hdm_tb;
     end else if (reset_seen) begin
       reset_change(1'b0);
       first_edge = cycle;
-      reset_release_edge = cycle;
       reset_releases++;
       first_capture_edge = -1;
       first_output_edge = -1;
@@ -891,8 +867,6 @@ module rabaul_hdm_tb;
     smp_data <= data_next;
     smp_dec <= dec_next;
   end
-
-  always @(posedge ahb_hclk) hcycle++;
 
   // Print the bus ports at every hclk edge up to +trace_bus_ns
   real trace_bus_ns = 0.0;
@@ -1065,7 +1039,7 @@ module rabaul_hdm_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Register and memory helpers
+  // Register and memory access tasks
   // ---------------------------------------------------------------------------
 
   logic [31:0] ctrl_value = '0;
@@ -1144,12 +1118,15 @@ module rabaul_hdm_tb;
     end
   endtask
 
+  int mem_first_busy = 0;
+
   task automatic mem_wait(output int outcome);
     logic [31:0] status;
     int polls;
     polls = 0;
     forever begin
       status_read(status);
+      if (polls == 0) mem_first_busy = status[ST_MEM_BUSY];
       if (!status[ST_MEM_BUSY]) break;
       polls++;
       if (polls > 600) begin
@@ -1203,6 +1180,9 @@ module rabaul_hdm_tb;
                      write ? "write" : "read", word, outcome == MEM_SERVED ? "served" : "refused",
                      expected == MEM_SERVED ? "served" : "refused"));
     end
+    if (expected == MEM_REFUSED && outcome == MEM_REFUSED && mem_first_busy) begin
+      fail($sformatf("%s: %s command refused as it started showed MEM_BUSY", what, target_name(target)));
+    end
     if (outcome == MEM_SERVED && !write) mem_data_read(rdata);
     if (outcome == MEM_SERVED && write) begin
       if (target < LANES) begin
@@ -1238,6 +1218,24 @@ module rabaul_hdm_tb;
     end
   endtask
 
+  // Read back the words where the candidate tables of a finished build still differ
+  task automatic build_resolve(int pol, string what);
+    for (int w = 0; w < WORDS && bld_active[pol]; w++) begin
+      bit differ;
+      differ = 1'b0;
+      for (int c = 0; c < bld_ncand[pol]; c++) begin
+        if (bld_alive[pol][c] && bld_cand[pol][c][w] != bld_cand[pol][first_alive(pol)][w]) differ = 1'b1;
+      end
+      if (differ) begin
+        for (int k = 0; k < LANES_PER_POL; k++) table_readback(pol * LANES_PER_POL + k, w, MEM_SERVED, what);
+      end
+    end
+    if (bld_active[pol]) begin
+      note($sformatf("pol %s: the %0d remaining candidate tables are equal", pol_name(pol), alive_count(pol)));
+      build_commit(pol);
+    end
+  endtask
+
   task automatic hist_readback(int pol, int word, string what);
     word_t data;
     int outcome;
@@ -1254,6 +1252,7 @@ module rabaul_hdm_tb;
     for (int pol = 0; pol < 2 && !ignored; pol++) begin
       if (bits[BUILD_NOW + pol]) begin
         build_begin(pol);
+        armed_eff[pol] = 1'b0;
         hist_state[pol] = HIST_LOG;
         log_addr[pol].delete();
         log_dec[pol].delete();
@@ -1261,7 +1260,7 @@ module rabaul_hdm_tb;
         log_rr[pol] = rr_ptr[pol];
         count_known[pol] = 1'b0;
       end
-      if (bits[BUILD_FRESH + pol]) begin
+      if (bits[BUILD_FRESH + pol] && !bits[BUILD_NOW + pol]) begin
         for (int w = 0; w < WORDS; w++) hist_model[pol][w] = '0;
         hist_state[pol] = HIST_EXACT;
         take_count[pol] = 0;
@@ -1424,7 +1423,7 @@ module rabaul_hdm_tb;
     cfg_value[1] = CFG_RESET;
   endfunction
 
-  task automatic check_defaults(string what);
+  task automatic check_defaults(string what, bit skip_data1 = 1'b0);
     reg_check(REG_ID, ID_VALUE, '1, what);
     reg_check(REG_CTRL, 32'd0, '1, what);
     reg_check(REG_CFG_X, CFG_RESET, '1, what);
@@ -1434,7 +1433,7 @@ module rabaul_hdm_tb;
     reg_check(REG_IGNORED, 32'd0, '1, what);
     reg_check(REG_OVERRUNS, 32'd0, '1, what);
     reg_check(REG_MEM_ADDR, 32'd0, '1, what);
-    for (int i = 0; i < 4; i++) reg_check(REG_MEM_DATA0 + 12'(4 * i), 32'd0, '1, what);
+    for (int i = 0; i < 4; i++) if (i != 1 || !skip_data1) reg_check(REG_MEM_DATA0 + 12'(4 * i), 32'd0, '1, what);
   endtask
 
   // Rising hclk edges in (t0, t1]
@@ -1477,10 +1476,30 @@ module rabaul_hdm_tb;
     realtime start;
     logic [31:0] data;
     logic error;
+    logic [31:0] marker;
+    logic [31:0] landed;
+    realtime landed_time;
     start = $realtime;
     errors_seen = 0;
+    marker = 32'hC0DE_0000 | 32'(test_random(4096)) << 4;
+    landed = '0;
+    landed_time = 0.0;
     forever begin
       int expected;
+
+      // Write a new marker; only a write that ends OKAY after the reset may stay
+      marker++;
+      bus_access(1'b1, REG_MEM_DATA0 + 12'd4, marker, data, error);
+      if (!seq_aborted) begin
+        expected = reset_expectation(seq_accept_time[0], seq_end_time[0]);
+        if (expected == EXPECT_ERROR && !error) fail($sformatf("%s: write taken while the bridge sees the compute reset ended OKAY", what));
+        if (expected == EXPECT_OKAY && error) fail($sformatf("%s: write taken after the compute reset ended with ERROR", what));
+        if (!error) begin
+          landed = marker;
+          landed_time = seq_accept_time[0];
+        end
+      end
+
       bus_access(1'b0, REG_ID, '0, data, error);
       if (!seq_aborted) begin
         expected = reset_expectation(seq_accept_time[0], seq_end_time[0]);
@@ -1488,13 +1507,17 @@ module rabaul_hdm_tb;
         if (expected == EXPECT_OKAY && error) fail($sformatf("%s: read taken after the compute reset ended with ERROR", what));
         if (error) errors_seen++;
         else if (data != ID_VALUE) fail($sformatf("%s: ID read 0x%08h", what, data));
-        if (!error && expected == EXPECT_OKAY && reset_releases > releases_before && !reset_seen) return;
+        if (!error && expected == EXPECT_OKAY && reset_releases > releases_before && !reset_seen) break;
       end
       if ($realtime - start > 400.0) begin
         fail($sformatf("%s: bus never served a read after the compute reset", what));
         return;
       end
     end
+
+    // Writes acknowledged before the reset ended are undone by it, later ones stay
+    if (landed_time < reset_change_time[reset_change_time.size() - 1]) landed = '0;
+    reg_check(REG_MEM_DATA0 + 12'd4, landed, '1, {what, ": MEM_DATA1 after writes around the reset"});
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1587,7 +1610,11 @@ module rabaul_hdm_tb;
     clk_wait(4000);
     stream_drain();
     for (int pol = 0; pol < 2; pol++) begin
-      if (bld_active[pol] && alive_count(pol) > 1) note($sformatf("pol %s: %0d candidate tables still fit", pol_name(pol), alive_count(pol)));
+      if (bld_active[pol] && alive_count(pol) > 1) begin
+        note($sformatf("pol %s: %0d candidate tables still fit, read back where they differ", pol_name(pol),
+                       alive_count(pol)));
+        build_resolve(pol, "workload candidates");
+      end
     end
 
     note("read table words back over the bus");
@@ -1628,12 +1655,13 @@ module rabaul_hdm_tb;
       end
     end
     builds_finish(3, "first build");
-    note($sformatf("first nonzero LLR check so far: %0d outputs nonzero", nonzero_outputs));
+    note($sformatf("%0d polarization outputs with nonzero LLRs so far", nonzero_outputs));
 
     note("every bin of every lane after the builds");
     sweep_index = 0;
     clk_wait(1200);
     stream_drain();
+    for (int pol = 0; pol < 2; pol++) if (bld_active[pol] && alive_count(pol) > 1) build_resolve(pol, "first build candidates");
     for (int pol = 0; pol < 2; pol++) begin
       if (bld_active[pol]) fail($sformatf("pol %s: the built table was never seen in use", pol_name(pol)));
       else if (bld_switch_edge[pol] >= 0) note($sformatf("pol %s: zero LLRs up to edge %0d", pol_name(pol), bld_switch_edge[pol]));
@@ -1670,6 +1698,13 @@ module rabaul_hdm_tb;
     stream_start(STREAM_FULL, CONTENT_KNOWN);
     clk_wait(200);
     stream_drain();
+    note("VALID and INVALID of Y in one write clear its bit");
+    build_request(32'h0000_2200);
+    reg_check(REG_STATUS, 32'h0000_0001, 32'h0000_0003, "VALID_Y with INVALID_Y");
+    stream_start(STREAM_FULL, CONTENT_KNOWN);
+    clk_wait(100);
+    stream_drain();
+    build_request(32'h0000_0200);
 
     note("read every loaded word back");
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1738,6 +1773,14 @@ module rabaul_hdm_tb;
       end
       mem_command(5, 0, 1'b0, '0, MEM_REFUSED, "unknown target", unused, outcome);
       mem_command(12, 0, 1'b1, '0, MEM_REFUSED, "unknown target", unused, outcome);
+
+      // Late in the build the histogram is no longer read, but commands stay refused
+      clk_wait(15000);
+      for (int pol = 0; pol < 2; pol++) begin
+        mem_command(TARGET_HIST + pol, test_random(WORDS), 1'b0, '0, 0, "histogram read late in a build", unused, outcome);
+        status_read(status);
+        if (status[ST_BUSY + pol] && outcome != MEM_REFUSED) fail("histogram read served late in a build");
+      end
       builds_finish(3, "idle phase");
       status_read(status);
       if (status[ST_OVERRUN +: 2] != 2'b00) fail($sformatf("overrun at the minimum idle rate, STATUS 0x%08h", status));
@@ -1863,6 +1906,48 @@ module rabaul_hdm_tb;
       build_request(32'h0000_0300);
       clk_wait(100);
     end
+
+    note("test_mode bypasses the synchronizer: first sample at the first edge with rst_n high");
+    @(posedge clk);
+    #(0.1);
+    test_mode = 1'b1;
+    clk_wait(3);
+    #(0.1);
+    rst_n = 1'b0;
+    clk_wait(RST_N_MIN_CYCLES);
+    #(0.1);
+    rst_n = 1'b1;
+    rst_n_rise_edge = cycle;
+    clk_wait(LATENCY + 4);
+    if (first_capture_edge != rst_n_rise_edge + 1) begin
+      fail($sformatf("test mode: first sample taken at edge %0d, expected edge %0d", first_capture_edge, rst_n_rise_edge + 1));
+    end
+    if (first_output_edge != rst_n_rise_edge + 1 + LATENCY) begin
+      fail($sformatf("test mode: first llr_valid at edge %0d, expected edge %0d", first_output_edge, rst_n_rise_edge + 1 + LATENCY));
+    end
+    #(0.1);
+    test_mode = 1'b0;
+    bench_defaults_after_reset();
+    compute_reset_settle();
+    check_defaults("after a reset in test mode");
+    build_request(32'h0000_0300);
+
+    note("a transfer presented during ahb_hresetn is not taken");
+    reg_write(REG_MEM_DATA0, 32'h600D_F00D);
+    @(posedge ahb_hclk);
+    #(DRIVE_DELAY_NS);
+    ahb_hresetn = 1'b0;
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    ahb_haddr = REG_MEM_DATA0;
+    ahb_hwdata = 32'hBAD0_BAD0;
+    repeat (HRESETN_MIN_CYCLES) @(posedge ahb_hclk);
+    #(DRIVE_DELAY_NS);
+    ahb_hresetn = 1'b1;
+    drive_idle();
+    reg_check(REG_MEM_DATA0, 32'h600D_F00D, '1, "write presented during ahb_hresetn");
 
     note("fabric resets with a write in the first cycle after release");
     for (int trial = 0; trial < 8; trial++) begin
@@ -1991,6 +2076,11 @@ module rabaul_hdm_tb;
     reg_check(REG_OVERRUNS, 32'd0, '1, "OVERRUNS after a write");
     reg_check(REG_BUILD, 32'd0, '1, "BUILD reads 0");
     reg_check(REG_MEM_CMD, 32'd0, '1, "MEM_CMD reads 0");
+
+    note("address bits 1:0 are ignored");
+    reg_write(REG_CFG_X + 12'd3, 32'h0000_0123);
+    reg_check(REG_CFG_X + 12'd1, 32'h0000_0123, '1, "CFG_X at an unaligned address");
+    reg_check(REG_CFG_X, 32'h0000_0123, '1, "CFG_X written at an unaligned address");
 
     note("register fields");
     reg_write(REG_CFG_X, 32'hFFFF_FFFF);
@@ -2125,6 +2215,27 @@ module rabaul_hdm_tb;
     clk_wait(300);
     stream_drain();
 
+    note("NOW while armed starts at once; FRESH with NOW builds without clearing");
+    build_request(32'h0000_0003);
+    set_ctrl(ctrl_word(1, 1, 0, 0, 0));
+    take_limit = 150;
+    take_limit_pol = 0;
+    stream_start(STREAM_RATE, CONTENT_RANDOM);
+    while (stream_mode != STREAM_OFF) clk_wait(8);
+    set_ctrl(ctrl_word(0, 0, 0, 0, 0));
+    reg_check(REG_STATUS, 32'h0000_0030, 32'h0000_003C, "armed after FRESH");
+    build_request(32'h0000_0010);
+    builds_follow(1, "NOW while armed");
+    reg_check(REG_STATUS, 32'h0000_0024, 32'h0000_003C, "X busy and disarmed, Y still armed");
+    build_request(32'h0000_0022);
+    builds_follow(2, "FRESH with NOW");
+    reg_check(REG_STATUS, 32'h0000_000C, 32'h0000_003C, "both busy, none armed");
+    stream_start(STREAM_RATE, CONTENT_RANDOM);
+    builds_finish(3, "NOW while armed");
+    clk_wait(300);
+    stream_drain();
+    reg_check(REG_BUILDS, 32'h0003_0004, '1, "builds completed");
+
     note("a table command waits for an idle cycle, later commands are ignored while it waits");
     stream_start(STREAM_FULL, CONTENT_RANDOM);
     clk_wait(20);
@@ -2253,27 +2364,31 @@ module rabaul_hdm_tb;
     for (int trial = 0; trial < 6; trial++) begin
       int releases;
       int errors_seen;
+      int fabric_cycles;
+      real compute_ns;
       releases = reset_releases;
+      fabric_cycles = (trial < 3) ? HRESETN_MIN_CYCLES : HRESETN_MIN_CYCLES + 3 * trial;
+      compute_ns = (trial < 3) ? rst_n_min_ns + 10.0 * trial : rst_n_min_ns;
       fork
-        rst_n_pulse(rst_n_min_ns);
+        rst_n_pulse(compute_ns);
         begin
           #(test_random(1500) * 0.001);
           @(posedge ahb_hclk);
           #(DRIVE_DELAY_NS);
           ahb_hresetn = 1'b0;
           drive_idle();
-          repeat (HRESETN_MIN_CYCLES + 3 * trial) @(posedge ahb_hclk);
+          repeat (fabric_cycles) @(posedge ahb_hclk);
           #(DRIVE_DELAY_NS);
           ahb_hresetn = 1'b1;
           bus_address_now = 1'b1;
           bus_probe(releases, "both resets", errors_seen);
         end
       join
-      note($sformatf("both resets, ahb_hresetn low for %0d cycles: %0d reads ended with ERROR, then OKAY",
-                     HRESETN_MIN_CYCLES + 3 * trial, errors_seen));
+      note($sformatf("both resets, rst_n low for %0.1f ns, ahb_hresetn for %0d cycles: %0d reads ended with ERROR, then OKAY",
+                     compute_ns, fabric_cycles, errors_seen));
       bench_defaults_after_reset();
       compute_reset_settle();
-      check_defaults("after both resets");
+      check_defaults("after both resets", 1'b1);
       build_request(32'h0000_0300);
       clk_wait(100 + test_random(100));
     end
@@ -2313,7 +2428,9 @@ module rabaul_hdm_tb;
       table_readback(2, int'(known_addr[2][0]), MEM_SERVED, "table command served after a fabric reset");
     end
 
-    note("a compute reset drops a pending table command and stops a build");
+    note("a compute reset drops a pending table command, disarms and stops a build");
+    build_request(32'h0000_0003);
+    reg_check(REG_STATUS, 32'h0000_0030, 32'h0000_0030, "armed before a compute reset");
     stream_start(STREAM_FULL, CONTENT_KNOWN);
     clk_wait(20);
     begin
@@ -2419,7 +2536,6 @@ module rabaul_hdm_tb;
     note($sformatf("longest wait on hreadyout %0d cycles", monitor_longest_wait));
     if (unchecked_lanes > 0) fail($sformatf("%0d lane outputs had no known table word", unchecked_lanes));
     errors += monitor_errors;
-    finishing = 1'b1;
     if (errors == 0) $display("BENCH PASS");
     else begin
       $display("%0d errors", errors);
@@ -2436,10 +2552,12 @@ module rabaul_hdm_tb;
     $timeformat(-9, 3, " ns", 12);
     stream_rng = xorshift(stream_rng ^ (longint'(seed) * 64'h2545_F491_4F6C_DD1D));
     test_rng = xorshift(test_rng ^ (longint'(seed) * 64'h9E37_79B9_7F4A_7C15));
+    bus_rng = xorshift(bus_rng ^ (longint'(seed) * 64'hD1B5_4A32_D192_ED03));
     for (int i = 0; i < 4; i++) begin
       void'(stream_random(2));
       void'(test_random(2));
     end
+
     // Keep every clock edge on the 1 ps grid so that edge times can be computed
     period_ps = int'(period_ns * 1000.0);
     period_ns = real'(period_ps) / 1000.0;
@@ -2456,10 +2574,8 @@ module rabaul_hdm_tb;
     for (int i = 0; i < 4; i++) cover_shift[i] = 0;
     cover_saturation[0] = 0;
     cover_saturation[1] = 0;
-    for (int pol = 0; pol < 2; pol++) begin
-      bld_active[pol] = 1'b0;
-      takes_total[pol] = 0;
-    end
+    bld_active[0] = 1'b0;
+    bld_active[1] = 1'b0;
     model_defaults();
 
     // Check the tree point lists against the labels
@@ -2510,19 +2626,21 @@ module rabaul_hdm_tb;
     // Both resets from power-up at their minimum lengths
     rst_n = 1'b0;
     ahb_hresetn = 1'b0;
+    // Release the fabric reset from a process of its own and wait for it
+    // by a flag, because Verilator's coverage build loses the state of a
+    // fork that joins in this initial block.
     fork
-      begin
-        #(rst_n_min_ns);
-        clk_mid_cycle();
-        rst_n = 1'b1;
-        rst_n_rise_edge = cycle;
-      end
       begin
         repeat (HRESETN_MIN_CYCLES) @(posedge ahb_hclk);
         #(DRIVE_DELAY_NS);
         ahb_hresetn = 1'b1;
       end
-    join
+    join_none
+    #(rst_n_min_ns);
+    clk_mid_cycle();
+    rst_n = 1'b1;
+    rst_n_rise_edge = cycle;
+    wait (ahb_hresetn === 1'b1);
     compute_reset_settle();
     note("out of reset");
 
