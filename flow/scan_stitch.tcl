@@ -186,21 +186,35 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         puts "scan_stitch: chain $chain crosses from $domain_of([$inst getName]) with a lockup latch"
     }
 
-    # Free scan_out from its tie and join the last flop
+    # Free scan_out from its tie, taking out the tie cell and any buffer
+    # that synthesis put behind it, then join the last flop
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     set tie [$scan_out getNet]
     if {$tie ne "NULL"} {
         $scan_out disconnect
-        set drivers [$tie getITerms]
-        if {[llength $drivers] == 1} {
-            set cell [[lindex $drivers 0] getInst]
-            if {[string match TIE* [[$cell getMaster] getName]]} {
-                odb::dbInst_destroy $cell
+    }
+    while {$tie ne "NULL"} {
+        set loads 0
+        set driver ""
+        foreach iterm [$tie getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                incr loads
             }
         }
-        if {[llength [$tie getITerms]] == 0 && [llength [$tie getBTerms]] == 0} {
-            odb::dbNet_destroy $tie
+        if {$loads > 0 || [llength [$tie getBTerms]] > 0} { break }
+        set next "NULL"
+        if {$driver ne "" && [regexp {^(TIE|BUF)} [[$driver getMaster] getName]]} {
+            if {[string match BUF* [[$driver getMaster] getName]]} {
+                set next [[$driver findITerm A] getNet]
+            }
+            odb::dbInst_destroy $driver
+        } elseif {$driver ne ""} {
+            break
         }
+        odb::dbNet_destroy $tie
+        set tie $next
     }
     $scan_out connect $net
     puts "scan_stitch: chain $chain has $length flops"
