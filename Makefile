@@ -11,7 +11,7 @@ export FLOW_HOME
 
 include tools/flow.mk
 
-.PHONY: picture-final signoff scan-flush scan-flush-fails xcheck xcheck-netlist xcheck-fails model-test bench-check equivalence-placed all synth floorplan place repair cts cts-repair route eco finish gds timing place-report picture check check-floorplan check-floorplan-fails slvt-share ci early clean FORCE
+.PHONY: slvt-share-fails picture-final signoff scan-flush scan-flush-fails xcheck xcheck-netlist xcheck-fails model-test bench-check equivalence-placed all synth floorplan place repair cts cts-repair route eco finish gds timing place-report picture check check-floorplan check-floorplan-fails slvt-share ci early clean FORCE
 .DELETE_ON_ERROR:
 
 all: repair place-report picture check
@@ -197,7 +197,7 @@ $(BUILD)/pictures/congestion.png: $(BUILD)/repair/$(DESIGN).odb scripts/draw_lay
 	$(PYTHON) scripts/draw_layout.py $(BUILD)/repair/$(DESIGN).def $@ --congestion
 
 # Floorplan, scan and flavour checks
-check: check-floorplan check-floorplan-fails slvt-share
+check: check-floorplan check-floorplan-fails slvt-share slvt-share-fails
 
 check-floorplan: $(BUILD)/repair/$(DESIGN).odb
 	CHECK_DEF=$(BUILD)/repair/$(DESIGN).def openroad -exit -no_splash -no_init -threads $(FLOW_THREADS) \
@@ -219,6 +219,13 @@ check-floorplan-fails: $(BUILD)/repair/$(DESIGN).odb
 
 slvt-share: $(BUILD)/repair/$(DESIGN).odb
 	$(PYTHON) scripts/slvt_share.py $(BUILD)/repair/$(DESIGN).def
+
+# The count must fail on a layout with two SLVT cells of three
+slvt-share-fails:
+	@if $(PYTHON) scripts/slvt_share.py tests/cases/slvt_heavy.def; then \
+	    echo "slvt_share: passed a layout over the limit"; exit 1; \
+	fi
+	@echo "slvt_share: failed the layout over the limit as it should"
 
 # Scan flush of the placed netlist through every chain
 scan-flush: $(BUILD)/repair/$(DESIGN).odb
