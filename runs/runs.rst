@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow that decided something. The commit is the
 one whose files the run used. Slack is at the SS corner with 5% OCV, the
 SRAM's 10% derate and the clock uncertainty in. Area is the standard-cell
-area without taps and fill. A dash means the stage was not reached.
+area without taps and fill. Hold is the worst over every mode and corner,
+and DRC counts the markers that sign-off judges. A dash means the stage was not reached.
 
 .. csv-table:: Runs of the flow
    :header: "No.", "Commit", "Stage reached", "WNS (ps)", "TNS (ps)", "Hold (ps)", "Overflow", "DRC", "Area (um2)", "Record"
@@ -12,3 +13,6 @@ area without taps and fill. A dash means the stage was not reached.
    1, dcca3c4, synthesis, --, --, --, --, --, "4,664", Trial size and lane count
    2, dcca3c4, "synthesis, 6 lanes", --, --, --, --, --, "5,844", Trial size and lane count
    3, 77dad13, global route, +57.5, 0, --, 5 edges, --, "5,215 (scan netlist)", Trial placement
+   4, dc7baa9, "GDS, sign-off run 1", +56.6, 0, +6.8, 0, "1,605", "5,569", First full sign-off
+   5, 484675a, "GDS, sign-off run 2", +50.2, 0, +6.6, 0, 0, "5,528", First full sign-off
+   6, d3f9cfb, "GDS, sign-off run 3", +33.5, 0, +8.2, 0, 0, "5,535", First full sign-off
