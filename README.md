@@ -10,37 +10,52 @@ histogram, and a table builder smooths it and writes exact -log tables back
 into the lane memories on idle cycles. Configuration sits behind 32-bit
 AHB-Lite on its own 400 MHz clock.
 
-![Placed layout, one colour a unit](doc/images/placed.png)
+![Routed layout, one colour a unit](doc/images/routed.png)
 
-The picture shows the placed block (die 159.5 x 128.0 um): the six SRAMs in
-one row, the lanes at their read pins in the streets and bands, and the
-builders, histograms and register file around street H.
+The picture shows the routed block (die 159.462 x 127.980 um): the six
+SRAMs in one row with their pins on the three streets, the lanes at their
+read pins, and the builders, histograms and register file around the middle
+street. `make picture-final` draws it from the final DEF.
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, constraints and the
-flow through placement have landed; clock trees, routing and the GDS are
-being brought up, and the full sign-off run has not been made. Figures below
-come from commit `77dad13` unless a row says otherwise.
+The design is **not signed off**. The third full run of `signoff` (commit
+`d3f9cfb`, run 6 of the table of runs) passed 27 checks in both modes at
+SS, TT and FF and failed one: branch coverage is 89.9% against 90%. That
+item stands in `signoff/pending`. The figures below come from that run
+unless a row says otherwise.
 
-| Target | Required | Measured | Run |
+| Target | Required | Measured | Source |
 |---|---|---|---|
-| Compute clock at SS 0.63 V 100 C | 941 ps | WNS +57.5 ps on global routes, ideal clocks | trial placement |
-| Hold at FF | met | not yet measured | |
-| Throughput | 16 LLRs per valid cycle | see the testbench | workload run |
-| Latency | at most 9 cycles, fixed | 8 cycles by design | workload run |
-| Outline | 5:4, 46% starting utilization | 159.462 x 127.980 um die, 45.9% | trial placement |
-| Placed cells | about 48,000 planned | 37,528 cells, 2,670 taps, 6 SRAMs | trial placement |
-| SLVT share | at most 35% of cells | 10.9% | trial placement |
-| Static IR drop | within 3% per rail | not yet run | |
-| Layers | M1 to M7 signal, M8 and M9 power | M2 to M7 signal, M9 mesh | trial placement |
-| Sign-off | SIGNOFF PASS | not yet run in full | |
+| Compute clock at SS 0.63 V 100 C | 941 ps | setup slack +33.5 ps (func) | sign-off slack |
+| Hold at FF | met | +9.4 ps (func), +8.2 ps (shift) | sign-off slack |
+| Fabric clock, scan shift | 2.5 ns, 10 ns | met in both modes | sign-off slack |
+| Throughput | 16 LLRs per valid cycle | 16 | workload run |
+| Latency | at most 9 cycles, fixed | 8 in every run | bench |
+| Outline | 5:4, 46% starting utilization | 159.462 x 127.980 um die, 45.9% at the floorplan | floorplan check |
+| Placed cells | about 48,000 planned, 96,000 ceiling | 39,463 cells, 2,666 taps, 6 SRAMs (planned size corrected to about 37,500 at placement) | sign-off placement |
+| SLVT share | at most 35% of cells | 11.3% | SLVT count on the final DEF |
+| Static IR drop | within 3% per rail | 1.59% (5.7 mA per SRAM; estimate, typical-only SRAM view) | sign-off ir |
+| Layers | M1 to M7 signal, M8 and M9 power | M2 to M7 signal, M9 mesh | sign-off routing |
+| Clock | port registers within 30 ps, slew within 60 ps | skew 27 ps, port skew 15 ps, slew 26 ps at TT | sign-off clocks |
+| DRC, LVS | no class of error beyond a stock block's | 0 judged markers; LVS by trace (the kit has no deck) | sign-off drc, lvs |
+| Mutants | 26 of 30, 14 of 20 in control | 93% and 95%; survivors 18, 29, 101 in the builder's totals | sign-off mutants |
+| Coverage | 90% of lines and branches | branches 89.9% (open) | sign-off coverage |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, coverage open | full run |
 
-What is closed: the specification, the reference model with its proof of
-the table-entry method, the full-size RTL, the constraints of both modes,
-synthesis with equivalence to the RTL, and placement on the designed
-floorplan with timing met at SS. What is open is listed in
-`signoff/pending` and `tb/pending`.
+What is closed: the specification and its review table, the reference
+model with its exhaustive proof of the table-entry method, the full-size
+RTL with all six SRAMs, the testbench (twelve runs), the constraints of both
+modes, and the flow from synthesis to a routed, filled and merged GDS, with
+timing, power, IR drop, DRC and LVS passing sign-off. The project's own
+checks pass on the final netlist: the scan flush through all eight chains,
+the four-state check after reset and the SLVT count. The block is one flat
+level, so the flat-timing script of a hierarchy does not apply.
+
+What is open: branch coverage (89.9%), the three mutant survivors in the
+builder's pass-one totals, which no run reaches because no test builds from
+a histogram whose per-point total passes 4,096, and the RTL freeze, which
+waits for coverage.
 
 ## Layout of the repository
 
@@ -71,9 +86,16 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model's tests and proof, the sign-off checks of the design and
-testbench, the flow through placement with its floorplan and scan checks,
-the equivalence of the placed netlist with the RTL and the early sign-off
-checks on the placed layout. `make signoff` rebuilds the block and runs the
-full sign-off. Results go to `build/`, which can be a link to a cache
-folder.
+It runs the model's tests and proof, the four-state check of the RTL, the
+sign-off checks of the design, testbench and mutants, the flow through
+placement with its floorplan, scan and SLVT checks, the scan flush and the
+four-state check of the placed netlist, the equivalence of that netlist
+with the RTL and the early sign-off checks on the placed layout. Each of
+the project's checks is also run once on a bad input and must fail there.
+CI took about 13 minutes on this machine.
+
+`make signoff` rebuilds the block from a clean checkout to GDS, reports
+timing per mode and corner, runs the project's checks on the final netlist
+and then the full sign-off. `make gds` stops at the GDS. Results go to
+`build/`, which can be a link to a cache folder. The hand-off views are the
+final DEF, netlist and GDS in `build/final/`.
