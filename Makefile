@@ -11,7 +11,7 @@ export FLOW_HOME
 
 include tools/flow.mk
 
-.PHONY: slvt-share-fails picture-final signoff scan-flush scan-flush-fails xcheck xcheck-netlist xcheck-fails model-test bench-check equivalence-placed all synth floorplan place repair cts cts-repair route eco finish gds timing place-report picture check check-floorplan check-floorplan-fails slvt-share ci early clean FORCE
+.PHONY: views slvt-share-fails picture-final signoff scan-flush scan-flush-fails xcheck xcheck-netlist xcheck-fails model-test bench-check equivalence-placed all synth floorplan place repair cts cts-repair route eco finish gds timing place-report picture check check-floorplan check-floorplan-fails slvt-share ci early clean FORCE
 .DELETE_ON_ERROR:
 
 all: repair place-report picture check
@@ -146,6 +146,18 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/inputs.sha256
 	    || { tail -n 30 $(@D)/merge_gds.log; echo "gds: failed, see $(@D)/merge_gds.log"; exit 1; }
 	@grep '^merge_gds: wrote' $(@D)/merge_gds.log
 
+# Hand-off views: a timing view and SPEF for each corner, each in a session of
+# its own, and the abstract LEF and SDC with the typical one
+VIEW_CORNERS := slow fast typical
+
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib)
+
+$(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/finish/$(DESIGN).odb $(LIBRARY) flow/corners.tcl flow/views.tcl
+	@mkdir -p $(@D)
+	@FLOW_CORNER=$* FLOW_INPUT=$< FLOW_SDC=$(SDC) FLOW_STAGE_DIR=$(@D) \
+	    $(LAYOUT) flow/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -n 30 $(@D)/views_$*.log; exit 1; }
+	@grep '^views: ' $(@D)/views_$*.log
+
 # Timing of the final layout on extracted wires, each mode and corner in a session of its own
 MODES := func shift
 CORNERS := slow fast typical
@@ -168,7 +180,7 @@ picture-final: $(BUILD)/final/$(DESIGN).gds scripts/draw_layout.py
 	convert $(BUILD)/pictures/routed.png -resize 640x -colors 64 PNG8:doc/images/routed.png
 
 # Full sign-off of the final layout, with the project's own checks first
-signoff: gds timing
+signoff: gds views timing
 	$(SCAN_FLUSH) $(BUILD)/final/$(DESIGN).v
 	$(XCHECK) $(BUILD)/final/$(DESIGN).v
 	$(PYTHON) scripts/slvt_share.py $(BUILD)/final/$(DESIGN).def

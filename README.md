@@ -98,4 +98,6 @@ CI took about 13 minutes on this machine.
 timing per mode and corner, runs the project's checks on the final netlist
 and then the full sign-off. `make gds` stops at the GDS. Results go to
 `build/`, which can be a link to a cache folder. The hand-off views are the
-final DEF, netlist and GDS in `build/final/`.
+final DEF, netlist and GDS in `build/final/`, and from `make views` a
+timing view (Liberty) and SPEF for each corner, the abstract LEF and the
+constraints as written in `build/views/`.
