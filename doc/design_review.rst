@@ -19,12 +19,12 @@ results are cited from the run records by title.
    ===  ========  ===============================  ===========================  ========================
    ID   Severity  Failing case                     Fix, or reason for none      Test or run
    ===  ========  ===============================  ===========================  ========================
-   R1   serious   After reset the first build      One table-valid bit per      ``first_build``.
-                  writes word 0 and the lane is    polarization, cleared by     Gate-level simulation
-                  taken as written. A sample in    reset, set by the last word  from random memory
-                  bin 200 reads power-up contents  of a build or by ``VALID``.  contents is not yet
-                  for up to 16,384 cycles, which   It travels with the sample,  covered by a run.
-                  gives garbage LLRs, X in         and an invalid table gives
+   R1   serious   After reset the first build      One table-valid bit per      ``first_build``, and the
+                  writes word 0 and the lane is    polarization, cleared by     sign-off gate-level runs
+                  taken as written. A sample in    reset, set by the last word  on both netlists from
+                  bin 200 reads power-up contents  of a build or by ``VALID``.  three random starts and
+                  for up to 16,384 cycles, which   It travels with the sample,  from all ones, which
+                  gives garbage LLRs, X in         and an invalid table gives   fill the memories too.
                   four-state simulation.           zero LLRs.
    R2   serious   One idle cycle in 64 falls on    Memory access over the bus   ``idle_phase`` and
                   the histogram's write cycle, so  is posted, a command and     ``build_requests``, with
@@ -58,46 +58,48 @@ results are cited from the run records by title.
                   lanes need eight columns, which  cells.
                   a 46% outline cannot hold.
    R7   serious   Ascending pairs with Gray        36 distinct operators per    ``directed`` and
-                  labels repeat 16 of 32           lane, each written once.     ``vectors``, and the
+                  labels repeat 16 of 32           lane, each written once.     ``vectors``, the
                   first-level and 4 of 16          Cell counts are taken from   operator count of the
-                  second-level min* operators.     the first synthesis.         network in synthesis.
-                  Synthesis merges them, so the                                 Mutants of the shared
-                  cell and flop counts per lane                                 network are not yet
-                  were wrong.                                                   covered by a run.
+                  second-level min* operators.     the first synthesis.         network in synthesis,
+                  Synthesis merges them, so the                                 and the sign-off mutants
+                  cell and flop counts per lane                                 (93% of all, 95% of
+                  were wrong.                                                   control).
    R8   serious   Two lanes' trees need 1,000 to   Each lane's first level      Run record Trial
                   1,600 um2 of cells in a 22 x 84  sits at its read pins and    placement.
                   um street, 55 to 85% dense       the rest of the lane in the
                   against the 46% set for the      band beside them, each lane
                   network.                         region at 46%.
    R9   serious   A 1.6 um M8 strap, horizontal    The mesh is on M9, and       The floorplan's power
-                  like the rails, covers three     there are no M8 straps.      grid check. The sign-off
-                  rails of the other net and                                    grid and static drop are
-                  blocks their via stacks. About                                not yet covered by a
-                  six rows lose supply.                                         run.
+                  like the rails, covers three     there are no M8 straps.      grid check, and the
+                  rails of the other net and                                    sign-off grid and static
+                  blocks their via stacks. About                                drop (1.59% at 5.7 mA
+                  six rows lose supply.                                         per SRAM).
    R10  minor     Gating the SRAM clocks with the  The SRAMs run on the         ``workload``.
                   stream's valid would stop every  free-running clock and are
                   builder and bus write in idle    selected by their chip and
                   cycles.                          write enables.
    R11  minor     Builder X is about 100 um of     The distance is stated. The  Run record Trial
-                  route from lane 0's write pins,  128-bit bus runs on M5 to    placement. Routed timing
-                  not 50, through lane 1's tree    M7 over the macros, or is    is not yet covered by a
-                  area. Builder Y mirrors it.      registered beside the write  run.
-                                                   pins.
+                  route from lane 0's write pins,  128-bit bus runs on M5 to    placement, and routed
+                  not 50, through lane 1's tree    M7 over the macros, or is    timing in the First full
+                  area. Builder Y mirrors it.      registered beside the write  sign-off record (setup
+                                                   pins.                        +33.5 ps at SS).
    R12  minor     The stage budget used a plain    A stage has 730 to 775 ps    Run record Trial
-                  flop's 65 ps clock to output     of logic and wire.           placement, with ideal
-                  and 15 ps setup, where the scan                               clocks. Routed timing is
-                  flop has 73 to 120 ps and about                               not yet covered by a
-                  24 ps.                                                        run.
+                  flop's 65 ps clock to output     of logic and wire.           placement, and routed
+                  and 15 ps setup, where the scan                               timing in the First full
+                  flop has 73 to 120 ps and about                               sign-off record (setup
+                  24 ps.                                                        +33.5 ps at SS).
    R13  minor     A master parked with IDLE and a  IDLE and BUSY get a          ``protocol``.
                   byte size would get ERROR,       zero-wait OKAY, and the
                   which AHB-Lite forbids.          size is checked on NONSEQ
                                                    and SEQ only.
-   R14  serious   The SRAM's 55 ps derated hold    The SRAMs are clocked about  Not yet covered by a
-                  and 8 ps uncertainty exceed a    40 ps ahead of the flops     run. It needs the clock
-                  scan flop's 33 to 45 ps clock    that drive them, paid from   tree and hold at FF.
-                  to output at FF, so about 138    the setup slack of those
-                  inputs per SRAM need hold        paths.
-                  buffers in crowded streets.
+   R14  serious   The SRAM's 55 ps derated hold    The SRAMs are clocked about  First full sign-off
+                  and 8 ps uncertainty exceed a    40 ps ahead of the flops     record: each SRAM is
+                  scan flop's 33 to 45 ps clock    that drive them, paid from   clocked 33 to 45 ps
+                  to output at FF, so about 138    the setup slack of those     ahead of its drivers at
+                  inputs per SRAM need hold        paths.                       FF, none of the 834 SRAM
+                  buffers in crowded streets.                                   input pins has a hold
+                                                                                buffer, and hold at FF
+                                                                                is +9.4 ps.
    S1   serious   A bus read of histogram X while  A histogram command is       ``idle_phase``,
                   builder X runs. Both need the    refused while that builder   ``build_requests`` and
                   histogram's single port, and     is busy, and served only     ``histogram``.
