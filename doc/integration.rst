@@ -73,9 +73,9 @@ Clocks and resets
 No clock is divided inside the block and no generated clock leaves it. Every
 crossing between the two clocks goes through a synchronizer or carries data
 held stable by the four-phase handshake, so the chip needs no timing between
-the two domains of this block. The block's clock insertion delay will be given
-in its Liberty views once the clock trees are built, which has not yet been
-done.
+the two domains of this block. The block's clock insertion delay is in its Liberty
+views. At SS the compute clock reaches its registers 206 to 233 ps after the
+port and the fabric clock 65 to 77 ps after it.
 
 ``rst_n`` may be asserted and released at any time, because it is synchronized
 inside. ``ahb_hresetn`` follows AMBA and must be released on a rising edge of
@@ -106,17 +106,16 @@ drops add. The block keeps its own drop within 3% per rail (21 mV at 0.7 V)
 from its M9 pins to every cell and SRAM pin, so your chip grid must hold the
 drop at the block's pins within the rest of the chip's budget. For that you
 need the block's current. The six SRAMs are taken at 4 mW each, 34 mA in all
-(estimate). The logic's current comes from the activity of the sustained
-workload run and will be given in the run records with the sign-off drop.
-Static drop has not yet been run.
+(estimate). The block's power on the sustained workload run is 54.7 mW
+(78 mA at 0.7 V, estimate), and its own static drop is 1.59% with the
+supply fed over its M9 straps (run record First full sign-off).
 
 Timing budgets
 --------------
 
-The block is timed against the budgets below at SS with 5% OCV. At placement,
-with ideal clocks, it meets them with +57.5 ps of worst slack on global
-routes. The clock trees, routing and hold at FF have not yet been run, so
-these figures are not final. The chip must keep the partners' side of each
+The block is timed against the budgets below at SS with 5% OCV. After routing and
+extraction it meets them with +33.5 ps of setup slack at SS and +9.4 ps of
+hold slack at FF (run record First full sign-off). The chip must keep the partners' side of each
 budget.
 
 .. table:: Port budgets

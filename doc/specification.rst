@@ -429,9 +429,11 @@ The register file and the bridge sit in the north band under the bus pins.
 Clock tree
 ~~~~~~~~~~
 
-The clock trees have not yet been built, so this section gives the plan. The
-compute clock enters on the south edge. The SRAM clock pins are clocked
-about 40 ps ahead of the flops that drive them. The reason is hold at FF. The
+The compute clock enters on the south edge. The tree is built of BUFx8 to
+BUFx16 buffers on M5 estimates, 24 sinks and 30 um to a leaf cluster. The
+SRAM clock pins are taken off the tree before it is built, and each SRAM
+then gets its own driver on a tap of the tree chosen so that the SRAM is
+clocked about 40 ps ahead of the flops that drive it. The reason is hold at FF. The
 SRAM model has typical figures only, so it takes a 10% derate, which gives a 55
 ps hold (estimate). With the 8 ps hold uncertainty an SRAM input needs 63 ps
 after the clock, while a scan flop's clock to output at FF is 33 to 45 ps, 31
@@ -440,6 +442,13 @@ the 138 inputs of each SRAM, which would otherwise take hold buffers in crowded
 streets. The 40 ps offset turns that into 8 ps of slack (estimate) before any
 wire delay. The setup paths into the SRAMs pay for it (see Timing budgets), and
 the paths out of the SRAMs gain the same 40 ps.
+
+As built (run record First full sign-off), the compute clock reaches its
+5,122 registers 206 to 233 ps after the port at SS, a skew of 27 ps, and
+120 to 136 ps at FF, a skew of 17 ps. The port registers lie within 12 ps of
+the mean at SS. The SRAMs are clocked 33 to 45 ps ahead of their drivers at
+FF, and none of their 834 input pins carries a hold buffer. The fabric clock
+reaches its 85 registers 37 to 44 ps after the port at FF.
 
 Power grid
 ~~~~~~~~~~
@@ -458,9 +467,11 @@ macro model is typical only, so every drop figure below is an estimate. The
 six SRAMs draw 34 mA, so with their current alone the grid may present at
 most 0.6 ohm from the block's pins to the furthest SRAM pin. The logic's
 current is added from the activity of the sustained workload run, and the
-first full sign-off pass shows whether the M9 pitch must tighten. Static drop
-has not yet been run. The floorplan checks only that every shape of each net
-joins its pins.
+first full sign-off pass showed that the M9 pitch holds: the static drop is
+1.59% (estimate, fed over the block's M9 straps) at the workload's 54.7 mW,
+of which the SRAMs take 42.6 mW by their Liberty and the 4 mW each. The
+straps are 0.456 um wide. With 0.544 um straps every via stack left a 480 nm
+M5 pad, an even multiple of the M5 minimum width that the DRC deck forbids.
 
 Timing budgets
 --------------
@@ -505,5 +516,7 @@ a project script against the limit of 35% of cells.
 
 At placement, with ideal clocks at SS, 5% OCV and the SRAM's 10% derate, the
 worst slack is +59.8 ps after repair and +57.5 ps on global routes, and SLVT
-is 10.9% of cells (run record Trial placement). The clock trees, routing and
-hold at FF have not yet been run.
+is 10.9% of cells (run record Trial placement). After the clock trees,
+routing and extraction, sign-off gives +33.5 ps of setup slack at SS and
++9.4 ps of hold slack at FF in the functional mode, +8.2 ps at FF in scan
+shift, and SLVT is 11.3% of cells (run record First full sign-off).
