@@ -62,7 +62,7 @@ waits for coverage.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | self-checking testbench, its run list and its misses |
+| `tb/` | self-checking testbench and its run list |
 | `model/` | reference model, the exhaustive proof of the table-entry method, their tests |
 | `constraints/` | SDC for the functional and scan-shift modes |
 | `flow/` | layout scripts (OpenROAD commands) by stage |
