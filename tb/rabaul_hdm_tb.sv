@@ -347,6 +347,11 @@ module rabaul_hdm_tb;
 
   // Start a build of one polarization from its histogram as the bench holds it
   function automatic void build_begin(int pol);
+    if (valid_change[pol] != 0 && valid_change_edge[pol] < cycle && pipe_q.size() == 0) begin
+      pol_valid[pol] = (valid_change[pol] == 1);
+      valid_change[pol] = 0;
+    end
+    if (valid_change[pol] != 0) fail($sformatf("bench: build of %s starts with its table-valid change unsettled", pol_name(pol)));
     bld_active[pol] = 1'b1;
     bld_valid_before[pol] = pol_valid[pol];
     bld_ncand[pol] = 1;
@@ -397,7 +402,7 @@ module rabaul_hdm_tb;
     end
     pol_valid[pol] = 1'b1;
     bld_active[pol] = 1'b0;
-    note($sformatf("pol %s: built table confirmed (candidate %0d, %0d takes after the window)", pol_name(pol), c, c));
+    if (c > 0) note($sformatf("pol %s: the builder counted %0d more takes after the window", pol_name(pol), c));
   endfunction
 
   // One histogram take of a polarization
@@ -1725,6 +1730,55 @@ module rabaul_hdm_tb;
     if (cover_minimum == 0) fail("the minimum tree value -9 was never reached");
     note($sformatf("saturations +31/-31 seen %0d/%0d times, entries of 255 %0d times", cover_saturation[0],
                    cover_saturation[1], cover_entry_255));
+
+    // Counts near saturation drive the point totals towards their maximum of 980,220, far above 16 bits
+    note("build from histograms loaded over the bus with large counts");
+    for (int pol = 0; pol < 2; pol++) begin
+      int absent;
+      int sparse;
+      absent = test_random(16);
+      sparse = (absent + 1 + test_random(15)) % 16;
+      for (int w = 0; w < WORDS; w++) begin
+        word_t word;
+        word_t unused;
+        int outcome;
+        for (int p = 0; p < 16; p++) begin
+          int pick;
+          int value;
+          pick = test_random(10);
+          value = (pick < 4) ? 255 : (pick < 6) ? 0 : (pick == 6) ? 1 : test_random(256);
+          if (p == absent || (p == sparse && w < 64)) value = 0;
+          if (p == sparse && w == 200) value = 1;
+          word[8*p +: 8] = 8'(value);
+        end
+        mem_command(TARGET_HIST + pol, w, 1'b1, word, MEM_SERVED, "histogram load", unused, outcome);
+      end
+    end
+    begin
+      int largest;
+      build_request(32'h0000_0030);
+      largest = 0;
+      for (int pol = 0; pol < 2; pol++) begin
+        for (int w = 0; w < WORDS; w++) begin
+          for (int p = 0; p < 16; p++) begin
+            if (entry(bld_cand[pol][0][w], p) != 255 && entry(bld_cand[pol][0][w], p) > largest) largest = entry(bld_cand[pol][0][w], p);
+          end
+        end
+      end
+      note($sformatf("largest finite entry expected %0d", largest));
+    end
+    builds_follow(3, "large counts");
+    stream_start(STREAM_RATE, CONTENT_KNOWN);
+    builds_finish(3, "large counts");
+    stream_start(STREAM_RATE, CONTENT_RANDOM);
+    clk_wait(2000);
+    stream_drain();
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int i = 0; i < 4; i++) table_readback(lane, test_random(WORDS), MEM_SERVED, "table from large counts");
+    end
+    for (int pol = 0; pol < 2; pol++) begin
+      if (bld_active[pol]) fail($sformatf("pol %s: the built table was never seen in use", pol_name(pol)));
+    end
   endtask
 
   task automatic test_idle_phase();
@@ -1804,6 +1858,141 @@ module rabaul_hdm_tb;
     end
   endtask
 
+  // Drive one bin and decision on both lanes of each polarization for 300 takes
+  task automatic hist_saturate();
+    logic [16*LANES-1:0] data;
+    logic [4*LANES-1:0] dec;
+    note("count one bin and decision of each polarization past 255");
+    for (int lane = 0; lane < LANES; lane++) begin
+      data[16*lane +: 16] = (lane_polarization(lane) == 0) ? 16'hEC32 : 16'h44A0;
+      dec[4*lane +: 4] = (lane_polarization(lane) == 0) ? 4'd6 : 4'd9;
+    end
+    replay_data.delete();
+    replay_dec.delete();
+    repeat (600) begin
+      replay_data.push_back(data);
+      replay_dec.push_back(dec);
+    end
+    set_ctrl(ctrl_word(1, 1, 0, 0, 0));
+    stream_start(STREAM_FULL, CONTENT_REPLAY);
+    while (stream_mode != STREAM_OFF) clk_wait(8);
+    stream_drain();
+    set_ctrl(ctrl_word(0, 0, 0, 0, 0));
+
+    for (int pol = 0; pol < 2; pol++) begin
+      int lane;
+      int addr;
+      int point;
+      lane = pol * LANES_PER_POL;
+      addr = quantize(data[16*lane +: 8], gain_eff[pol]) * 16 + quantize(data[16*lane + 8 +: 8], gain_eff[pol]);
+      point = int'(dec[4*lane +: 4]);
+      if (hist_state[pol] != HIST_EXACT || entry(hist_model[pol][addr], point) != 255) begin
+        fail($sformatf("bench: histogram %s word %0d point %0d not saturated in the model", pol_name(pol), addr, point));
+      end
+      hist_readback(pol, addr, "histogram count past 255");
+    end
+  endtask
+
+  // Count of point p in one bin of a loaded histogram. Most points hold 255 in their first rows and
+  // sparse low counts below, which takes their totals past the builder's 12-bit carry and their
+  // entries up to 54. A few points hold only some small counts, and some none.
+  function automatic int loaded_count(int pol, int p, int bin);
+    int levels[8];
+    int row;
+    int column;
+    int dense_rows;
+    levels = '{1, 2, 3, 5, 9, 17, 33, 65};
+    row = bin / 16;
+    column = bin % 16;
+    dense_rows = 6 + (p + 3 * pol) % 7;
+    if ((p + pol) % 7 == 3) return 0;
+    if ((p + pol) % 5 == 4) return ((bin * 7 + p * 11) % 41 == 0) ? 1 + (row + column) % 3 : 0;
+    if (row < dense_rows) return 255;
+    if (row >= dense_rows + 2 && (row - dense_rows - 2) % 3 == 0 && column % 3 == p % 3) begin
+      return levels[(row + column + p) % 8];
+    end
+    return 0;
+  endfunction
+
+  // Build both tables at once from histograms written over the bus, and read every word back
+  task automatic loaded_build();
+    word_t unused;
+    int outcome;
+    int loaded;
+    int over_carry;
+    longint total_max;
+    int entry_max;
+    int entry_255;
+    note("load both histograms over the bus with totals past 4095");
+    set_ctrl(ctrl_word(0, 0, 0, 0, 0));
+    loaded = 0;
+    for (int pol = 0; pol < 2; pol++) begin
+      for (int w = 0; w < WORDS; w++) begin
+        word_t word;
+        for (int p = 0; p < 16; p++) word[8*p +: 8] = 8'(loaded_count(pol, p, w));
+        if (hist_state[pol] != HIST_EXACT || word != hist_model[pol][w]) begin
+          mem_command(TARGET_HIST + pol, w, 1'b1, word, MEM_SERVED, "histogram load", unused, outcome);
+          loaded++;
+        end
+      end
+      hist_state[pol] = HIST_EXACT;
+    end
+
+    // Report the point totals S_p
+    over_carry = 0;
+    total_max = 0;
+    for (int pol = 0; pol < 2; pol++) begin
+      for (int p = 0; p < 16; p++) begin
+        longint total;
+        total = 0;
+        for (int w = 0; w < WORDS; w++) total += entry(hist_model[pol][w], p) * edge_weight(w / 16) * edge_weight(w % 16);
+        if (total > 4095) over_carry++;
+        if (total > total_max) total_max = total;
+      end
+    end
+    note($sformatf("%0d words written, %0d of 32 point totals above 4095, the largest %0d", loaded, over_carry,
+                   total_max));
+
+    build_request(32'h0000_0030);
+    builds_follow(3, "loaded histograms");
+    builds_finish(3, "loaded histograms");
+    reg_check(REG_STATUS, 32'h0000_0003, 32'h0000_000F, "tables valid after the builds from loaded histograms");
+
+    note("read back every word of the four lane tables");
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int w = 0; w < WORDS; w++) table_readback(lane, w, MEM_SERVED, "table built from a loaded histogram");
+    end
+    for (int pol = 0; pol < 2; pol++) begin
+      if (bld_active[pol]) fail($sformatf("pol %s: the table built from a loaded histogram was never confirmed", pol_name(pol)));
+    end
+    entry_max = 0;
+    entry_255 = 0;
+    for (int lane = 0; lane < LANES; lane += LANES_PER_POL) begin
+      for (int w = 0; w < WORDS; w++) begin
+        for (int p = 0; p < 16; p++) begin
+          if (entry(table_cur[lane][w], p) == 255) entry_255++;
+          else if (entry(table_cur[lane][w], p) > entry_max) entry_max = entry(table_cur[lane][w], p);
+        end
+      end
+    end
+    note($sformatf("largest finite entry %0d, %0d entries of 255 over both polarizations", entry_max, entry_255));
+
+    note("stream through the new tables");
+    stream_start(STREAM_RATE, CONTENT_RANDOM);
+    clk_wait(1000);
+    stream_drain();
+
+    // Check that the builds emptied the histograms
+    for (int pol = 0; pol < 2; pol++) begin
+      for (int w = 0; w < WORDS; w++) hist_model[pol][w] = '0;
+      hist_state[pol] = HIST_EXACT;
+      take_count[pol] = 0;
+      count_known[pol] = 1'b1;
+      hist_readback(pol, 0, "histogram after a build from a loaded histogram");
+      hist_readback(pol, 100 + test_random(100), "histogram after a build from a loaded histogram");
+    end
+  endtask
+
   task automatic test_histogram();
     note("count a short stream, then reset the compute domain with the histograms written");
     set_cfg(0, 40, 0);
@@ -1868,6 +2057,9 @@ module rabaul_hdm_tb;
     for (int pol = 0; pol < 2; pol++) begin
       if (bld_active[pol]) fail($sformatf("pol %s: the built table was never seen in use", pol_name(pol)));
     end
+
+    hist_saturate();
+    loaded_build();
   endtask
 
   task automatic test_reset_access();
@@ -2106,6 +2298,8 @@ module rabaul_hdm_tb;
 
   task automatic test_build_requests();
     logic [31:0] status;
+    longint stall_start;
+    longint stall_end;
     word_t unused;
     int outcome;
     set_cfg(0, 36, 2);
@@ -2182,6 +2376,7 @@ module rabaul_hdm_tb;
       mem_command(TARGET_HIST, 17 * i + 3, 1'b1, word, MEM_SERVED, "histogram load", unused, outcome);
     end
     stream_start(STREAM_FULL, CONTENT_RANDOM);
+    stall_start = cycle;
     clk_wait(20);
     mem_issue(1, 77, 1'b1, {4{test_word()}});
     status_read(status);
@@ -2200,6 +2395,7 @@ module rabaul_hdm_tb;
     if (!status[ST_OVERRUN]) fail($sformatf("no overrun after 400 cycles without idle, STATUS 0x%08h", status));
     if (status[ST_OVERRUN + 1]) fail($sformatf("overrun on Y, which is not building, STATUS 0x%08h", status));
     stream_mode = STREAM_RATE;
+    stall_end = cycle;
     idle_parity = -1;
     mem_command(2, 9, 1'b0, '0, MEM_SERVED, "table Y during build X", unused, outcome);
     hist_readback(1, 9, "histogram Y during build X");
@@ -2209,6 +2405,7 @@ module rabaul_hdm_tb;
     reg_check(REG_STATUS, 32'h0000_0040, 32'h0000_00C0, "overrun sticky");
     reg_read(REG_OVERRUNS, status);
     if (status[15:0] == 0 || status[31:16] != 0) fail($sformatf("OVERRUNS 0x%08h after an overrun on X", status));
+    note($sformatf("OVERRUNS X %0d after %0d cycles without idle (%0d to %0d)", status[15:0], stall_end - stall_start, stall_start, stall_end));
     reg_write(REG_STATUS, 32'h0000_0040);
     reg_check(REG_STATUS, 32'h0000_0000, 32'h0000_00C0, "overrun cleared");
     reg_check(REG_BUILDS, 32'h0002_0003, '1, "builds completed");
