@@ -276,9 +276,9 @@ model-test:
 	@tail -n 2 $(BUILD)/model-fail-demo.log
 	@echo "prove_neglog: failed the too-small fraction as it should"
 
-# Sign-off checks of the design, the testbench and its mutants
+# Sign-off checks of the design, the testbench, its coverage and its mutants
 bench-check:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD)/signoff-bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
 
 # Equivalence of the placed netlist, with scan stitched, to the RTL
 equivalence-placed: $(BUILD)/repair/$(DESIGN).odb

@@ -60,6 +60,19 @@ and lane count and Trial placement. Every width below is given for 4 lanes.
                                        ``hdm_reset_sync``
    =====================  ===========  =======================================
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL was frozen at commit ``dcca3c4``, the last change to ``rtl/``. At
+that point the testbench covered 99.0% of the RTL's lines and 97.9% of its
+branches over its twelve runs and caught every mutant drawn, and the first
+full sign-off had been made on the routed block. The outline frozen with it
+is the one that 46% starting utilization gives for the scan netlist of that
+RTL: a die of 159.462 x 127.980 um (20,408 um2) around a core of 157.302 x
+125.820 um. From the freeze on, a change to the RTL needs a reason from a
+report, a review or a failing test, and a change asked for as an ECO is made
+by a script on the frozen design's database.
+
 Function
 --------
 
