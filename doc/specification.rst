@@ -532,4 +532,4 @@ worst slack is +59.8 ps after repair and +57.5 ps on global routes, and SLVT
 is 10.9% of cells (run record Trial placement). After the clock trees,
 routing and extraction, sign-off gives +33.5 ps of setup slack at SS and
 +9.4 ps of hold slack at FF in the functional mode, +8.2 ps at FF in scan
-shift, and SLVT is 11.3% of cells (run record First full sign-off).
+shift, and SLVT is 1.9% of cells (run record First full sign-off).

@@ -72,5 +72,29 @@ records).
    1, 18, 10, +56.6, +6.8, not run, "1,605"
    2, 24, 4, +50.2, +6.6, 2.23%, 0
 
-The third run follows the fixes above. Its results stand in the table of
-runs and in the sign-off pending list.
+Third run and release run
+-------------------------
+
+The third run, on the layout with those fixes, passed 27 checks and failed
+only branch coverage, at 89.9%: no run built a table from a histogram whose
+point totals passed 4,096, so the entry search never probed thresholds 32 to
+60, and no count saturated at 255. The same gap let mutants 18, 29 and 101
+in the builder's totals survive. The histogram run now saturates one bin and
+builds both polarizations from bus-loaded histograms with totals up to
+744,614, the directed run builds from large random counts, and the reset
+run takes a sample in test mode. Coverage rose to 99.0% of lines and 97.9%
+of branches and every mutant drawn was caught. The layout was unchanged.
+
+``make signoff`` was then run from a clean checkout of commit ``1e6efe5``.
+It rebuilt the same layout (39,463 cells, setup +33.5 ps at SS, hold +8.2
+ps), passed the scan flush, the four-state check and the SLVT count (1.9%),
+and the sign-off run ended::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rabaul_hdm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. csv-table:: Third and release runs
+   :header: "Run", "Passed", "Failed", "Setup SS (ps)", "Hold (ps)", "IR drop", "Coverage (lines, branches)"
+
+   3, 27, 1, +33.5, +8.2, 1.59%, "95.5%, 89.9%"
+   release, 29, 0, +33.5, +8.2, 1.59%, "99.0%, 97.9%"

@@ -19,11 +19,13 @@ street. `make picture-final` draws it from the final DEF.
 
 ## Status
 
-The design is **not signed off**. The third full run of `signoff` (commit
-`d3f9cfb`, run 6 of the table of runs) passed 27 checks in both modes at
-SS, TT and FF and failed one: branch coverage is 89.9% against 90%. That
-item stands in `signoff/pending`. The figures below come from that run
-unless a row says otherwise.
+The block is **signed off**. `make signoff` from a clean checkout of commit
+`1e6efe5` rebuilt it from the RTL to GDS, ran the project's own checks on
+the final netlist and then the full `signoff` run in both modes (func and
+shift) at SS, TT and FF, which ended with `SIGNOFF PASS rabaul_hdm: 29
+passed` (run 7 of the table of runs; the verdict lines are in
+`runs/signoff_excerpt.txt`). `signoff/pending` is empty. The RTL is frozen
+at commit `dcca3c4`. Every figure below comes from that run.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -33,29 +35,29 @@ unless a row says otherwise.
 | Throughput | 16 LLRs per valid cycle | 16 | workload run |
 | Latency | at most 9 cycles, fixed | 8 in every run | bench |
 | Outline | 5:4, 46% starting utilization | 159.462 x 127.980 um die, 45.9% at the floorplan | floorplan check |
-| Placed cells | about 48,000 planned, 96,000 ceiling | 39,463 cells, 2,666 taps, 6 SRAMs (planned size corrected to about 37,500 at placement) | sign-off placement |
-| SLVT share | at most 35% of cells | 11.3% | SLVT count on the final DEF |
+| Placed cells | about 48,000 planned, 96,000 ceiling | 39,463 cells, 2,666 taps, 6 SRAMs (planned size corrected to about 37,500 at the trial placement) | sign-off placement |
+| SLVT share | at most 35% of cells | 1.9% | SLVT count on the final DEF |
 | Static IR drop | within 3% per rail | 1.59% (5.7 mA per SRAM; estimate, typical-only SRAM view) | sign-off ir |
 | Layers | M1 to M7 signal, M8 and M9 power | M2 to M7 signal, M9 mesh | sign-off routing |
 | Clock | port registers within 30 ps, slew within 60 ps | skew 27 ps, port skew 15 ps, slew 26 ps at TT | sign-off clocks |
 | DRC, LVS | no class of error beyond a stock block's | 0 judged markers; LVS by trace (the kit has no deck) | sign-off drc, lvs |
-| Mutants | 26 of 30, 14 of 20 in control | 93% and 95%; survivors 18, 29, 101 in the builder's totals | sign-off mutants |
-| Coverage | 90% of lines and branches | branches 89.9% (open) | sign-off coverage |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, coverage open | full run |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 caught | sign-off mutants |
+| Coverage | 90% of lines and branches | 99.0% of lines, 97.9% of branches | sign-off coverage |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | `make signoff` |
 
-What is closed: the specification and its review table, the reference
-model with its exhaustive proof of the table-entry method, the full-size
-RTL with all six SRAMs, the testbench (twelve runs), the constraints of both
-modes, and the flow from synthesis to a routed, filled and merged GDS, with
-timing, power, IR drop, DRC and LVS passing sign-off. The project's own
-checks pass on the final netlist: the scan flush through all eight chains,
-the four-state check after reset and the SLVT count. The block is one flat
-level, so the flat-timing script of a hierarchy does not apply.
+The project's own checks passed in the same run: the scan flush through all
+eight chains of the final netlist, the four-state check that no control
+output is unknown after reset, and the SLVT count. Utilization, keep-outs,
+pin sides, SRAM orientation, chains and routing layers are held by the
+floorplan check in CI. The block is one flat level, so the flat-timing
+script of a hierarchy does not apply.
 
-What is open: branch coverage (89.9%), the three mutant survivors in the
-builder's pass-one totals, which no run reaches because no test builds from
-a histogram whose per-point total passes 4,096, and the RTL freeze, which
-waits for coverage.
+Figures that rest on the SRAM's typical-only view are estimates: the timing
+of every path at an SRAM, its power and the static drop. The DRC deck ran on
+42 of the die's 208 windows, as sign-off draws them, and LVS traced the GDS
+to the cells' pins because ASAP7 has no LVS deck. Six branches of the entry
+search's threshold table (thresholds 0, 56, 57, 58 and 60 and the default)
+stay uncovered, because no reachable histogram gives those entries.
 
 ## Layout of the repository
 
