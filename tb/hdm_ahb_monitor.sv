@@ -23,7 +23,6 @@ module hdm_ahb_monitor #(
   bit data_zero_wait = 0;
   bit data_bad_size = 0;
   logic [2:0] data_size = 3'd2;
-  bit data_waited = 0;
   int reset_edges = 0;
 
   initial begin

@@ -5,16 +5,16 @@ module rabaul_hdm_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  // Minimum reset lengths
-  localparam int RST_N_MIN_CYCLES = 16;
-  localparam int HRESETN_MIN_CYCLES = 4;
+  // Minimum reset lengths: rst_n low for 11 clk cycles, ahb_hresetn sampled low at 3 hclk edges
+  localparam int RST_N_MIN_CYCLES = 11;
+  localparam int HRESETN_MIN_CYCLES = 3;
 
   localparam real HCLK_PERIOD_NS = 2.5;
   localparam int SYNC_STAGES = 3;
   localparam int LATENCY = 8;
   localparam int LATENCY_GIVE_UP = 16;
   localparam int MAX_CAND = 9;
-  localparam int READY_LOW_LIMIT = 40;
+  localparam int READY_LOW_LIMIT = 8;
   localparam int ERROR_PRINT_LIMIT = 40;
   localparam int BUILD_TIMEOUT_CYCLES = 26000;
 
@@ -123,7 +123,7 @@ module rabaul_hdm_tb;
   int seed = 1;
   real period_ns = 0.941;
   int period_ps = 941;
-  real rst_n_min_ns = 15.056;
+  real rst_n_min_ns = 10.351;
   real clk_offset_ns = 0.0;
   real hclk_offset_ns = 0.0;
   int errors = 0;
@@ -2063,8 +2063,6 @@ module rabaul_hdm_tb;
   endtask
 
   task automatic test_reset_access();
-    logic [31:0] data;
-    logic error;
     note("load tables and keep a full stream running through a compute reset");
     load_directed_tables("reset access load");
     build_request(32'h0000_0300);
@@ -2176,8 +2174,6 @@ module rabaul_hdm_tb;
   endtask
 
   task automatic test_protocol();
-    logic [31:0] data;
-    logic error;
     note("reset values");
     check_defaults("reset value");
 
@@ -2521,7 +2517,7 @@ module rabaul_hdm_tb;
     end
 
     note("compute reset in each cycle of a transfer");
-    for (int trial = 0; trial < 16; trial++) begin
+    for (int trial = 0; trial < 20; trial++) begin
       bit write;
       logic [31:0] value;
       realtime start;
@@ -2535,7 +2531,7 @@ module rabaul_hdm_tb;
         end
         begin
           @(posedge ahb_hclk);
-          #(trial * period_ns * 0.9);
+          #(trial * period_ns * 0.8);
           rst_n_pulse((trial % 4 == 3) ? 4.0 * rst_n_min_ns : rst_n_min_ns);
         end
       join
@@ -2632,10 +2628,8 @@ module rabaul_hdm_tb;
     clk_wait(20);
     begin
       word_t word;
-      int releases;
       word = ~table_cur[0][known_addr[0][1]];
       mem_issue(0, int'(known_addr[0][1]), 1'b1, word);
-      releases = reset_releases;
       rst_n_pulse(rst_n_min_ns);
       compute_reset_settle();
       bench_defaults_after_reset();
