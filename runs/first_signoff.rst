@@ -93,8 +93,15 @@ and the sign-off run ended::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS rabaul_hdm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+The testbench was then brought to the specified minimum reset lengths (11
+compute cycles and 3 fabric edges) with a bound of 8 fabric cycles on
+HREADYOUT low, and ``make signoff`` was run again from a clean checkout of
+commit ``a5a3766``. It gave the same layout and figures and again ended
+with ``SIGNOFF PASS rabaul_hdm: 29 passed``.
+
 .. csv-table:: Third and release runs
    :header: "Run", "Passed", "Failed", "Setup SS (ps)", "Hold (ps)", "IR drop", "Coverage (lines, branches)"
 
    3, 27, 1, +33.5, +8.2, 1.59%, "95.5%, 89.9%"
-   release, 29, 0, +33.5, +8.2, 1.59%, "99.0%, 97.9%"
+   "release, 1e6efe5", 29, 0, +33.5, +8.2, 1.59%, "99.0%, 97.9%"
+   "release, a5a3766", 29, 0, +33.5, +8.2, 1.59%, "99.0%, 97.9%"

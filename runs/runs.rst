@@ -17,3 +17,4 @@ and DRC counts the markers that sign-off judges. A dash means the stage was not 
    5, 484675a, "GDS, sign-off run 2", +50.2, 0, +6.6, 0, 0, "5,528", First full sign-off
    6, d3f9cfb, "GDS, sign-off run 3", +33.5, 0, +8.2, 0, 0, "5,535", First full sign-off
    7, 1e6efe5, "make signoff, clean checkout", +33.5, 0, +8.2, 0, 0, "5,535", First full sign-off
+   8, a5a3766, "make signoff, clean checkout", +33.5, 0, +8.2, 0, 0, "5,535", First full sign-off

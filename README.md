@@ -20,10 +20,10 @@ street. `make picture-final` draws it from the final DEF.
 ## Status
 
 The block is **signed off**. `make signoff` from a clean checkout of commit
-`1e6efe5` rebuilt it from the RTL to GDS, ran the project's own checks on
+`a5a3766` rebuilt it from the RTL to GDS, ran the project's own checks on
 the final netlist and then the full `signoff` run in both modes (func and
 shift) at SS, TT and FF, which ended with `SIGNOFF PASS rabaul_hdm: 29
-passed` (run 7 of the table of runs; the verdict lines are in
+passed` (run 8 of the table of runs; the verdict lines are in
 `runs/signoff_excerpt.txt`). `signoff/pending` is empty. The RTL is frozen
 at commit `dcca3c4`. Every figure below comes from that run.
 
