@@ -85,3 +85,10 @@ min = 16
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 9
+
+# Outline frozen at RTL freeze: die 159.462 x 127.980 um, a 5:4 rectangle
+# at 46% starting utilization of the scan netlist
+[[goal]]
+figure = "die_area_um2"
+min = 20407.0
+max = 20409.0
