@@ -48,12 +48,25 @@ set_input_delay {*}$at_hclk -min 0 $bus_inputs
 set_output_delay {*}$at_hclk -max $port_budget $bus_outputs
 set_output_delay {*}$at_hclk -min 0 $bus_outputs
 
-# Every scan chain stays within one clock domain, so the only paths between
-# clk and hclk are the functional crossings, whose data inputs scan_en
-# deselects while the chains shift. They keep the functional bound of three
-# quarters of a destination period, and their hold is not checked because no
-# flop captures them in this mode.
-set_max_delay -ignore_clock_latency [expr {0.75 * $shift_period}] -from [get_clocks hclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency [expr {0.75 * $shift_period}] -from [get_clocks clk] -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+# The tester drives clk and ahb_hclk from its one clock, so both clocks
+# share a waveform and every scan path between them is timed. A chain that
+# starts on hclk passes to clk through a lockup latch that is open while
+# hclk is low, which gives that step half a period of hold margin.
+
+# Functional crossings
+# The registers that the crossing scheme names send data between the
+# domains, and scan_en deselects their capture while the chains shift. They
+# keep the functional bound of three quarters of a destination period, and
+# their hold is not checked because no flop captures them in this mode.
+set fabric_launch [get_cells {u_bridge.reg_req* u_bridge.reg_addr* u_bridge.reg_wdata* u_bridge.reg_write*}]
+set compute_launch [get_cells {u_regs.reg_ack* u_regs.reg_rdata* u_reset_sync.stage3*}]
+set_max_delay -ignore_clock_latency [expr {0.75 * $shift_period}] -from $fabric_launch -to [get_clocks clk]
+set_false_path -hold -from $fabric_launch -to [get_clocks clk]
+set_max_delay -ignore_clock_latency [expr {0.75 * $shift_period}] -from $compute_launch -to [get_clocks hclk]
+set_false_path -hold -from $compute_launch -to [get_clocks hclk]
+
+# The fabric reset is asynchronous to clk and enters it through the
+# register file's two-flop synchronizer. It keeps the functional bound
+# after its input delay, and its hold to clk is not checked.
+set_max_delay -ignore_clock_latency [expr {$port_budget + 0.75 * $shift_period}] -from [get_ports ahb_hresetn] -to [get_clocks clk]
+set_false_path -hold -from [get_ports ahb_hresetn] -to [get_clocks clk]
