@@ -241,6 +241,8 @@ module rabaul_hdm_tb;
   logic [7:0] log_dec[2][$];
   longint log_edge[2][$];
   int log_rr[2];
+  longint window_edge[2];
+  longint resume_edge[2];
 
   // Coverage of the datapath functions
   bit cover_on = 1'b0;
@@ -419,7 +421,12 @@ module rabaul_hdm_tb;
       extra_left[pol] = MAX_CAND - 1;
       extra_hist[pol] = hist_model[pol];
       extra_rr[pol] = rr_ptr[pol];
-      hist_state[pol] = HIST_UNKNOWN;
+      window_edge[pol] = s.take_edge;
+      hist_state[pol] = HIST_LOG;
+      log_addr[pol].delete();
+      log_dec[pol].delete();
+      log_edge[pol].delete();
+      log_rr[pol] = rr_ptr[pol];
       count_known[pol] = 1'b0;
     end
   endfunction
@@ -1355,6 +1362,7 @@ module rabaul_hdm_tb;
       fail($sformatf("%s: histogram %s counting resumed at edge %0d, after the build had ended by edge %0d", what,
                      pol_name(pol), log_edge[pol][start], bld_done_edge[pol]));
     end
+    resume_edge[pol] = (start < log_edge[pol].size()) ? log_edge[pol][start] : -1;
     if (start < log_edge[pol].size()) begin
       note($sformatf("histogram %s: %0d takes, counting resumed with the sample taken at edge %0d (%0d offered samples skipped during the build)",
                      pol_name(pol), total, log_edge[pol][start], start));
@@ -2329,12 +2337,31 @@ module rabaul_hdm_tb;
     build_request(32'h0000_0010, 1'b1);
     build_request(32'h0000_0002, 1'b1);
     reg_check(REG_IGNORED, 32'h0002_0002, '1, "requests while busy");
-    set_ctrl(ctrl_word(0, 0, 0, 0, 0));
+    idle_parity = 1;
     stream_start(STREAM_RATE, CONTENT_RANDOM);
     builds_finish(3, "FRESH");
     clk_wait(300);
     stream_drain();
     reg_check(REG_BUILDS, 32'h0001_0001, '1, "builds after FRESH");
+
+    // The build began two cycles after the take that filled the window, at edge 2 of that sample, and
+    // counting resumes at its cycle 16582, so the first sample counted is the first offered one whose
+    // take falls there
+    note("counting resumes at the builder's last histogram read");
+    set_ctrl(ctrl_word(0, 0, 0, 0, 0));
+    for (int pol = 0; pol < 2; pol++) begin
+      longint expected;
+      hist_infer(pol, "histogram after a window build");
+      expected = window_edge[pol] + 4 + 16582 - 2;
+      if ((expected - first_edge) % 2 != 0) expected++;
+      note($sformatf("histogram %s: first counted sample at edge %0d, the schedule gives edge %0d", pol_name(pol),
+                     resume_edge[pol], expected));
+      if (resume_edge[pol] != expected) begin
+        fail($sformatf("histogram %s: counting resumed with the sample taken at edge %0d, expected edge %0d (window filled at edge %0d)",
+                       pol_name(pol), resume_edge[pol], expected, window_edge[pol]));
+      end
+    end
+    idle_parity = -1;
 
     note("FRESH twice restarts the count; window of 512 takes");
     set_ctrl(ctrl_word(1, 1, 0, 0, 1));
@@ -2400,7 +2427,10 @@ module rabaul_hdm_tb;
     builds_finish(1, "overrun build");
     reg_check(REG_STATUS, 32'h0000_0040, 32'h0000_00C0, "overrun sticky");
     reg_read(REG_OVERRUNS, status);
-    if (status[15:0] == 0 || status[31:16] != 0) fail($sformatf("OVERRUNS 0x%08h after an overrun on X", status));
+    // One stall delays one word, and every later slot moves with it
+    if (status[15:0] == 0 || status[15:0] > 2 || status[31:16] != 0) begin
+      fail($sformatf("OVERRUNS 0x%08h after one stall of build X, expected 1 or 2 on X and 0 on Y", status));
+    end
     note($sformatf("OVERRUNS X %0d after %0d cycles without idle (%0d to %0d)", status[15:0], stall_end - stall_start, stall_start, stall_end));
     reg_write(REG_STATUS, 32'h0000_0040);
     reg_check(REG_STATUS, 32'h0000_0000, 32'h0000_00C0, "overrun cleared");
