@@ -11,7 +11,7 @@ export FLOW_HOME
 
 include tools/flow.mk
 
-.PHONY: views slvt-share-fails picture-final signoff scan-flush scan-flush-fails xcheck xcheck-netlist xcheck-fails model-test bench-check equivalence-placed all synth floorplan place repair cts cts-repair route eco finish gds timing place-report picture check check-floorplan check-floorplan-fails slvt-share ci early clean FORCE
+.PHONY: views picture-drop slvt-share-fails picture-final signoff scan-flush scan-flush-fails xcheck xcheck-netlist xcheck-fails model-test bench-check equivalence-placed all synth floorplan place repair cts cts-repair route eco finish gds timing place-report picture check check-floorplan check-floorplan-fails slvt-share ci early clean FORCE
 .DELETE_ON_ERROR:
 
 all: repair place-report picture check
@@ -33,6 +33,8 @@ define layout
 	    || { tail -n 30 $(BUILD)/$(1)/$(1).log; echo "$(1): failed, see $(BUILD)/$(1)/$(1).log"; exit 1; }
 	@grep -E '^[a-z_]+: ' $(BUILD)/$(1)/$(1).log | grep -v '^read\|^wrote' || true
 endef
+
+MODES := func shift
 
 LIBRARY := flow/settings.tcl flow/setup.tcl flow/query.tcl $(SDC) tools/flow.mk
 
@@ -146,20 +148,46 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/inputs.sha256
 	    || { tail -n 30 $(@D)/merge_gds.log; echo "gds: failed, see $(@D)/merge_gds.log"; exit 1; }
 	@grep '^merge_gds: wrote' $(@D)/merge_gds.log
 
-# Hand-off views: a timing view and SPEF for each corner, each in a session of
-# its own, and the abstract LEF and SDC with the typical one
-VIEW_CORNERS := slow fast typical
+# Hand-off views: SPEF and a timing view of each mode for each corner, each
+# in a session of its own, the SDC of each mode and the abstract with the
+# typical corner, and copies of the final GDS and netlist
+VIEW_DIR := $(BUILD)/views
+VIEW_CORNERS := slow:SS typical:TT fast:FF
+VIEW_TAGS := SS TT FF
+VIEW_FILES := $(VIEW_DIR)/$(DESIGN).gds $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN).lef \
+    $(foreach mode,$(MODES),$(VIEW_DIR)/$(DESIGN)_$(mode).sdc) \
+    $(foreach tag,$(VIEW_TAGS),$(VIEW_DIR)/$(DESIGN)_$(tag).spef) \
+    $(foreach mode,$(MODES),$(foreach tag,$(VIEW_TAGS),$(VIEW_DIR)/$(DESIGN)_$(mode)_$(tag).lib))
 
-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib)
+views: $(foreach mode,$(MODES),$(foreach tag,$(VIEW_TAGS),$(VIEW_DIR)/$(DESIGN)_$(mode)_$(tag).lib)) \
+    $(VIEW_DIR)/$(DESIGN).gds $(VIEW_DIR)/$(DESIGN).v
+	@for file in $(VIEW_FILES); do test -s $$file || { echo "views: $$file is missing"; exit 1; }; done
+	@echo "views: $(words $(VIEW_FILES)) views in $(VIEW_DIR)"
 
-$(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/finish/$(DESIGN).odb $(LIBRARY) flow/corners.tcl flow/views.tcl
+$(VIEW_DIR)/$(DESIGN).gds $(VIEW_DIR)/$(DESIGN).v: $(VIEW_DIR)/%: $(BUILD)/final/%
 	@mkdir -p $(@D)
-	@FLOW_CORNER=$* FLOW_INPUT=$< FLOW_SDC=$(SDC) FLOW_STAGE_DIR=$(@D) \
-	    $(LAYOUT) flow/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -n 30 $(@D)/views_$*.log; exit 1; }
-	@grep '^views: ' $(@D)/views_$*.log
+	@cp $< $@
+	@echo "views: wrote $@"
+
+# Run the view script for one corner and mode
+define view
+	@mkdir -p $(@D)
+	@FLOW_CORNER=$(1) FLOW_MODE=$(2) FLOW_INPUT=$(BUILD)/finish/$(DESIGN).odb FLOW_SDC=constraints/$(2).sdc \
+	    FLOW_STAGE_DIR=$(@D) $(LAYOUT) flow/views.tcl > $(@D)/views_$(2)_$(3).log 2>&1 \
+	    || { tail -n 30 $(@D)/views_$(2)_$(3).log; echo "views: failed, see $(@D)/views_$(2)_$(3).log"; exit 1; }
+	@grep '^views: ' $(@D)/views_$(2)_$(3).log
+endef
+
+define view_rules
+$(VIEW_DIR)/$(DESIGN)_func_$(2).lib $(VIEW_DIR)/$(DESIGN)_$(2).spef &: $(BUILD)/finish/$(DESIGN).odb $(LIBRARY) flow/corners.tcl flow/views.tcl
+	$$(call view,$(1),func,$(2))
+
+$(VIEW_DIR)/$(DESIGN)_shift_$(2).lib: $(VIEW_DIR)/$(DESIGN)_$(2).spef $(BUILD)/finish/$(DESIGN).odb $(LIBRARY) constraints/shift.sdc flow/corners.tcl flow/views.tcl
+	$$(call view,$(1),shift,$(2))
+endef
+$(foreach pair,$(VIEW_CORNERS),$(eval $(call view_rules,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
 
 # Timing of the final layout on extracted wires, each mode and corner in a session of its own
-MODES := func shift
 CORNERS := slow fast typical
 
 timing: $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(BUILD)/timing/$(mode)_$(corner).log))
@@ -178,6 +206,12 @@ picture-final: $(BUILD)/final/$(DESIGN).gds scripts/draw_layout.py
 	$(PYTHON) scripts/draw_layout.py $(BUILD)/final/$(DESIGN).def $(BUILD)/pictures/routed.png \
 	    $(foreach unit,$(HIGHLIGHTS),--highlight '$(unit)')
 	convert $(BUILD)/pictures/routed.png -resize 640x -colors 64 PNG8:doc/images/routed.png
+
+# Map of the sign-off static drop, with the current per power stack
+picture-drop: scripts/drop_map.py
+	@mkdir -p $(BUILD)/pictures
+	$(PYTHON) scripts/drop_map.py $(BUILD)/signoff/$(DESIGN)/ir $(BUILD)/final/$(DESIGN).def --png $(BUILD)/pictures/ir_drop.png
+	convert $(BUILD)/pictures/ir_drop.png -resize 800x -colors 64 PNG8:doc/images/ir_drop.png
 
 # Full sign-off of the final layout, with the project's own checks first
 signoff: gds views timing
