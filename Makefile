@@ -200,12 +200,14 @@ $(BUILD)/timing/%.log: $(BUILD)/finish/$(DESIGN).odb $(LIBRARY) constraints/shif
 	@mv $@.new $@
 	@grep '^corner_report: ' $@ | sed -n '1,3p' | sed 's/^corner_report/$*/'
 
-# Picture of the routed block, and the small copy that the README shows
-picture-final: $(BUILD)/final/$(DESIGN).gds scripts/draw_layout.py
+# Picture of the routed block, and the small copy that the README shows: the
+# floorplan with its SRAM outlines and units beside the routing
+picture-final: $(BUILD)/final/$(DESIGN).gds scripts/draw_layout.py scripts/draw_floorplan.py
 	@mkdir -p $(BUILD)/pictures
-	$(PYTHON) scripts/draw_layout.py $(BUILD)/final/$(DESIGN).def $(BUILD)/pictures/routed.png \
-	    $(foreach unit,$(HIGHLIGHTS),--highlight '$(unit)')
-	convert $(BUILD)/pictures/routed.png -resize 640x -colors 64 PNG8:doc/images/routed.png
+	$(PYTHON) scripts/draw_layout.py $(BUILD)/final/$(DESIGN).def $(BUILD)/pictures/routed.png --width 640
+	$(PYTHON) scripts/draw_floorplan.py $(BUILD)/final/$(DESIGN).def $(BUILD)/pictures/floorplan.png
+	convert $(BUILD)/pictures/floorplan.png \( $(BUILD)/pictures/routed.png -resize x512 \) -background white \
+	    -splice 8x0 +append +repage -resize 880x -colors 96 PNG8:doc/images/layout.png
 
 # Map of the sign-off static drop, with the current per power stack
 picture-drop: scripts/drop_map.py

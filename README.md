@@ -10,7 +10,7 @@ histogram, and a table builder smooths it and writes exact -log tables back
 into the lane memories on idle cycles. Configuration sits behind 32-bit
 AHB-Lite on its own 400 MHz clock.
 
-![Routed layout, one colour a unit](doc/images/routed.png)
+![Floorplan, one colour a unit, beside the routed layout](doc/images/layout.png)
 
 The picture shows the routed block (die 159.462 x 127.980 um): the six
 SRAMs in one row with their pins on the three streets, the lanes at their
