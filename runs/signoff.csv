@@ -1,17 +1,17 @@
 name,figure,value
-rabaul_hdm,bench_cycles,25303
+rabaul_hdm,bench_cycles,25306
 rabaul_hdm,bench_latency_cycles,8
 rabaul_hdm,bench_llrs_per_cycle,16
-rabaul_hdm,cell_area_um2,5535.05
+rabaul_hdm,cell_area_um2,5535.17
 rabaul_hdm,core_area_um2,19791.7
 rabaul_hdm,die_area_um2,20407.9
-rabaul_hdm,excepted_endpoints,1089
-rabaul_hdm,exceptions,15
-rabaul_hdm,hold_slack_ns,0.008169
-rabaul_hdm,max_delays_ns,12.257
+rabaul_hdm,excepted_endpoints,1083
+rabaul_hdm,exceptions,17
+rabaul_hdm,hold_slack_ns,0.009371
+rabaul_hdm,max_delays_ns,23.757
 rabaul_hdm,period_ns,0.941
-rabaul_hdm,power_mw,54.7302
+rabaul_hdm,power_mw,54.7851
 rabaul_hdm,setup_slack_ns,0.033478
 rabaul_hdm,synth_cells,36250
 rabaul_hdm,timed_endpoints,22851
-rabaul_hdm,wire_length_um,318550
+rabaul_hdm,wire_length_um,318551
