@@ -254,92 +254,158 @@ Requests that meet
 ------------------
 
 Where two requests can meet on one register, memory or unit, the outcome is as
-follows. The edge at which a bus write lands is not aligned to the stream, so
-the order between a register write and a given sample is free.
+follows. Bus transfers are served one at a time and in order, so two register
+accesses never meet, and a histogram command is served before the next
+transfer can land. The edge at which a bus write lands is not aligned to the
+stream, so the order between a register write and a given sample is free.
+
+The Test column names the testbench run (its ``+test`` name) and the check in
+it that covers the row. Most rows marked not covered need a bus write to land
+in one given cycle of the stream, which a testbench cannot arrange from the
+bus.
 
 .. table:: Outcomes
 
-   +----------------------------+------------------------------------------------+
-   | Requests                   | Outcome                                        |
-   +============================+================================================+
-   | table command, build of    | The command is refused if the build runs when  |
-   | that polarization          | ``MEM_CMD`` is written or starts before the    |
-   |                            | command is served. A command served before the |
-   |                            | build starts lands first, and the build later  |
-   |                            | overwrites the word.                           |
-   +----------------------------+------------------------------------------------+
-   | table command, build of    | Both are served, in the same idle cycle if it  |
-   | the other polarization     | falls so.                                      |
-   +----------------------------+------------------------------------------------+
-   | histogram command,         | Refused while ``COUNT`` is set or a take is in |
-   | counting                   | progress. Counting cannot start before         |
-   |                            | service, because setting ``COUNT`` takes       |
-   |                            | another bus transfer.                          |
-   +----------------------------+------------------------------------------------+
-   | histogram command, build   | Refused for the whole build, from its start to |
-   | of that polarization       | its last table write, and not only while it    |
-   |                            | reads the histogram. A build cannot start      |
-   |                            | before service, because nothing is counted     |
-   |                            | while ``COUNT`` is 0.                          |
-   +----------------------------+------------------------------------------------+
-   | build, counting            | A take in progress finishes its write-back     |
-   |                            | before the builder's first histogram read.     |
-   |                            | Samples offered while the builder reads are    |
-   |                            | not counted.                                   |
-   +----------------------------+------------------------------------------------+
-   | ``FRESH`` or ``NOW``       | No effect, and ``IGNORED`` counts one for each |
-   | during a build             | such ``BUILD`` write.                          |
-   +----------------------------+------------------------------------------------+
-   | window reached with        | Nothing starts when the running build ends.    |
-   | ``AUTO`` during a build    | The count holds while the builder reads and is |
-   |                            | cleared at its last histogram read, so the     |
-   |                            | next automatic build waits for a new window.   |
-   |                            | Nothing is counted as ignored.                 |
-   +----------------------------+------------------------------------------------+
-   | ``FRESH`` in the cycle the | ``FRESH`` wins. The histogram and the count    |
-   | count reaches the window   | are cleared and the window restarts, and no    |
-   |                            | build starts.                                  |
-   +----------------------------+------------------------------------------------+
-   | ``FRESH`` while armed      | The histogram and the count are cleared again  |
-   |                            | and the window restarts.                       |
-   +----------------------------+------------------------------------------------+
-   | ``NOW`` while armed        | The build starts at once and ``ARMED`` clears. |
-   +----------------------------+------------------------------------------------+
-   | ``FRESH`` and ``NOW`` in   | ``NOW`` wins, and the build starts at once     |
-   | one write                  | without clearing, and nothing is counted as    |
-   |                            | ignored. During a build such a write counts    |
-   |                            | one in ``IGNORED``.                            |
-   +----------------------------+------------------------------------------------+
-   | ``VALID`` and ``INVALID``  | The table-valid bit is cleared. ``INVALID``    |
-   | in one write               | also wins in the cycle of a build's last word. |
-   +----------------------------+------------------------------------------------+
-   | ``VALID`` or ``INVALID``   | Takes effect at once. The build still sets the |
-   | during a build             | bit with its last word.                        |
-   +----------------------------+------------------------------------------------+
-   | ``CFG`` write while        | A sample uses the gain in force when it is     |
-   | samples stream             | quantized (before edge 1), the table-valid bit |
-   |                            | in force at its SRAM read (edge 2) and the     |
-   |                            | shift in force at its LLR register (edge 7). A |
-   |                            | sample in flight can combine an old gain with  |
-   |                            | a new shift.                                   |
-   +----------------------------+------------------------------------------------+
-   | ``CTRL`` write while       | ``COUNT`` acts at the next take cycle.         |
-   | samples stream             | ``AUTO`` and ``WINDOW`` act at the next        |
-   |                            | comparison, so lowering ``WINDOW`` below the   |
-   |                            | count starts an automatic or armed build at    |
-   |                            | once.                                          |
-   +----------------------------+------------------------------------------------+
-   | ``MEM_ADDR`` or            | The command keeps the values it copied when it |
-   | ``MEM_DATA`` write during  | started. A read's completion loads             |
-   | a command                  | ``MEM_DATA``, but a bus write to the same      |
-   |                            | register in the same cycle wins.               |
-   +----------------------------+------------------------------------------------+
-   | overrun clear and a new    | The flag stays set.                            |
-   | overrun in one cycle       |                                                |
-   +----------------------------+------------------------------------------------+
-   | reset during a bus         | See Resets.                                    |
-   | transfer                   |                                                |
-   +----------------------------+------------------------------------------------+
+   +----------------------------+--------------------------------------------------+--------------------------------------+
+   | Requests                   | Outcome                                          | Test                                 |
+   +============================+==================================================+======================================+
+   | table command, stream      | The command waits with ``MEM_BUSY`` at 1 for an  | build_requests: a table write waits  |
+   |                            | idle cycle, because lane reads take every valid  | for an idle cycle                    |
+   |                            | cycle.                                           |                                      |
+   +----------------------------+--------------------------------------------------+--------------------------------------+
+   | ``MEM_CMD`` write while a  | The write is ignored, and the waiting command is | build_requests: a second command is  |
+   | command waits              | served as it was started.                        | ignored while the first waits        |
+   +----------------------------+--------------------------------------------------+--------------------------------------+
+   | ``MEM_ADDR`` or            | The command keeps the values it copied when it   | build_requests: ``MEM_ADDR`` and     |
+   | ``MEM_DATA`` write during  | started. A read's completion loads ``MEM_DATA``, | ``MEM_DATA0`` written while a table  |
+   | a command                  | but a bus write to the same register in the same | write waits. The completion in the   |
+   |                            | cycle wins.                                      | cycle of a bus write is not covered. |
+   +----------------------------+--------------------------------------------------+--------------------------------------+
+   | table command, build of    | The command is refused if the build runs when    | idle_phase: table commands during a  |
+   | that polarization          | ``MEM_CMD`` is written or starts before the      | build are refused, and a word        |
+   |                            | command is served. A command served before the   | written before the builds reads back |
+   |                            | build starts lands first, and the build later    | as built. build_requests: a pending  |
+   |                            | overwrites the word.                             | table command is refused when its    |
+   |                            |                                                  | builder starts.                      |
+   +----------------------------+--------------------------------------------------+--------------------------------------+
+   | table command, build of    | Both are served, in the same idle cycle if it    | build_requests: table Y read and     |
+   | the other polarization     | falls so.                                        | written during build X               |
+   +----------------------------+--------------------------------------------------+--------------------------------------+
+   | histogram command,         | Refused while ``COUNT`` is set or a take is in   | idle_phase: histogram commands while |
+   | counting                   | progress. Counting cannot start before service,  | counting are refused                 |
+   |                            | because setting ``COUNT`` takes another bus      |                                      |
+   |                            | transfer.                                        |                                      |
+   +----------------------------+--------------------------------------------------+--------------------------------------+
+   | histogram command, build   | Refused for the whole build, from its start to   | idle_phase: histogram commands       |
+   | of that polarization       | its last table write, and not only while it      | during a build and late in it are    |
+   |                            | reads the histogram. A build cannot start before | refused. build_requests: histogram X |
+   |                            | service, because nothing is counted while        | during build X.                      |
+   |                            | ``COUNT`` is 0.                                  |                                      |
+   +----------------------------+--------------------------------------------------+--------------------------------------+
+   | histogram command, build   | Served, because each builder reads only its own  | build_requests: histogram Y read     |
+   | of the other polarization  | histogram.                                       | during build X                       |
+   +----------------------------+--------------------------------------------------+--------------------------------------+
+   | ``STATUS`` or ``BUILDS``   | A read returns the register as it stood at one   | histogram: ``STATUS`` and ``BUILDS`` |
+   | read while a build ends    | edge of ``clk``. ``BUSY`` falls and              | read back to back while both builds  |
+   |                            | ``TABLE_VALID`` rises at the same edge, and      | end                                  |
+   |                            | ``BUILDS`` counts the build one cycle later. A   |                                      |
+   |                            | read of ``BUILDS`` that follows a read of        |                                      |
+   |                            | ``STATUS`` with ``BUSY`` at 0 therefore includes |                                      |
+   |                            | the build.                                       |                                      |
+   +----------------------------+--------------------------------------------------+--------------------------------------+
+   | ``VALID`` or ``INVALID``   | Takes effect at once. The build still sets the   | protocol: ``VALID_X`` and            |
+   | during a build             | bit with its last word.                          | ``INVALID_X`` during build X, table  |
+   |                            |                                                  | valid after it                       |
+   +----------------------------+--------------------------------------------------+--------------------------------------+
+   | ``VALID`` and ``INVALID``  | The table-valid bit is cleared. ``INVALID`` also | directed: ``VALID_Y`` with           |
+   | in one write               | wins in the cycle of a build's last word.        | ``INVALID_Y``. The cycle of a last   |
+   |                            |                                                  | word is not covered.                 |
+   +----------------------------+--------------------------------------------------+--------------------------------------+
+   | ``FRESH`` or ``NOW``       | No effect, and ``IGNORED`` counts one for each   | build_requests: requests while busy  |
+   | during a build             | such ``BUILD`` write.                            |                                      |
+   +----------------------------+--------------------------------------------------+--------------------------------------+
+   | ``FRESH`` and ``NOW`` in   | ``NOW`` wins, and the build starts at once       | build_requests: ``FRESH`` with       |
+   | one write                  | without clearing, and nothing is counted as      | ``NOW`` while idle, and both bits of |
+   |                            | ignored. During a build such a write counts one  | both polarizations in one write      |
+   |                            | in ``IGNORED``.                                  | while busy                           |
+   +----------------------------+--------------------------------------------------+--------------------------------------+
+   | ``FRESH`` while armed      | The histogram and the count are cleared again    | build_requests: ``FRESH`` twice      |
+   |                            | and the window restarts.                         | restarts the count                   |
+   +----------------------------+--------------------------------------------------+--------------------------------------+
+   | ``NOW`` while armed        | The build starts at once and ``ARMED`` clears.   | build_requests: ``NOW`` while armed  |
+   +----------------------------+--------------------------------------------------+--------------------------------------+
+   | ``FRESH`` in the cycle the | ``FRESH`` wins. The histogram and the count are  | not covered                          |
+   | count reaches the window   | cleared and the window restarts, and no build    |                                      |
+   |                            | starts.                                          |                                      |
+   +----------------------------+--------------------------------------------------+--------------------------------------+
+   | ``CTRL`` write while       | ``COUNT`` acts at the next take cycle. ``AUTO``  | build_requests: ``WINDOW`` lowered   |
+   | samples stream             | and ``WINDOW`` act at the next comparison, so    | below the count of armed builders,   |
+   |                            | lowering ``WINDOW`` below the count starts an    | with the stream stopped. A write     |
+   |                            | automatic or armed build at once.                | during the stream is not covered.    |
+   +----------------------------+--------------------------------------------------+--------------------------------------+
+   | ``CFG`` write while        | A sample uses the gain in force when it is       | not covered                          |
+   | samples stream             | quantized (before edge 1), the table-valid bit   |                                      |
+   |                            | in force at its SRAM read (edge 2) and the shift |                                      |
+   |                            | in force at its LLR register (edge 7). A sample  |                                      |
+   |                            | in flight can combine an old gain with a new     |                                      |
+   |                            | shift.                                           |                                      |
+   +----------------------------+--------------------------------------------------+--------------------------------------+
+   | overrun clear and a new    | The flag stays set.                              | not covered                          |
+   | overrun in one cycle       |                                                  |                                      |
+   +----------------------------+--------------------------------------------------+--------------------------------------+
+   | build, counting            | A take in progress finishes its write-back       | histogram: counting through a build, |
+   |                            | before the builder's first histogram read.       | histogram read back after it.        |
+   |                            | Samples offered while the builder reads are not  | build_requests: counting resumes at  |
+   |                            | counted.                                         | the builder's last histogram read.   |
+   +----------------------------+--------------------------------------------------+--------------------------------------+
+   | window reached with        | The running build is not started again. The      | histogram: ``AUTO`` set through      |
+   | ``AUTO`` during a build    | count holds while the builder reads and is       | builds started by ``NOW`` over more  |
+   |                            | cleared at its last histogram read, so the next  | than a window. A new window counted  |
+   |                            | automatic build needs a new window. A new window | while the last words wait is not     |
+   |                            | can only be counted while the last words wait    | covered.                             |
+   |                            | for idle cycles, and that build then starts as   |                                      |
+   |                            | soon as ``BUSY`` falls, which leaves ``BUSY``    |                                      |
+   |                            | low for one cycle. Nothing is counted as         |                                      |
+   |                            | ignored.                                         |                                      |
+   +----------------------------+--------------------------------------------------+--------------------------------------+
+   | build, samples of that     | Samples never wait. A table write waits for an   | workload, first_build: LLRs checked  |
+   | polarization               | idle cycle, and a sample reads the word as it    | against the partly written tables.   |
+   |                            | stands, old or new. A slot that passes without   | build_requests: overrun when the     |
+   |                            | an idle cycle sets ``OVERRUN`` and adds one to   | stream stalls.                       |
+   |                            | ``OVERRUNS``.                                    |                                      |
+   +----------------------------+--------------------------------------------------+--------------------------------------+
+   | builds of X and Y at once  | Each builder reads its own histogram and writes  | idle_phase: builds of both at once   |
+   |                            | its own two lane tables, so both write in the    | from counted histograms              |
+   |                            | same idle cycle and neither waits for the other. |                                      |
+   |                            | ``WINDOW`` is shared.                            |                                      |
+   +----------------------------+--------------------------------------------------+--------------------------------------+
+   | builds of X and Y ending   | Builds started by one ``BUILD`` write keep one   | histogram: one stall of both builds, |
+   | in one cycle               | schedule and end in one cycle. Each polarization | ``BUILDS``, ``OVERRUNS`` and         |
+   |                            | has its own fields in ``BUILDS``, ``IGNORED``    | ``STATUS`` after them                |
+   |                            | and ``OVERRUNS`` and its own ``STATUS`` bits, so |                                      |
+   |                            | both count, a stall sets both overrun flags, and |                                      |
+   |                            | one ``STATUS`` write can clear both.             |                                      |
+   +----------------------------+--------------------------------------------------+--------------------------------------+
+   | ``rst_n`` during a bus     | The transfer ends with ERROR unless it was       | resets: compute reset in each cycle  |
+   | transfer                   | served before the bridge saw the reset. A write  | of a transfer. reset_access: reads   |
+   |                            | served first is then undone by the reset.        | and writes through a compute reset.  |
+   +----------------------------+--------------------------------------------------+--------------------------------------+
+   | ``ahb_hresetn`` during a   | The transfer gets no response. A write that has  | resets: fabric reset in each cycle   |
+   | bus transfer               | not passed its first data cycle is dropped, and  | of a write. reset_access: a transfer |
+   |                            | a later one takes effect whole or not at all.    | presented during ``ahb_hresetn``.    |
+   +----------------------------+--------------------------------------------------+--------------------------------------+
+   | ``rst_n`` during a table   | The command is dropped and the word keeps its    | resets: a compute reset drops a      |
+   | command                    | contents. ``STATUS`` reads 0 after the reset.    | pending table command                |
+   +----------------------------+--------------------------------------------------+--------------------------------------+
+   | ``ahb_hresetn`` during a   | The command carries on and is served at the next | resets: table command pending after  |
+   | table command              | idle cycle.                                      | a fabric reset                       |
+   +----------------------------+--------------------------------------------------+--------------------------------------+
+   | ``rst_n`` during a build   | The build stops, an armed builder disarms and    | resets: a compute reset disarms and  |
+   |                            | the table-valid bit clears.                      | stops a build                        |
+   +----------------------------+--------------------------------------------------+--------------------------------------+
+   | ``ahb_hresetn`` during a   | The build carries on and is counted in           | resets: a build carries on through   |
+   | build                      | ``BUILDS``.                                      | fabric resets                        |
+   +----------------------------+--------------------------------------------------+--------------------------------------+
 
 Resets
 ------

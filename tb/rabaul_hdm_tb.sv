@@ -1259,19 +1259,22 @@ module rabaul_hdm_tb;
     end
   endtask
 
+  // Start a build at once from the histogram as the bench holds it
+  function automatic void build_now(int pol);
+    build_begin(pol);
+    armed_eff[pol] = 1'b0;
+    hist_state[pol] = HIST_LOG;
+    log_addr[pol].delete();
+    log_dec[pol].delete();
+    log_edge[pol].delete();
+    log_rr[pol] = rr_ptr[pol];
+    count_known[pol] = 1'b0;
+  endfunction
+
   // Issue BUILD bits; NOW requests take their histogram snapshot here
   task automatic build_request(logic [31:0] bits, bit ignored = 1'b0);
     for (int pol = 0; pol < 2 && !ignored; pol++) begin
-      if (bits[BUILD_NOW + pol]) begin
-        build_begin(pol);
-        armed_eff[pol] = 1'b0;
-        hist_state[pol] = HIST_LOG;
-        log_addr[pol].delete();
-        log_dec[pol].delete();
-        log_edge[pol].delete();
-        log_rr[pol] = rr_ptr[pol];
-        count_known[pol] = 1'b0;
-      end
+      if (bits[BUILD_NOW + pol]) build_now(pol);
       if (bits[BUILD_FRESH + pol] && !bits[BUILD_NOW + pol]) begin
         for (int w = 0; w < WORDS; w++) hist_model[pol][w] = '0;
         hist_state[pol] = HIST_EXACT;
@@ -1320,6 +1323,51 @@ module rabaul_hdm_tb;
     status_wait(busy_mask, 32'd0, BUILD_TIMEOUT_CYCLES, {what, ": builds finish"}, status);
     for (int pol = 0; pol < 2; pol++) if (pol_mask[pol]) build_seen_done(pol);
     note("build finished");
+  endtask
+
+  // Read STATUS and BUILDS back to back until both builds end. Both must have been started by one write
+  // over invalid tables.
+  task automatic builds_end_reads(logic [31:0] builds_before, string what);
+    logic [31:0] builds_after;
+    logic [31:0] builds_last;
+    int pairs;
+    builds_after = builds_before + 32'h0001_0001;
+    builds_last = builds_before;
+    pairs = 0;
+    forever begin
+      logic [31:0] status;
+      logic [31:0] builds;
+      seq_set(0, 1'b1, 2'b10, 1'b0, 3'd2, REG_STATUS, '0);
+      seq_set(1, 1'b1, 2'b10, 1'b0, 3'd2, REG_BUILDS, '0);
+      ahb_run(2);
+      pairs++;
+      status = seq_rdata[0];
+      builds = seq_rdata[1];
+      if (seq_aborted || seq_error[0] || seq_error[1]) begin
+        fail($sformatf("%s: STATUS or BUILDS read ended with ERROR", what));
+        return;
+      end
+      if (status[ST_BUSY] != status[ST_BUSY + 1]) fail($sformatf("%s: builds started together do not end together, STATUS 0x%08h", what, status));
+      for (int pol = 0; pol < 2; pol++) begin
+        if (status[ST_TABLE_VALID + pol] == status[ST_BUSY + pol]) begin
+          fail($sformatf("%s: STATUS 0x%08h shows table %s valid while busy or invalid once idle", what, status, pol_name(pol)));
+        end
+      end
+      if (status[ST_BUSY +: 2] != 2'b00 && builds_last != builds_before) begin
+        fail($sformatf("%s: BUILDS read 0x%08h before STATUS 0x%08h that still shows the builds running", what, builds_last, status));
+      end
+      if (status[ST_BUSY +: 2] == 2'b00) begin
+        if (builds != builds_after) fail($sformatf("%s: BUILDS 0x%08h after STATUS showed the builds ended, expected 0x%08h", what, builds, builds_after));
+        note($sformatf("builds seen ending after %0d pairs of reads", pairs));
+        return;
+      end
+      if (builds != builds_before && builds != builds_after) fail($sformatf("%s: BUILDS 0x%08h during the builds", what, builds));
+      builds_last = builds;
+      if (pairs > 2000) begin
+        fail($sformatf("%s: builds did not end", what));
+        return;
+      end
+    end
   endtask
 
   // Read the whole histogram of a polarization back and explain it by the takes logged since a build began
@@ -1793,6 +1841,7 @@ module rabaul_hdm_tb;
     logic [31:0] status;
     word_t unused;
     int outcome;
+    int written[LANES];
     set_cfg(0, 20 + test_random(40), 1);
     set_cfg(1, 20 + test_random(40), 0);
     for (int phase = 0; phase < 2; phase++) begin
@@ -1812,6 +1861,7 @@ module rabaul_hdm_tb;
         word = test_random(WORDS);
         if (phase == 0) begin
           mem_command(lane, word, 1'b1, {4{test_word()}}, MEM_SERVED, "table write between builds", unused, outcome);
+          written[lane] = word;
         end
         table_readback(lane, word, MEM_SERVED, "table read between builds");
       end
@@ -1853,6 +1903,9 @@ module rabaul_hdm_tb;
       note("memory commands after the builds");
       clk_wait(200);
       for (int lane = 0; lane < LANES; lane++) table_readback(lane, test_random(WORDS), MEM_SERVED, "table read after a build");
+      if (phase == 0) begin
+        for (int lane = 0; lane < LANES; lane++) table_readback(lane, written[lane], MEM_SERVED, "bus word overwritten by the build");
+      end
       for (int pol = 0; pol < 2; pol++) begin
         for (int w = 0; w < WORDS; w++) hist_model[pol][w] = '0;
         hist_state[pol] = HIST_EXACT;
@@ -2042,12 +2095,37 @@ module rabaul_hdm_tb;
     stream_drain();
     build_request(32'h0000_0030);
     builds_follow(3, "histogram");
+
+    // More than a window was counted before NOW, so AUTO would start a build at the end if the
+    // last histogram read did not clear the count
+    set_ctrl(ctrl_word(1, 1, 1, 1, 0));
     idle_parity = 1;
     stream_start(STREAM_RATE, CONTENT_RANDOM);
+    clk_wait(2000);
+
+    note("stall both builds at once");
+    stream_start(STREAM_FULL, CONTENT_RANDOM);
+    clk_wait(200);
+    stream_start(STREAM_RATE, CONTENT_RANDOM);
+
+    note("read STATUS and BUILDS back to back while both builds end");
+    builds_end_reads(32'd0, "histogram");
     builds_finish(3, "histogram");
     clk_wait(100);
     stream_drain();
     set_ctrl(ctrl_word(0, 0, 0, 0, 0));
+    reg_check(REG_STATUS, 32'h0000_00C3, 32'h0000_00FF, "both stalled, no build after AUTO");
+    reg_check(REG_BUILDS, 32'h0001_0001, '1, "builds with AUTO set");
+    reg_check(REG_IGNORED, 32'd0, '1, "window held during the builds with AUTO set");
+    begin
+      logic [31:0] overruns;
+      reg_read(REG_OVERRUNS, overruns);
+      if (overruns[15:0] != overruns[31:16] || overruns[15:0] == 0 || overruns[15:0] > 2) begin
+        fail($sformatf("OVERRUNS 0x%08h after one stall of both builds, expected 1 or 2 on each and equal", overruns));
+      end
+    end
+    reg_write(REG_STATUS, 32'h0000_00C0);
+    reg_check(REG_STATUS, 32'h0000_0003, 32'h0000_00FF, "both overrun flags cleared in one write");
     for (int pol = 0; pol < 2; pol++) hist_infer(pol, "histogram after a build");
 
     note("a bus write marks its bin written");
@@ -2253,6 +2331,12 @@ module rabaul_hdm_tb;
     builds_follow(1, "single build request");
     reg_check(REG_IGNORED, 32'd0, '1, "build request held through another slave's wait states");
 
+    note("VALID and INVALID act at once during a build");
+    build_request(32'h0000_0100);
+    reg_check(REG_STATUS, 32'h0000_0005, 32'h0000_0005, "VALID_X during build X");
+    build_request(32'h0000_1000);
+    reg_check(REG_STATUS, 32'h0000_0004, 32'h0000_0005, "INVALID_X during build X");
+
     note("unmapped addresses read 0, writes ignored; read-only registers ignore writes");
     for (int i = 0; i < 6; i++) begin
       logic [11:0] addr;
@@ -2337,6 +2421,8 @@ module rabaul_hdm_tb;
     build_request(32'h0000_0010, 1'b1);
     build_request(32'h0000_0002, 1'b1);
     reg_check(REG_IGNORED, 32'h0002_0002, '1, "requests while busy");
+    build_request(32'h0000_0033, 1'b1);
+    reg_check(REG_IGNORED, 32'h0003_0003, '1, "FRESH and NOW of both in one write while busy");
     idle_parity = 1;
     stream_start(STREAM_RATE, CONTENT_RANDOM);
     builds_finish(3, "FRESH");
@@ -2386,6 +2472,25 @@ module rabaul_hdm_tb;
     builds_finish(3, "FRESH window 512");
     clk_wait(300);
     stream_drain();
+
+    note("lowering WINDOW below the count starts the armed builds at once");
+    set_ctrl(ctrl_word(1, 1, 0, 0, 1));
+    build_request(32'h0000_0003);
+    take_limit = 300;
+    take_limit_pol = 0;
+    stream_start(STREAM_RATE, CONTENT_RANDOM);
+    while (stream_mode != STREAM_OFF) clk_wait(8);
+    stream_drain();
+    reg_check(REG_STATUS, 32'h0000_0030, 32'h0000_003C, "armed, not busy, after 300 takes of 512");
+    for (int pol = 0; pol < 2; pol++) build_now(pol);
+    set_ctrl(ctrl_word(0, 0, 0, 0, 0));
+    reg_check(REG_STATUS, 32'h0000_000C, 32'h0000_003C, "busy and disarmed after WINDOW fell to 256");
+    builds_follow(3, "WINDOW lowered");
+    stream_start(STREAM_RATE, CONTENT_RANDOM);
+    builds_finish(3, "WINDOW lowered");
+    clk_wait(300);
+    stream_drain();
+    reg_check(REG_BUILDS, 32'h0003_0003, '1, "builds after WINDOW was lowered");
     for (int pol = 0; pol < 2; pol++) begin
       for (int w = 0; w < WORDS; w++) hist_model[pol][w] = '0;
       hist_state[pol] = HIST_EXACT;
@@ -2421,6 +2526,15 @@ module rabaul_hdm_tb;
     stall_end = cycle;
     idle_parity = -1;
     mem_command(2, 9, 1'b0, '0, MEM_SERVED, "table Y during build X", unused, outcome);
+
+    // Lower every entry by one, which leaves the LLRs of the word unchanged while the stream reads it
+    if (bld_active[1]) build_resolve(1, "table Y before a write during build X");
+    begin
+      word_t word;
+      for (int p = 0; p < 16; p++) word[8*p +: 8] = unused[8*p +: 8] - 8'd1;
+      mem_command(2, 9, 1'b1, word, MEM_SERVED, "table Y write during build X", unused, outcome);
+      table_readback(2, 9, MEM_SERVED, "table Y word written during build X");
+    end
     hist_readback(1, 9, "histogram Y during build X");
     mem_command(TARGET_HIST, 9, 1'b0, '0, MEM_REFUSED, "histogram X during build X", unused, outcome);
     mem_command(0, 9, 1'b0, '0, MEM_REFUSED, "table X during build X", unused, outcome);
@@ -2434,7 +2548,7 @@ module rabaul_hdm_tb;
     note($sformatf("OVERRUNS X %0d after %0d cycles without idle (%0d to %0d)", status[15:0], stall_end - stall_start, stall_start, stall_end));
     reg_write(REG_STATUS, 32'h0000_0040);
     reg_check(REG_STATUS, 32'h0000_0000, 32'h0000_00C0, "overrun cleared");
-    reg_check(REG_BUILDS, 32'h0002_0003, '1, "builds completed");
+    reg_check(REG_BUILDS, 32'h0003_0004, '1, "builds completed");
     clk_wait(300);
     stream_drain();
 
@@ -2453,11 +2567,12 @@ module rabaul_hdm_tb;
     build_request(32'h0000_0022);
     builds_follow(2, "FRESH with NOW");
     reg_check(REG_STATUS, 32'h0000_000C, 32'h0000_003C, "both busy, none armed");
+    reg_check(REG_IGNORED, 32'h0003_0003, '1, "FRESH with NOW while idle");
     stream_start(STREAM_RATE, CONTENT_RANDOM);
     builds_finish(3, "NOW while armed");
     clk_wait(300);
     stream_drain();
-    reg_check(REG_BUILDS, 32'h0003_0004, '1, "builds completed");
+    reg_check(REG_BUILDS, 32'h0004_0005, '1, "builds completed");
 
     note("a table command waits for an idle cycle, later commands are ignored while it waits");
     stream_start(STREAM_FULL, CONTENT_RANDOM);
@@ -2467,6 +2582,7 @@ module rabaul_hdm_tb;
       word = table_cur[3][40];
       word[7:0] = ~word[7:0];
       mem_issue(3, 40, 1'b1, word);
+      reg_write(REG_MEM_DATA0, ~word[31:0]);
       reg_write(REG_MEM_ADDR, {20'd0, 4'd3, 8'd41});
       reg_write(REG_MEM_CMD, 32'd1);
       status_read(status);
