@@ -5,8 +5,9 @@ Rabaul-HDM design review
 The plan was reviewed against the statement of work before design began. Each
 finding below comes with the concrete case that broke the plan, the fix that
 the Rabaul-HDM Specification and Interface now carry, and the test or run that
-shows the fix holds. Rows R1 to R14 come from the review of the plan and rows
-S1 to S3 from a second review of the interface.
+shows the fix holds. Rows R1 to R14 come from the review of the plan, rows
+S1 to S3 from a second review of the interface, and rows L1 to L4 from a
+review of the signed-off layout.
 
 The testbench has twelve runs: ``workload``, ``directed``, ``vectors``,
 ``first_build``, ``idle_phase``, ``histogram``, ``reset_access``,
@@ -124,5 +125,33 @@ results are cited from the run records by title.
                   and the plan had no way to       samples and then builds.
                   start a count of known length.   ``NOW`` builds at once from
                                                    the histogram as it stands.
+   L1   serious   Chain 3 passes from 85 fabric    The shift exceptions name    Closure on the frozen
+                  flops to compute flops through   only the crossing registers  outline: the latch paths
+                  ``scan_lockup_3_85``, but the    and the fabric reset, so     are +4,850.9 ps setup at
+                  shift constraints set a hold     the latch path is timed for  SS and +23.0 ps hold at
+                  false path on the whole clock    setup and hold. The shift    FF, and shift hold at FF
+                  pair, so a missing or inverted   ECO repaired the fabric      is +9.4 ps (run 11).
+                  latch would pass every check.    reset path that the wider
+                                                   exception had hidden.
+   L2   minor     The worst paths of the signed-   The closing run's five       Closure on the frozen
+                  off layout were not recorded,    worst setup paths per mode   outline: worst paths and
+                  and setup fell from +50.2 to     at SS and hold paths at FF   the rebuild of
+                  +33.5 ps between sign-off runs   are recorded. The rebuild    ``484675a`` (run 10).
+                  2 and 3 without a cause.         shows the loss spread over
+                                                   the min* networks after a
+                                                   different clock tree.
+   L3   minor     Two bench checks were written    Both landed with expected    ``build_requests``
+                  but left out, the count in       values from the build        (``8787c96``, run 11).
+                  ``OVERRUNS`` after one stall of  schedule and pass on the
+                  build X and the first sample     RTL. Mutants and coverage
+                  counted after a window-started   still pass.
+                  build.
+   L4   minor     The grid has M9 straps only and  No M8 straps. The drop is    Closure on the frozen
+                  leaves M8 empty, while M8 and    set by the rails between     outline, power grid:
+                  M9 are reserved for power.       stacks (1.59% VSS, 1.23%     drop map and current per
+                                                   VDD), which an M8 strap      stack (run 11). Reason
+                                                   would not shorten. M8 is     in the Specification,
+                                                   left to the chip grid that   section Power grid.
+                                                   feeds the M9 pins.
    ===  ========  ===============================  ===========================  ========================
 

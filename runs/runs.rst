@@ -18,3 +18,7 @@ and DRC counts the markers that sign-off judges. A dash means the stage was not 
    6, d3f9cfb, "GDS, sign-off run 3", +33.5, 0, +8.2, 0, 0, "5,535", First full sign-off
    7, 1e6efe5, "make signoff, clean checkout", +33.5, 0, +8.2, 0, 0, "5,535", First full sign-off
    8, a5a3766, "make signoff, clean checkout", +33.5, 0, +8.2, 0, 0, "5,535", First full sign-off
+   9, 5e952b5, "make signoff, clean checkout, outline goal", +33.5, 0, +8.2, 0, 0, "5,535", Closure on the frozen outline
+   10, 484675a, "GDS, flow timing only (rebuild)", +42.3 (flow), 0, +5.7 (flow), 0, --, --, Closure on the frozen outline
+   11, 63a8006, "make signoff, clean checkout", +33.5, 0, +9.4, 0, 0, "5,535", Closure on the frozen outline
+   12, 63a8006, "sign-off with --record, same build", +33.5, 0, +9.4, 0, 0, "5,535", Closure on the frozen outline
