@@ -3,7 +3,7 @@ Rabaul-HDM integration notes
 ============================
 
 Rabaul-HDM is delivered as one hard block, ``rabaul_hdm``, in ASAP7. It holds
-six SRAM macros and about 37,500 placed cells, and the DSP carries
+six SRAM macros and 39,465 placed cells, and the DSP carries
 60 instances of it. These notes give what you need to place, connect, power and
 time the block in the chip. Its ports and registers are described in the
 Rabaul-HDM Interface.
@@ -11,27 +11,44 @@ Rabaul-HDM Interface.
 Views
 -----
 
-Every view is built by make from a clean checkout of the block's repository.
-The README states whether the views come from a signed-off run.
+Run ``make views`` in a clean checkout of the block's repository. It builds
+the layout and writes every view below into ``build/views``, reporting each
+file as it is written. The figures in these notes come from run 11 of the run
+records (commit ``63a8006``, record Closure on the frozen outline), whose
+views were built by that command. The README states whether the views come
+from a signed-off run.
 
 .. table:: Delivered views
 
-   ========  =================================================================
-   View      Contents
-   ========  =================================================================
-   GDS       full layout with the standard cells merged in. The kit has no
-             layout for the SRAM macro, so its instances are placed without
-             contents.
-   LEF       outline, pins, and obstructions on M1 to M9
-   Liberty   boundary timing at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
-   netlist   sign-off netlist in Verilog, with ``fakeram_256x128`` instances
-   SPEF      routed parasitics of the block
-   SDC       the block's constraints, one file per mode (``func``, ``shift``)
-   ========  =================================================================
+   ==============================  ==============================================
+   File                            Contents
+   ==============================  ==============================================
+   ``rabaul_hdm.gds``              full layout with the standard cells merged in.
+                                   The kit has no layout for the SRAM macro, so
+                                   its instances are placed without contents.
+   ``rabaul_hdm.v``                sign-off netlist, with ``fakeram_256x128``
+                                   instances
+   ``rabaul_hdm.lef``              outline, signal pins, supply pins on M9 and
+                                   obstructions (see Power)
+   ``rabaul_hdm_SS.spef``,         routed parasitics, one file a corner. The kit
+   ``_TT.spef``, ``_FF.spef``      has one extraction rule set, so the three
+                                   files hold the same values.
+   ``rabaul_hdm_func_SS.lib``,     boundary timing of the functional mode at SS
+   ``_TT.lib``, ``_FF.lib``        (0.63 V, 100 C), TT and FF (0.77 V, 0 C)
+   ``rabaul_hdm_shift_SS.lib``,    boundary timing of scan shift, with
+   ``_TT.lib``, ``_FF.lib``        ``scan_en`` and ``test_mode`` at 1
+   ``rabaul_hdm_func.sdc``,        the block's constraints as read, one file a
+   ``rabaul_hdm_shift.sdc``        mode
+   ==============================  ==============================================
 
-No boundary path passes through an SRAM, so the Liberty arcs do not depend on
-the macro model. The internal paths at the SRAMs rest on a typical-only macro
-model with a 10% derate, so their slack figures are estimates.
+Each timing view is written in a session of its own with one corner loaded,
+from the block's constraints without their driving cells, so the clock port's
+driver is not counted into every arc. Path exceptions with ``-through`` or
+``-to`` are left out of a timing view, which makes the view pessimistic for
+the crossing paths but not for the port paths. No boundary path passes
+through an SRAM, so the Liberty arcs do not depend on the macro model. The
+internal paths at the SRAMs rest on a typical-only macro model with a 10%
+derate, so their slack figures are estimates.
 
 Outline and pins
 ----------------
@@ -55,8 +72,9 @@ the side that faces its partner in the data flow.
    =====  ==========================================  ====  ==================
 
 The pin layers and positions are given in the LEF. Signals inside the block
-use layers up to M7 and its power grid uses M9, and the LEF obstructs M1 to
-M9, so no chip signal may cross the block.
+use M2 to M7 and its power grid uses M1, M2 and M9. The LEF obstructs M1 to
+M8 over the whole block and M9 everywhere but the supply pins, so no chip
+signal may cross the block.
 
 Clocks and resets
 -----------------
@@ -73,9 +91,27 @@ Clocks and resets
 No clock is divided inside the block and no generated clock leaves it. Every
 crossing between the two clocks goes through a synchronizer or carries data
 held stable by the four-phase handshake, so the chip needs no timing between
-the two domains of this block. The block's clock insertion delay is in its Liberty
-views. At SS the compute clock reaches its registers 206 to 233 ps after the
-port and the fabric clock 65 to 77 ps after it.
+the two domains of this block. In scan shift both clocks are driven from the
+tester's one clock, and the block times the step from the fabric flops to the
+compute flops itself.
+
+The insertion delay from each clock port to the registers is carried in the
+timing views. Balance the chip's clock to the mean in the table, which the
+block's port budgets count from.
+
+.. table:: Clock insertion, run 11
+
+   ============  ======  =========  ===============  ======  ==============
+   Clock         Corner  Registers  Insertion (ps)   Mean    Port registers
+                                                     (ps)    from the mean
+   ============  ======  =========  ===============  ======  ==============
+   ``clk``       SS      5,122      205.8 to 233.2   217.8   12.0 ps
+   ``clk``       TT      5,122      150.7 to 170.5   160.1   9.4 ps
+   ``clk``       FF      5,122      119.3 to 136.4   127.8   8.6 ps
+   ``ahb_hclk``  SS      85         65.1 to 77.1     69.7    7.4 ps
+   ``ahb_hclk``  TT      85         47.6 to 56.2     51.0    5.2 ps
+   ``ahb_hclk``  FF      85         37.4 to 44.4     40.3    4.1 ps
+   ============  ======  =========  ===============  ======  ==============
 
 ``rst_n`` may be asserted and released at any time, because it is synchronized
 inside. ``ahb_hresetn`` follows AMBA and must be released on a rising edge of
@@ -92,31 +128,55 @@ scan shift set ``scan_en`` and ``test_mode`` high and run both clocks at
 drive ``rst_n`` synchronously to ``clk`` in test. The chains hold 650 or 651
 flops each and are stitched by location after placement. One chain starts
 with the 85 flops on ``ahb_hclk`` and crosses to ``clk`` through a lockup
-latch. The delivered netlist gives the order.
+latch that is open while ``ahb_hclk`` is low. The delivered netlist gives the
+order. Time shift at the chip with the shift timing views and
+``rabaul_hdm_shift.sdc``. The block's own shift timing has +4,850.9 ps of
+setup slack at SS and +9.4 ps of hold slack at FF.
 
 Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V nominal. Its
-power pins are the M9 straps of both nets, which run over every SRAM column
-and every street. Connect the chip grid to those straps.
+supply pins are nine M9 straps of each net, 0.456 um wide, running the
+height of the core, two over every SRAM column and every street. The block
+has no M8 shapes apart from the via stacks under its straps. Reach the pins
+from above. Run your grid's horizontal straps of each net on the Pad layer
+across the block and drop V9 cuts onto every M9 pin of the same net that
+they cross. Feed each pin at points at most 12 um apart along it, because the
+pins are thin (0.401 ohm per square) and carry up to 12.3 mA each.
 
-The static drop limit is shared between the chip and the block, because their
-drops add. The block keeps its own drop within 3% per rail (21 mV at 0.7 V)
-from its M9 pins to every cell and SRAM pin, so your chip grid must hold the
-drop at the block's pins within the rest of the chip's budget. For that you
-need the block's current. The six SRAMs are taken at 4 mW each, 34 mA in all
-(estimate). The block's power on the sustained workload run is 54.7 mW
-(78 mA at 0.7 V, estimate), and its own static drop is 1.59% with the
-supply fed over its M9 straps (run record First full sign-off).
+The static drop limit of 3% per rail (21 mV at 0.7 V) is shared between the
+chip and the block, because their drops add.
+
+.. table:: Block current and drop, run 11
+
+   ==========================================  ==================================
+   Figure                                      Value
+   ==========================================  ==================================
+   power on the sustained workload             54.8 mW (estimate), of which the
+                                               six SRAMs take 42.6 mW
+   current per rail                            78.3 mA (estimate)
+   current per M9 pin                          1.9 to 12.3 mA, the most on the
+                                               pins over SRAM columns
+   current per via stack                       43 uA mean, 94 uA largest
+   block drop, pins fed over their length      1.59% VSS, 1.23% VDD (estimate)
+   drop along a pin between feeds 12 um apart  at most 1.5 mV, 0.22%
+   block share                                 1.81%, 12.7 mV
+   left to the chip at the block's pins        1.19%, 8.3 mV
+   ==========================================  ==================================
+
+The drop along a pin is that of a uniformly loaded strap fed at both ends,
+the pin's current per micron times its resistance per micron times the
+square of the feed pitch over eight. The drop map of the block is shown in
+the run record Closure on the frozen outline.
 
 Timing budgets
 --------------
 
 The block is timed against the budgets below at SS with 5% OCV. After routing and
 extraction it meets them with +33.5 ps of setup slack at SS and +9.4 ps of
-hold slack at FF (run record First full sign-off). The chip must keep the partners' side of each
-budget.
+hold slack at FF (run 11). The chip must keep the partners' side of each
+budget, counted from the mean clock arrival in the table of clock insertion.
 
 .. table:: Port budgets
 

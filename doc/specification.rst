@@ -69,7 +69,8 @@ branches over its twelve runs and caught every mutant drawn, and the first
 full sign-off had been made on the routed block. The outline frozen with it
 is the one that 46% starting utilization gives for the scan netlist of that
 RTL: a die of 159.462 x 127.980 um (20,408 um2) around a core of 157.302 x
-125.820 um. From the freeze on, a change to the RTL needs a reason from a
+125.820 um. It stands in the sign-off limits as a goal on the die area. From
+the freeze on, a change to the RTL needs a reason from a
 report, a review or a failing test, and a change asked for as an ECO is made
 by a script on the frozen design's database.
 
@@ -456,7 +457,7 @@ streets. The 40 ps offset turns that into 8 ps of slack (estimate) before any
 wire delay. The setup paths into the SRAMs pay for it (see Timing budgets), and
 the paths out of the SRAMs gain the same 40 ps.
 
-As built (run record First full sign-off), the compute clock reaches its
+As built (run 11, run record Closure on the frozen outline), the compute clock reaches its
 5,122 registers 206 to 233 ps after the port at SS, a skew of 27 ps, and
 120 to 136 ps at FF, a skew of 17 ps. The port registers lie within 12 ps of
 the mean at SS. The SRAMs are clocked 33 to 45 ps ahead of their drivers at
@@ -466,12 +467,12 @@ reaches its 85 registers 37 to 44 ps after the port at FF.
 Power grid
 ~~~~~~~~~~
 
-The rails are followpins on M1 and M2. The mesh is carried on M9, with a
-strap of each net over every SRAM column and every street, and via stacks down
-to the rails and to the SRAMs' M4 supply pins. The straps sit a third and two
-thirds across each column, which keeps the stacks clear of the SRAM pin
-edges. There are no M8 straps, because M8 runs horizontally like the rails and
-a strap there would block the via stacks of the other net's rails beneath it.
+The rails are followpins on M1 and M2. The block's straps are on M9, one of
+each net a third and two thirds across every SRAM column and every street,
+nine of each net in all, with via stacks down to the rails and to the SRAMs'
+M4 supply pins. The stacks keep clear of the SRAM pin edges, where the pin
+wires come in on M4 to M6. The straps are the block's supply pins, and the
+chip feeds them from above (Rabaul-HDM Integration Notes, section Power).
 Signals stay on M2 to M7.
 
 Static drop must stay within 3% per rail, 21 mV at 0.7 V. Each SRAM is taken
@@ -479,12 +480,37 @@ to draw 4 mW, as the statement of work assumes, which is 5.7 mA at 0.7 V. The
 macro model is typical only, so every drop figure below is an estimate. The
 six SRAMs draw 34 mA, so with their current alone the grid may present at
 most 0.6 ohm from the block's pins to the furthest SRAM pin. The logic's
-current is added from the activity of the sustained workload run, and the
-first full sign-off pass showed that the M9 pitch holds: the static drop is
-1.59% (estimate, fed over the block's M9 straps) at the workload's 54.7 mW,
-of which the SRAMs take 42.6 mW by their Liberty and the 4 mW each. The
-straps are 0.456 um wide. With 0.544 um straps every via stack left a 480 nm
-M5 pad, an even multiple of the M5 minimum width that the DRC deck forbids.
+current is added from the activity of the sustained workload run.
+
+.. figure:: images/ir_drop.png
+
+   Static drop of both rails in run 11, SRAM outlines in white
+
+.. table:: Drop and stack current, run 11 (estimates)
+
+   ==========================  ==============================================
+   Figure                      Value
+   ==========================  ==============================================
+   VSS drop                    11.1 mV (1.59%), at the west end of the south
+                               band, 10.8 um of rail from the nearest strap
+   VDD drop                    8.6 mV (1.23%), in street A
+   current per rail            78.3 mA at 54.8 mW
+   stacks per rail             1,794 (VDD) and 1,806 (VSS), 43 uA mean,
+                               94 uA largest, over the SRAMs of lane 3
+   current per strap           1.9 to 12.3 mA, the most over SRAM columns
+   ==========================  ==============================================
+
+The drop is set by the M1 and M2 rails between the stacks. Every point lies
+within about 11 um of rail from a stack, and the straps themselves are fed
+over their whole length. M8 therefore carries no straps of the block. M8
+runs horizontally like the rails, so a strap there could only lie over rails
+of its own net, and it would join M9 straps that the chip already feeds
+without adding a stack to any rail. M8 and the Pad layer are left to the chip
+grid. The stacks pass the DRC deck in every window that sign-off draws, with
+the V6 and V8 cuts at a 114 nm pitch. The straps are 0.456 um wide. With
+0.544 um straps every via stack left a 480 nm M5 pad, an even multiple of the
+M5 minimum width that the DRC deck forbids. The kit gives no current-density
+limit, so the 94 uA per stack is recorded but not judged.
 
 Timing budgets
 --------------
@@ -531,5 +557,10 @@ At placement, with ideal clocks at SS, 5% OCV and the SRAM's 10% derate, the
 worst slack is +59.8 ps after repair and +57.5 ps on global routes, and SLVT
 is 10.9% of cells (run record Trial placement). After the clock trees,
 routing and extraction, sign-off gives +33.5 ps of setup slack at SS and
-+9.4 ps of hold slack at FF in the functional mode, +8.2 ps at FF in scan
-shift, and SLVT is 1.9% of cells (run record First full sign-off).
++9.4 ps of hold slack at FF in both modes, and SLVT is 1.9% of cells (run 11,
+run record Closure on the frozen outline). The worst setup paths are min*
+levels and the builder's -log compare, each a chain of about 22 cells with
+up to 18 ps of clock skew against it. The worst hold paths are a bus input at
+its 0 ps hold budget and direct flop-to-flop steps in the builders. In scan
+shift the lockup latch path sets setup at +4,850.9 ps and has +23.0 ps of
+hold at FF.

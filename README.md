@@ -12,40 +12,43 @@ AHB-Lite on its own 400 MHz clock.
 
 ![Floorplan, one colour a unit, beside the routed layout](doc/images/layout.png)
 
-The picture shows the routed block (die 159.462 x 127.980 um): the six
-SRAMs in one row with their pins on the three streets, the lanes at their
-read pins, and the builders, histograms and register file around the middle
-street. `make picture-final` draws it from the final DEF.
+The picture shows the block as placed and routed (die 159.462 x 127.980
+um): on the left the six SRAM outlines in one row with the three streets
+between their pin edges and the units in their colours, and on the right the
+routing. `make picture-final` draws both from the final DEF.
 
 ## Status
 
-The block is **signed off**. `make signoff` from a clean checkout of commit
-`a5a3766` rebuilt it from the RTL to GDS, ran the project's own checks on
-the final netlist and then the full `signoff` run in both modes (func and
-shift) at SS, TT and FF, which ended with `SIGNOFF PASS rabaul_hdm: 29
-passed` (run 8 of the table of runs; the verdict lines are in
-`runs/signoff_excerpt.txt`). `signoff/pending` is empty. The RTL is frozen
-at commit `dcca3c4`. Every figure below comes from that run.
+The block is **signed off** on the outline frozen at RTL freeze. `make
+signoff` from a clean checkout of commit `63a8006` (run 11 of the table of
+runs) rebuilt it from the RTL to GDS, passed the project's own checks on the
+final netlist and every sign-off check but the record, which saw the
+narrower shift exceptions of that commit. `signoff run --record` on the
+same build (run 12) wrote the new figures, committed in `298fc19`, and ended
+with `SIGNOFF PASS rabaul_hdm: 28 passed`. The release run below repeats
+the whole from a clean checkout. `signoff/pending` is empty. The RTL is
+frozen at commit `dcca3c4`. Every figure below comes from run 11, whose
+record is `runs/closure.rst`.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Compute clock at SS 0.63 V 100 C | 941 ps | setup slack +33.5 ps (func) | sign-off slack |
-| Hold at FF | met | +9.4 ps (func), +8.2 ps (shift) | sign-off slack |
-| Fabric clock, scan shift | 2.5 ns, 10 ns | met in both modes | sign-off slack |
+| Hold at FF | met | +9.4 ps (func and shift) | sign-off slack |
+| Fabric clock, scan shift | 2.5 ns, 10 ns | met in both modes, shift setup +4,850.9 ps | sign-off slack |
 | Throughput | 16 LLRs per valid cycle | 16 | workload run |
 | Latency | at most 9 cycles, fixed | 8 in every run | bench |
-| Outline | 5:4, 46% starting utilization | 159.462 x 127.980 um die, 45.9% at the floorplan | floorplan check |
-| Placed cells | about 48,000 planned, 96,000 ceiling | 39,463 cells, 2,666 taps, 6 SRAMs (planned size corrected to about 37,500 at the trial placement) | sign-off placement |
+| Outline | 5:4, 46% starting utilization, frozen at RTL freeze | 159.462 x 127.980 um die (20,408 um2), 45.9% at the floorplan | sign-off goals, floorplan check |
+| Placed cells | about 48,000 planned | 39,465 cells, 2,666 taps, 6 SRAMs (planned size corrected to about 37,500 at the trial placement) | sign-off placement |
 | SLVT share | at most 35% of cells | 1.9% | SLVT count on the final DEF |
-| Static IR drop | within 3% per rail | 1.59% (5.7 mA per SRAM; estimate, typical-only SRAM view) | sign-off ir |
-| Layers | M1 to M7 signal, M8 and M9 power | M2 to M7 signal, M9 mesh | sign-off routing |
+| Static IR drop | within 3% per rail | 1.59% VSS, 1.23% VDD (4 mW per SRAM; estimate, typical-only SRAM view) | sign-off ir |
+| Layers | M1 to M7 signal, M8 and M9 power | M2 to M7 signal, M9 straps, M8 left to the chip grid | sign-off routing |
 | Clock | port registers within 30 ps, slew within 60 ps | skew 27 ps, port skew 15 ps, slew 26 ps at TT | sign-off clocks |
 | DRC, LVS | no class of error beyond a stock block's | 0 judged markers; LVS by trace (the kit has no deck) | sign-off drc, lvs |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 caught | sign-off mutants |
-| Coverage | 90% of lines and branches | 99.0% of lines, 97.9% of branches | sign-off coverage |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | `make signoff` |
+| Coverage | 90% of lines and branches | 98.7% of lines, 97.2% of branches | sign-off coverage |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (run 12; run 11 failed only the record) | `make signoff` |
 
-The project's own checks passed in the same run: the scan flush through all
+The project's own checks passed in run 11: the scan flush through all
 eight chains of the final netlist, the four-state check that no control
 output is unknown after reset, and the SLVT count. Utilization, keep-outs,
 pin sides, SRAM orientation, chains and routing layers are held by the
@@ -55,9 +58,16 @@ script of a hierarchy does not apply.
 Figures that rest on the SRAM's typical-only view are estimates: the timing
 of every path at an SRAM, its power and the static drop. The DRC deck ran on
 42 of the die's 208 windows, as sign-off draws them, and LVS traced the GDS
-to the cells' pins because ASAP7 has no LVS deck. Six branches of the entry
-search's threshold table (thresholds 0, 56, 57, 58 and 60 and the default)
-stay uncovered, because no reachable histogram gives those entries.
+to the cells' pins because ASAP7 has no LVS deck. Eight branches of the -log
+unit stay uncovered. Six of them are entries of the threshold table
+(thresholds 0, 56, 57, 58 and 60 and the default) that no reachable
+histogram gives, and the other two were not traced. Six
+meetings of requests in the Rabaul-HDM Interface that need a bus write in
+one exact cycle have no test, and the interface says so row by row.
+
+## Releases
+
+Release 1.0 is recorded here once its run has ended.
 
 ## Layout of the repository
 
@@ -99,7 +109,8 @@ CI took about 13 minutes on this machine.
 `make signoff` rebuilds the block from a clean checkout to GDS, reports
 timing per mode and corner, runs the project's checks on the final netlist
 and then the full sign-off. `make gds` stops at the GDS. Results go to
-`build/`, which can be a link to a cache folder. The hand-off views are the
-final DEF, netlist and GDS in `build/final/`, and from `make views` a
-timing view (Liberty) and SPEF for each corner, the abstract LEF and the
-constraints as written in `build/views/`.
+`build/`, which can be a link to a cache folder. `make views` builds the
+hand-off views in `build/views/`: the GDS and sign-off netlist, SPEF for SS,
+TT and FF, a timing view (Liberty) for each mode and corner, the SDC of each
+mode and the abstract LEF. The integration notes list them with the figures
+an integrator needs.
