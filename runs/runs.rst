@@ -22,3 +22,5 @@ and DRC counts the markers that sign-off judges. A dash means the stage was not 
    10, 484675a, "GDS, flow timing only (rebuild)", +42.3 (flow), 0, +5.7 (flow), 0, --, --, Closure on the frozen outline
    11, 63a8006, "make signoff, clean checkout", +33.5, 0, +9.4, 0, 0, "5,535", Closure on the frozen outline
    12, 63a8006, "sign-off with --record, same build", +33.5, 0, +9.4, 0, 0, "5,535", Closure on the frozen outline
+   13, 9338043, "make signoff, clean checkout (release)", +33.5, 0, +9.4, 0, 0, "5,535", Release 1.0
+   14, 9338043, "sign-off with --release, same build", +33.5, 0, +9.4, 0, 0, "5,535", Release 1.0

@@ -25,8 +25,9 @@ runs) rebuilt it from the RTL to GDS, passed the project's own checks on the
 final netlist and every sign-off check but the record, which saw the
 narrower shift exceptions of that commit. `signoff run --record` on the
 same build (run 12) wrote the new figures, committed in `298fc19`, and ended
-with `SIGNOFF PASS rabaul_hdm: 28 passed`. The release run below repeats
-the whole from a clean checkout. `signoff/pending` is empty. The RTL is
+with `SIGNOFF PASS rabaul_hdm: 28 passed`. The release run (runs 13 and 14,
+below) repeated the whole from a clean checkout of `9338043` and passed
+`make signoff` and `signoff run --release`. `signoff/pending` is empty. The RTL is
 frozen at commit `dcca3c4`. Every figure below comes from run 11, whose
 record is `runs/closure.rst`.
 
@@ -67,7 +68,12 @@ one exact cycle have no test, and the interface says so row by row.
 
 ## Releases
 
-Release 1.0 is recorded here once its run has ended.
+| Version | Commit | Run | Verdicts | Open |
+|---|---|---|---|---|
+| 1.0 | `9338043` (tag `v1.0`) | runs 13 and 14, record `runs/release.rst` | `make signoff`: SIGNOFF PASS rabaul_hdm: 29 passed. `--release`: SIGNOFF PASS rabaul_hdm: 29 passed | nothing in `signoff/pending`. Estimates on the typical-only SRAM view, six same-cycle meetings of requests without a test, eight uncovered branches of the -log unit |
+
+Release 1.0 is signed off. Its figures equal those of run 11 in the table
+above.
 
 ## Layout of the repository
 
