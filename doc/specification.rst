@@ -389,7 +389,8 @@ outline is set from the measured cell area of the scan netlist.
    core at 5:4            157.302 um wide, 125.820 um tall, on whole sites
                           and rows
    die                    159.462 um x 127.980 um, a 1.08 um margin
-   utilization            45.9% at the floorplan, 46.9% after repair
+   utilization            45.9% at the floorplan, 48.7% in the final
+                          layout (5,535 um2 of standard cells, run 11)
    three streets          (157.302 - 6 x 16.72) / 3 = 18.99 um each
    two bands              20.79 um (south) and 21.03 um (north), because the
                           SRAM row sits on a row boundary
