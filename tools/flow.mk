@@ -6,6 +6,10 @@ FLOW_THREADS := 6
 # Synthesis of rtl/*.sv into $(SYNTH_DIR)/rabaul_hdm.v
 SYNTH = SYNTH_THREADS=$(FLOW_THREADS) SYNTH_OUT=$(SYNTH_DIR) gatesyn tools/synth.tcl
 
+# Synthesis of the patched sources of release 1.1
+SYNTH_REV11 = SYNTH_THREADS=$(FLOW_THREADS) SYNTH_OUT=$(REV11)/synth SYNTH_SOURCES="$$(ls $(REV11_SRC)/rtl/*.sv)" \
+    gatesyn tools/synth.tcl
+
 # Layout: one script of flow/ in a fresh session, reading and writing its own database format
 LAYOUT = laypnr -exit -no_splash -threads $(FLOW_THREADS)
 
