@@ -11,7 +11,7 @@ export FLOW_HOME
 
 include tools/flow.mk
 
-.PHONY: views picture-drop slvt-share-fails picture-final signoff scan-flush scan-flush-fails xcheck xcheck-netlist xcheck-fails model-test bench-check equivalence-placed all synth floorplan place repair cts cts-repair route eco finish gds timing place-report picture check check-floorplan check-floorplan-fails slvt-share ci early clean FORCE
+.PHONY: rev11-source rev11-synth views picture-drop slvt-share-fails picture-final signoff scan-flush scan-flush-fails xcheck xcheck-netlist xcheck-fails model-test bench-check equivalence-placed all synth floorplan place repair cts cts-repair route eco finish gds timing place-report picture check check-floorplan check-floorplan-fails slvt-share ci early clean FORCE
 .DELETE_ON_ERROR:
 
 all: repair place-report picture check
@@ -221,6 +221,35 @@ signoff: gds views timing
 	$(XCHECK) $(BUILD)/final/$(DESIGN).v
 	$(PYTHON) scripts/slvt_share.py $(BUILD)/final/$(DESIGN).def
 	signoff run signoff/$(DESIGN).toml
+
+# Release 1.1: the sources of release 1.0 patched in a copy, and their synthesis
+REV11 := $(BUILD)/rev11
+REV11_SRC := $(REV11)/src
+REV11_NETLIST := $(REV11)/synth/$(DESIGN).v
+ECO_PATCHES := eco/rtl.patch
+
+rev11-source: $(REV11_SRC)/design.json
+
+$(REV11_SRC)/inputs.sha256: $(sort $(wildcard rtl/*.sv tb/*.sv)) design.json $(ECO_PATCHES) FORCE
+	$(checksum)
+
+$(REV11_SRC)/design.json: $(REV11_SRC)/inputs.sha256
+	@rm -rf $(REV11_SRC)/rtl $(REV11_SRC)/tb
+	@cp -r rtl tb $(REV11_SRC)/
+	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(REV11_SRC) < $$patch || exit 1; done
+	@sed -e 's#"rtl/#"$(REV11_SRC)/rtl/#' -e 's#"tb/#"$(REV11_SRC)/tb/#' design.json > $@
+	@echo "rev11: patched sources in $(REV11_SRC)"
+
+rev11-synth: $(REV11_NETLIST)
+
+$(REV11)/synth/inputs.sha256: $(REV11_SRC)/design.json $(REV11_SRC)/inputs.sha256 tools/synth.tcl $(SDC) tools/flow.mk FORCE
+	$(checksum)
+
+$(REV11_NETLIST): $(REV11)/synth/inputs.sha256
+	@echo "== rev11 synth"
+	@$(SYNTH_REV11) > $(@D)/synth.log 2>&1 \
+	    || { tail -n 30 $(@D)/synth.log; echo "synth: failed, see $(@D)/synth.log"; exit 1; }
+	@grep '^synth: ' $(@D)/synth.log
 
 # Congestion and timing on global routes of the repaired placement
 place-report: $(BUILD)/report/congestion.rpt
