@@ -4,6 +4,9 @@ DESIGN := rabaul_hdm
 BUILD := build
 SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+REV11 := $(BUILD)/rev11
+REV11_SRC := $(REV11)/src
+REV11_NETLIST := $(REV11)/synth/$(DESIGN).v
 SDC := constraints/func.sdc
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
@@ -11,7 +14,7 @@ export FLOW_HOME
 
 include tools/flow.mk
 
-.PHONY: rev11-source rev11-synth views picture-drop slvt-share-fails picture-final signoff scan-flush scan-flush-fails xcheck xcheck-netlist xcheck-fails model-test bench-check equivalence-placed all synth floorplan place repair cts cts-repair route eco finish gds timing place-report picture check check-floorplan check-floorplan-fails slvt-share ci early clean FORCE
+.PHONY: rev11-source rev11-synth rev11-eco rev11-gds rev11-views rev11-timing signoff-rev11 views picture-drop slvt-share-fails picture-final signoff scan-flush scan-flush-fails xcheck xcheck-netlist xcheck-fails model-test bench-check equivalence-placed all synth floorplan place repair cts cts-repair route eco finish gds timing place-report picture check check-floorplan check-floorplan-fails slvt-share ci early clean FORCE
 .DELETE_ON_ERROR:
 
 all: repair place-report picture check
@@ -138,67 +141,98 @@ gds: $(BUILD)/final/$(DESIGN).gds
 $(BUILD)/final/inputs.sha256: $(BUILD)/finish/$(DESIGN).odb scripts/merge_gds.py FORCE
 	$(checksum)
 
-$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/inputs.sha256
+# Merge the GDS of the final layout in folder $(1)
+define merge_gds
 	@echo "== gds"
-	@cp $(BUILD)/finish/$(DESIGN).def $(BUILD)/finish/$(DESIGN).v $(@D)/
-	@$(PYTHON) scripts/merge_gds.py $(BUILD)/finish/$(DESIGN).def $@ --tech $(PLATFORM)/KLayout/asap7.lyt \
+	@cp $(1)/finish/$(DESIGN).def $(1)/finish/$(DESIGN).v $(@D)/
+	@$(PYTHON) scripts/merge_gds.py $(1)/finish/$(DESIGN).def $@ --tech $(PLATFORM)/KLayout/asap7.lyt \
 	    $(foreach lef,$(GDS_LEFS),--lef $(PLATFORM)/lef/$(lef).lef) \
 	    $(foreach vt,L SL,--cells $(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	    --allow-empty fakeram_256x128 > $(@D)/merge_gds.log 2>&1 \
 	    || { tail -n 30 $(@D)/merge_gds.log; echo "gds: failed, see $(@D)/merge_gds.log"; exit 1; }
 	@grep '^merge_gds: wrote' $(@D)/merge_gds.log
+endef
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/inputs.sha256
+	$(call merge_gds,$(BUILD))
 
 # Hand-off views: SPEF and a timing view of each mode for each corner, each
 # in a session of its own, the SDC of each mode and the abstract with the
-# typical corner, and copies of the final GDS and netlist
+# typical corner, and copies of the final GDS and netlist. Release 1.0 has
+# its views in build/views, release 1.1 in build/rev11/views.
 VIEW_DIR := $(BUILD)/views
+REV11_VIEW_DIR := $(REV11)/views
 VIEW_CORNERS := slow:SS typical:TT fast:FF
 VIEW_TAGS := SS TT FF
-VIEW_FILES := $(VIEW_DIR)/$(DESIGN).gds $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN).lef \
-    $(foreach mode,$(MODES),$(VIEW_DIR)/$(DESIGN)_$(mode).sdc) \
-    $(foreach tag,$(VIEW_TAGS),$(VIEW_DIR)/$(DESIGN)_$(tag).spef) \
-    $(foreach mode,$(MODES),$(foreach tag,$(VIEW_TAGS),$(VIEW_DIR)/$(DESIGN)_$(mode)_$(tag).lib))
+view_files = $(1)/$(DESIGN).gds $(1)/$(DESIGN).v $(1)/$(DESIGN).lef \
+    $(foreach mode,$(MODES),$(1)/$(DESIGN)_$(mode).sdc) \
+    $(foreach tag,$(VIEW_TAGS),$(1)/$(DESIGN)_$(tag).spef) \
+    $(foreach mode,$(MODES),$(foreach tag,$(VIEW_TAGS),$(1)/$(DESIGN)_$(mode)_$(tag).lib))
+VIEW_FILES := $(call view_files,$(VIEW_DIR))
+REV11_VIEW_FILES := $(call view_files,$(REV11_VIEW_DIR))
 
 views: $(foreach mode,$(MODES),$(foreach tag,$(VIEW_TAGS),$(VIEW_DIR)/$(DESIGN)_$(mode)_$(tag).lib)) \
     $(VIEW_DIR)/$(DESIGN).gds $(VIEW_DIR)/$(DESIGN).v
 	@for file in $(VIEW_FILES); do test -s $$file || { echo "views: $$file is missing"; exit 1; }; done
 	@echo "views: $(words $(VIEW_FILES)) views in $(VIEW_DIR)"
 
+rev11-views: $(foreach mode,$(MODES),$(foreach tag,$(VIEW_TAGS),$(REV11_VIEW_DIR)/$(DESIGN)_$(mode)_$(tag).lib)) \
+    $(REV11_VIEW_DIR)/$(DESIGN).gds $(REV11_VIEW_DIR)/$(DESIGN).v
+	@for file in $(REV11_VIEW_FILES); do test -s $$file || { echo "views: $$file is missing"; exit 1; }; done
+	@echo "views: $(words $(REV11_VIEW_FILES)) views in $(REV11_VIEW_DIR)"
+
 $(VIEW_DIR)/$(DESIGN).gds $(VIEW_DIR)/$(DESIGN).v: $(VIEW_DIR)/%: $(BUILD)/final/%
 	@mkdir -p $(@D)
 	@cp $< $@
 	@echo "views: wrote $@"
 
-# Run the view script for one corner and mode
+$(REV11_VIEW_DIR)/$(DESIGN).gds $(REV11_VIEW_DIR)/$(DESIGN).v: $(REV11_VIEW_DIR)/%: $(REV11)/final/%
+	@mkdir -p $(@D)
+	@cp $< $@
+	@echo "views: wrote $@"
+
+# Run the view script for one corner and mode on the final layout in $(4)
 define view
 	@mkdir -p $(@D)
-	@FLOW_CORNER=$(1) FLOW_MODE=$(2) FLOW_INPUT=$(BUILD)/finish/$(DESIGN).odb FLOW_SDC=constraints/$(2).sdc \
+	@FLOW_CORNER=$(1) FLOW_MODE=$(2) FLOW_INPUT=$(4)/finish/$(DESIGN).odb FLOW_SDC=constraints/$(2).sdc \
 	    FLOW_STAGE_DIR=$(@D) $(LAYOUT) flow/views.tcl > $(@D)/views_$(2)_$(3).log 2>&1 \
 	    || { tail -n 30 $(@D)/views_$(2)_$(3).log; echo "views: failed, see $(@D)/views_$(2)_$(3).log"; exit 1; }
 	@grep '^views: ' $(@D)/views_$(2)_$(3).log
 endef
 
+# Rules of the views of one corner: corner, tag, layout folder, view folder
 define view_rules
-$(VIEW_DIR)/$(DESIGN)_func_$(2).lib $(VIEW_DIR)/$(DESIGN)_$(2).spef &: $(BUILD)/finish/$(DESIGN).odb $(LIBRARY) flow/corners.tcl flow/views.tcl
-	$$(call view,$(1),func,$(2))
+$(4)/$(DESIGN)_func_$(2).lib $(4)/$(DESIGN)_$(2).spef &: $(3)/finish/$(DESIGN).odb $(LIBRARY) flow/corners.tcl flow/views.tcl
+	$$(call view,$(1),func,$(2),$(3))
 
-$(VIEW_DIR)/$(DESIGN)_shift_$(2).lib: $(VIEW_DIR)/$(DESIGN)_$(2).spef $(BUILD)/finish/$(DESIGN).odb $(LIBRARY) constraints/shift.sdc flow/corners.tcl flow/views.tcl
-	$$(call view,$(1),shift,$(2))
+$(4)/$(DESIGN)_shift_$(2).lib: $(4)/$(DESIGN)_$(2).spef $(3)/finish/$(DESIGN).odb $(LIBRARY) constraints/shift.sdc flow/corners.tcl flow/views.tcl
+	$$(call view,$(1),shift,$(2),$(3))
 endef
-$(foreach pair,$(VIEW_CORNERS),$(eval $(call view_rules,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
+$(foreach pair,$(VIEW_CORNERS),$(eval $(call view_rules,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))),$(BUILD),$(VIEW_DIR))))
+$(foreach pair,$(VIEW_CORNERS),$(eval $(call view_rules,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))),$(REV11),$(REV11_VIEW_DIR))))
 
 # Timing of the final layout on extracted wires, each mode and corner in a session of its own
 CORNERS := slow fast typical
 
 timing: $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(BUILD)/timing/$(mode)_$(corner).log))
 
-$(BUILD)/timing/%.log: $(BUILD)/finish/$(DESIGN).odb $(LIBRARY) constraints/shift.sdc flow/corners.tcl flow/corner_report.tcl
+rev11-timing: $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(REV11)/timing/$(mode)_$(corner).log))
+
+# Time one mode and corner of the final layout in folder $(1)
+define corner_timing
 	@mkdir -p $(@D)
 	@FLOW_CORNER=$(lastword $(subst _, ,$*)) FLOW_WIRES=extracted FLOW_INPUT=$< \
-	    FLOW_SDC=constraints/$(firstword $(subst _, ,$*)).sdc FLOW_STAGE_DIR=$(BUILD)/timing/$* \
+	    FLOW_SDC=constraints/$(firstword $(subst _, ,$*)).sdc FLOW_STAGE_DIR=$(1)/timing/$* \
 	    $(LAYOUT) flow/corner_report.tcl > $@.new 2>&1 || { tail -n 30 $@.new; exit 1; }
 	@mv $@.new $@
 	@grep '^corner_report: ' $@ | sed -n '1,3p' | sed 's/^corner_report/$*/'
+endef
+
+$(BUILD)/timing/%.log: $(BUILD)/finish/$(DESIGN).odb $(LIBRARY) constraints/shift.sdc flow/corners.tcl flow/corner_report.tcl
+	$(call corner_timing,$(BUILD))
+
+$(REV11)/timing/%.log: $(REV11)/finish/$(DESIGN).odb $(LIBRARY) constraints/shift.sdc flow/corners.tcl flow/corner_report.tcl
+	$(call corner_timing,$(REV11))
 
 # Picture of the routed block, and the small copy that the README shows: the
 # floorplan with its SRAM outlines and units beside the routing
@@ -222,10 +256,15 @@ signoff: gds views timing
 	$(PYTHON) scripts/slvt_share.py $(BUILD)/final/$(DESIGN).def
 	signoff run signoff/$(DESIGN).toml
 
+# Full sign-off of release 1.1: release 1.0 rebuilt, the ECO, the project's
+# own checks on the ECO netlist and the sign-off under the ECO configuration
+signoff-rev11: rev11-gds rev11-views rev11-timing
+	$(SCAN_FLUSH) $(REV11)/final/$(DESIGN).v
+	$(XCHECK) $(REV11)/final/$(DESIGN).v
+	$(PYTHON) scripts/slvt_share.py $(REV11)/final/$(DESIGN).def
+	signoff run signoff/$(DESIGN)_eco.toml
+
 # Release 1.1: the sources of release 1.0 patched in a copy, and their synthesis
-REV11 := $(BUILD)/rev11
-REV11_SRC := $(REV11)/src
-REV11_NETLIST := $(REV11)/synth/$(DESIGN).v
 ECO_PATCHES := eco/rtl.patch
 
 rev11-source: $(REV11_SRC)/design.json
@@ -250,6 +289,54 @@ $(REV11_NETLIST): $(REV11)/synth/inputs.sha256
 	@$(SYNTH_REV11) > $(@D)/synth.log 2>&1 \
 	    || { tail -n 30 $(@D)/synth.log; echo "synth: failed, see $(@D)/synth.log"; exit 1; }
 	@grep '^synth: ' $(@D)/synth.log
+
+# Release 1.1: functional ECO on the routed database of release 1.0. The
+# edits come from the release 1.0 netlist and the synthesis of the patch, and
+# every later stage runs the release 1.0 scripts on the ECO's database.
+REV11_FINAL := $(REV11)/final/$(DESIGN).def $(REV11)/final/$(DESIGN).gds $(REV11)/final/$(DESIGN).v
+
+# Run one layout script in a folder of release 1.1
+define rev11_layout
+	@echo "== rev11 $(1)"
+	@mkdir -p $(REV11)/$(1)
+	@FLOW_INPUT=$(3) FLOW_SDC=$(4) FLOW_STAGE_DIR=$(REV11)/$(1) FLOW_EDITS=$(REV11)/eco/edits.tcl \
+	    $(LAYOUT) flow/$(2).tcl > $(REV11)/$(1)/$(1).log 2>&1 \
+	    || { tail -n 30 $(REV11)/$(1)/$(1).log; echo "$(1): failed, see $(REV11)/$(1)/$(1).log"; exit 1; }
+	@grep -E '^[a-z0-9_]+: ' $(REV11)/$(1)/$(1).log | grep -v '^read\|^wrote' || true
+endef
+
+rev11-eco: $(REV11)/eco_shift/$(DESIGN).odb
+
+$(REV11)/eco/inputs.sha256: $(BUILD)/eco_shift/$(DESIGN).odb $(REV11_NETLIST) $(LIBRARY) scripts/rev11_edits.py \
+    flow/corners.tcl flow/rev11_eco.tcl FORCE
+	$(checksum)
+
+$(REV11)/eco/$(DESIGN).odb: $(REV11)/eco/inputs.sha256
+	@$(PYTHON) scripts/rev11_edits.py $(BUILD)/eco_shift/$(DESIGN).v $(BUILD)/eco_shift/$(DESIGN).def $(REV11_NETLIST) \
+	    $(REV11)/eco/edits.tcl --summary $(REV11)/eco/edits.json --frozen $(REV11)/eco/frozen.toml \
+	    --start $(BUILD)/final/$(DESIGN).def
+	$(call rev11_layout,eco,rev11_eco,$(BUILD)/eco_shift/$(DESIGN).odb,$(SDC))
+
+$(REV11)/eco_shift/inputs.sha256: $(REV11)/eco/$(DESIGN).odb $(LIBRARY) constraints/shift.sdc flow/corners.tcl \
+    flow/rev11_timing.tcl FORCE
+	$(checksum)
+
+$(REV11)/eco_shift/$(DESIGN).odb: $(REV11)/eco_shift/inputs.sha256
+	$(call rev11_layout,eco_shift,rev11_timing,$(REV11)/eco/$(DESIGN).odb,constraints/shift.sdc)
+
+$(REV11)/finish/inputs.sha256: $(REV11)/eco_shift/$(DESIGN).odb $(LIBRARY) flow/finish.tcl FORCE
+	$(checksum)
+
+$(REV11)/finish/$(DESIGN).odb: $(REV11)/finish/inputs.sha256
+	$(call rev11_layout,finish,finish,$(REV11)/eco_shift/$(DESIGN).odb,$(SDC))
+
+rev11-gds: $(REV11)/final/$(DESIGN).gds
+
+$(REV11)/final/inputs.sha256: $(REV11)/finish/$(DESIGN).odb scripts/merge_gds.py FORCE
+	$(checksum)
+
+$(REV11)/final/$(DESIGN).gds: $(REV11)/final/inputs.sha256
+	$(call merge_gds,$(REV11))
 
 # Congestion and timing on global routes of the repaired placement
 place-report: $(BUILD)/report/congestion.rpt

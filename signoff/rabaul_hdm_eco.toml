@@ -1,5 +1,5 @@
 # Rabaul-HDM release 1.1 sign-off configuration
-include = "signoff/rabaul_hdm.limits.toml"
+include = ["signoff/rabaul_hdm.limits.toml", "signoff/rabaul_hdm_eco.frozen.toml"]
 design = "build/rev11/$source/design.json"
 patience = 3
 
@@ -81,3 +81,32 @@ reason = "the synchronized compute reset enters the fabric domain through the br
 [[retimed]]
 registers = ["g_pol[0].u_builder.total_high", "g_pol[0].u_builder.total_carry", "g_pol[1].u_builder.total_high", "g_pol[1].u_builder.total_carry"]
 reason = "synthesis folds the registered carry of each pass-one total into its high part, so the two registers no longer pair one to one with the RTL; the equivalence check with free registers proves the placed netlist equal to the RTL"
+
+
+# The frozen table lists every cell that the ECO adds, removes or rewires, so
+# it must be the one that the ECO's edits just wrote
+[[rebuilt]]
+committed = "signoff/rabaul_hdm_eco.frozen.toml"
+built = "build/rev11/eco/frozen.toml"
+
+# Targets of the ECO: no cell of release 1.0 moves or changes size, and the
+# change stays small against the 39,465 placed cells of release 1.0
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 250
+
+[[goal]]
+figure = "cells_removed"
+max = 60
+
+[[goal]]
+figure = "nets_rerouted"
+max = 450
