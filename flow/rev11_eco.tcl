@@ -46,10 +46,16 @@ proc eco_detach {iterm} {
     $net setDoNotTouch $kept
 }
 
+# A new cell's name keeps its brackets escaped, as the names that the
+# netlist reader gave the cells of release 1.0, so that every later reader
+# takes the same name for it
 proc eco_add {name master x y pins} {
     set cell [[ord::get_db] findMaster $master]
     if {$cell eq "NULL"} {
         error "rev11_eco: no master $master"
+    }
+    if {![string match {*\\\[*} $name]} {
+        set name [string map {\[ \\\[ \] \\\]} $name]
     }
     set inst [odb::dbInst_create $::block $cell $name]
     foreach {pin net} $pins {

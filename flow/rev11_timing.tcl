@@ -9,7 +9,7 @@ set stage [file tail $stage_dir]
 
 # Tell the cells of the ECO from those of release 1.0
 proc added_by_eco {name} {
-    return [expr {[string match rev11_* $name] || [regexp {^g_lane\[\d\]\.u_lane\.shift[1-6]\[} $name]}]
+    return [expr {[string match rev11_* $name] || [regexp {^g_lane\\?\[\d\\?\]\.u_lane\.shift[1-6]\\?\[} $name]}]
 }
 
 # Time both corners on extracted wires

@@ -224,7 +224,8 @@ def main():
     print(f"rev11_edits: the synthesis adds {len(new_flops)} registers and keeps the other {len(base_registers)}")
 
     # Name the output net of each new flop
-    flop_output = {name: f"rev11_{name.split('$')[0].replace('.u_lane.', '_')}_qn" for name in new_flops}
+    # Output nets of the new flops, named without brackets so that no reader takes them for bus bits
+    flop_output = {name: "rev11_lane{}_shift{}_{}_qn".format(*NEW_FLOP.match(name).groups()) for name in new_flops}
 
     # Copy the input cone of each new flop from the synthesis, with its leaves
     # on the release 1.0 registers of the same names
