@@ -14,7 +14,7 @@ export FLOW_HOME
 
 include tools/flow.mk
 
-.PHONY: rev11-source rev11-synth rev11-eco rev11-gds rev11-views rev11-timing signoff-rev11 views picture-drop slvt-share-fails picture-final signoff scan-flush scan-flush-fails xcheck xcheck-netlist xcheck-fails model-test bench-check equivalence-placed all synth floorplan place repair cts cts-repair route eco finish gds timing place-report picture check check-floorplan check-floorplan-fails slvt-share ci early clean FORCE
+.PHONY: picture-rev11 rev11-config-check-fails rev11-source rev11-synth rev11-eco rev11-gds rev11-views rev11-timing signoff-rev11 views picture-drop slvt-share-fails picture-final signoff scan-flush scan-flush-fails xcheck xcheck-netlist xcheck-fails model-test bench-check equivalence-placed all synth floorplan place repair cts cts-repair route eco finish gds timing place-report picture check check-floorplan check-floorplan-fails slvt-share ci early clean FORCE
 .DELETE_ON_ERROR:
 
 all: repair place-report picture check
@@ -243,6 +243,13 @@ picture-final: $(BUILD)/final/$(DESIGN).gds scripts/draw_layout.py scripts/draw_
 	convert $(BUILD)/pictures/floorplan.png \( $(BUILD)/pictures/routed.png -resize x512 \) -background white \
 	    -splice 8x0 +append +repage -resize 880x -colors 96 PNG8:doc/images/layout.png
 
+# Picture of the release 1.1 ECO: added cells by kind, removed cells where they stood
+picture-rev11: $(REV11)/final/$(DESIGN).gds scripts/draw_eco.py
+	@mkdir -p $(REV11)/pictures
+	$(PYTHON) scripts/draw_eco.py $(REV11)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).def $(REV11)/eco/edits.json \
+	    $(REV11)/pictures/eco.png
+	convert $(REV11)/pictures/eco.png -resize 880x -colors 64 PNG8:doc/images/rev11_eco.png
+
 # Map of the sign-off static drop, with the current per power stack
 picture-drop: scripts/drop_map.py
 	@mkdir -p $(BUILD)/pictures
@@ -265,7 +272,7 @@ signoff-rev11: rev11-gds rev11-views rev11-timing
 	signoff run signoff/$(DESIGN)_eco.toml
 
 # Release 1.1: the sources of release 1.0 patched in a copy, and their synthesis
-ECO_PATCHES := eco/rtl.patch
+ECO_PATCHES := eco/rtl.patch eco/bench.patch
 
 rev11-source: $(REV11_SRC)/design.json
 
@@ -278,6 +285,23 @@ $(REV11_SRC)/design.json: $(REV11_SRC)/inputs.sha256
 	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(REV11_SRC) < $$patch || exit 1; done
 	@sed -e 's#"rtl/#"$(REV11_SRC)/rtl/#' -e 's#"tb/#"$(REV11_SRC)/tb/#' design.json > $@
 	@echo "rev11: patched sources in $(REV11_SRC)"
+
+# The release 1.1 bench on the release 1.0 RTL must fail its CFG check on a
+# mixed sample: its vectors run ends on the first such sample
+REV11_ON10 := $(REV11)/on10
+ON10_LOG := $(BUILD)/signoff-on10/bench/run.test=vectors.log
+
+rev11-config-check-fails: $(REV11_SRC)/design.json
+	@mkdir -p $(REV11_ON10)
+	@sed -e 's#"tb/#"$(REV11_SRC)/tb/#' design.json > $(REV11_ON10)/design.json
+	@if signoff run signoff/$(DESIGN)_eco.toml -j $(FLOW_THREADS) --only bench -D source=on10 --out $(BUILD)/signoff-on10 \
+	    > $(REV11_ON10)/signoff.log 2>&1; then \
+	    tail -n 20 $(REV11_ON10)/signoff.log; echo "rev11: the release 1.1 bench passed the release 1.0 RTL"; exit 1; \
+	fi
+	@grep '^SIGNOFF' $(REV11_ON10)/signoff.log
+	@grep 'CFG_X write during the stream: mixed sample' $(ON10_LOG) \
+	    || { echo "rev11: the bench failed the release 1.0 RTL without a mixed sample, see $(REV11_ON10)/signoff.log"; exit 1; }
+	@echo "rev11: the CFG check failed the release 1.0 RTL on a mixed sample, as it must"
 
 rev11-synth: $(REV11_NETLIST)
 

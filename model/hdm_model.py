@@ -12,7 +12,16 @@ NEGLOG_FRACTION = 25
 MAX_SMOOTHED = 4080
 MAX_TOTAL = 980220
 LATENCY = 8
+LLR_EDGE = 7
 TAKE_WINDOW_BASE = 8
+
+# Revision field of ID: 0 in release 1.0, 1 in release 1.1
+REVISION = 1
+ID_BASE = 0x48440100
+
+
+def id_value(revision=REVISION, lanes=LANES):
+    return ID_BASE | (revision << 12) | lanes
 
 
 # Sample fields
@@ -309,20 +318,23 @@ def build_table(counts, fraction=NEGLOG_FRACTION, method=None):
 # Cycle model of the data path
 
 class DataPath:
-    def __init__(self, tables, table_valid=(1, 1), gains=(0x20, 0x20), shifts=(0, 0), lanes=LANES):
+    def __init__(self, tables, table_valid=(1, 1), gains=(0x20, 0x20), shifts=(0, 0), lanes=LANES,
+                 revision=REVISION):
         self.lanes = lanes
+        self.revision = revision
         self.tables = [list(table) for table in tables]
         self.table_valid = list(table_valid)
         self.gains = list(gains)
         self.shifts = list(shifts)
         self.edge = 0
 
-        # Valid bits reset to 0, data registers are gated and start unknown.
+        # Valid bits reset to 0, data registers are gated and start unknown. From the bins on,
+        # each stage also holds the shifts taken when its sample was quantized.
         self.port = (0, None, None)
-        self.bins = (0, None)
-        self.read = (0, None, None)
-        self.word = (0, None, None)
-        self.level = [(0, None, None)] * 3
+        self.bins = (0, None, None)
+        self.read = (0, None, None, None)
+        self.word = (0, None, None, None)
+        self.level = [(0, None, None, None)] * 3
         self.output = (0, None)
 
     def write_table(self, lane, address, word):
@@ -335,10 +347,11 @@ class DataPath:
 
         # Scale the LLRs
         if self.level[2][0]:
-            metrics, valid_bits = self.level[2][1], self.level[2][2]
+            metrics, valid_bits, carried = self.level[2][1], self.level[2][2], self.level[2][3]
             per_lane = []
             for lane in range(self.lanes):
-                shift = self.shifts[polarization(lane, self.lanes)]
+                pol = polarization(lane, self.lanes)
+                shift = carried[pol] if self.revision >= 1 else self.shifts[pol]
                 if valid_bits[lane]:
                     llrs = [scale_llr(metrics[lane][bit][1] - metrics[lane][bit][0], shift) for bit in range(4)]
                 else:
@@ -353,7 +366,7 @@ class DataPath:
         for level in range(3):
             source = self.word if level == 0 else self.level[level - 1]
             if not source[0]:
-                next_level.append((0, self.level[level][1], self.level[level][2]))
+                next_level.append((0,) + self.level[level][1:])
                 continue
             if level == 0:
                 values = [word_entries(word) for word in source[1]]
@@ -362,21 +375,21 @@ class DataPath:
             stage = [[minstar(row[left], row[right]) for left, right in network_operands(level)] for row in values]
             if level == 2:
                 stage = [[[row[NETWORK_ROOTS[bit][value]] for value in range(2)] for bit in range(4)] for row in stage]
-            next_level.append((1, stage, source[2]))
+            next_level.append((1, stage, source[2], source[3]))
 
         # Register the table word
         if self.read[0]:
-            next_word = (1, self.read[1], self.read[2])
+            next_word = self.read
         else:
-            next_word = (0, self.word[1], self.word[2])
+            next_word = (0,) + self.word[1:]
 
         # Read the lane SRAMs
         if self.bins[0]:
             words = [self.tables[lane][self.bins[1][lane]] for lane in range(self.lanes)]
             valid_bits = [self.table_valid[polarization(lane, self.lanes)] for lane in range(self.lanes)]
-            next_read = (1, words, valid_bits)
+            next_read = (1, words, valid_bits, self.bins[2])
         else:
-            next_read = (0, None, None)
+            next_read = (0, None, None, None)
 
         # Quantize the port registers
         if self.port[0]:
@@ -384,9 +397,9 @@ class DataPath:
             for lane in range(self.lanes):
                 in_phase, quadrature, _ = unpack_sample(self.port[1], self.port[2], lane)
                 addresses.append(table_address(in_phase, quadrature, self.gains[polarization(lane, self.lanes)]))
-            next_bins = (1, addresses)
+            next_bins = (1, addresses, tuple(self.shifts))
         else:
-            next_bins = (0, self.bins[1])
+            next_bins = (0,) + self.bins[1:]
 
         # Capture the ports
         if smp_valid:
@@ -414,6 +427,37 @@ def run_data_path(cycles, tables, table_valid=(1, 1), gains=(0x20, 0x20), shifts
     seen = [path.step(*cycle) for cycle in cycles]
     seen += [path.step(0) for _ in range(LATENCY)]
     return seen
+
+
+def run_config_stream(cycles, tables, writes, table_valid=(1, 1), gains=(0x20, 0x20), shifts=(0, 0),
+                      revision=REVISION, lanes=LANES):
+    # Drive one (smp_valid, smp_data, smp_dec) per edge and flush the pipeline. writes maps an
+    # edge to (pol, gain, shift), the CFG value that the register holds from that edge on.
+    path = DataPath(tables, table_valid, gains, shifts, lanes, revision)
+    seen = []
+    for edge, cycle in enumerate(list(cycles) + [(0, 0, 0)] * LATENCY):
+        seen.append(path.step(*cycle))
+        if edge in writes:
+            pol, gain, shift = writes[edge]
+            path.gains[pol] = gain
+            path.shifts[pol] = shift
+    return seen
+
+
+def sample_settings(take_edge, writes, gains=(0x20, 0x20), shifts=(0, 0), revision=REVISION):
+    # Return the gains and shifts of the sample taken at take_edge. The gain is the one in force
+    # when the sample is quantized, before its edge 1. Release 1.1 takes the shift at the same
+    # edge, release 1.0 at the LLR register.
+    gains = list(gains)
+    shifts = list(shifts)
+    shift_edge = take_edge if revision >= 1 else take_edge + LLR_EDGE - 1
+    for edge in sorted(writes):
+        pol, gain, shift = writes[edge]
+        if edge <= take_edge:
+            gains[pol] = gain
+        if edge <= shift_edge:
+            shifts[pol] = shift
+    return gains, shifts
 
 
 # Histogram transactions

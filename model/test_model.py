@@ -416,6 +416,86 @@ class DataPathTest(unittest.TestCase):
             path.write_table(0, 0, 0)
 
 
+class RevisionTest(unittest.TestCase):
+    OLD = (0x30, 1)
+    NEW = (0x8C, 2)
+
+    def setUp(self):
+        rng = random.Random(10)
+        self.tables = [[rng.getrandbits(128) for _ in range(256)] for _ in range(4)]
+        self.rng = rng
+
+    def random_cycle(self, valid):
+        lanes = [(self.rng.randrange(-128, 128), self.rng.randrange(-128, 128), self.rng.randrange(16))
+                 for _ in range(4)]
+        return (valid,) + model.pack_sample(lanes)
+
+    def x_llrs(self, smp_data, smp_dec, gain, shift):
+        data = model.sample_llr_data(smp_data, smp_dec, self.tables, (1, 1), (gain, 0x20), (shift, 0))
+        return data & ((1 << 48) - 1)
+
+    def pairs(self, smp_data, smp_dec):
+        # Old, new, old gain with new shift, new gain with old shift
+        (old_gain, old_shift), (new_gain, new_shift) = self.OLD, self.NEW
+        settings = ((old_gain, old_shift), (new_gain, new_shift), (old_gain, new_shift), (new_gain, old_shift))
+        return [self.x_llrs(smp_data, smp_dec, gain, shift) for gain, shift in settings]
+
+    def telling_cycle(self):
+        # Draw a sample of X whose LLRs differ under all four pairs
+        while True:
+            cycle = self.random_cycle(1)
+            if len(set(self.pairs(*cycle[1:]))) == 4:
+                return cycle
+
+    def test_id(self):
+        self.assertEqual(model.id_value(0), 0x48440104)
+        self.assertEqual(model.id_value(1), 0x48441104)
+        self.assertEqual(model.id_value(), model.id_value(model.REVISION))
+
+    def test_settings(self):
+        writes = {50: (0, 0x8C, 2)}
+        self.assertEqual(model.sample_settings(49, writes, (0x30, 0x20), (1, 0), 1), ([0x30, 0x20], [1, 0]))
+        self.assertEqual(model.sample_settings(50, writes, (0x30, 0x20), (1, 0), 1), ([0x8C, 0x20], [2, 0]))
+        self.assertEqual(model.sample_settings(43, writes, (0x30, 0x20), (1, 0), 0), ([0x30, 0x20], [1, 0]))
+        self.assertEqual(model.sample_settings(44, writes, (0x30, 0x20), (1, 0), 0), ([0x30, 0x20], [2, 0]))
+        self.assertEqual(model.sample_settings(50, writes, (0x30, 0x20), (1, 0), 0), ([0x8C, 0x20], [2, 0]))
+
+    def test_stream_with_writes(self):
+        writes = {40: (0, 0x50, 2), 41: (1, 0x11, 3), 120: (0, 0x90, 1), 125: (0, 0x20, 3), 200: (1, 0xF0, 0)}
+        for revision in (0, 1):
+            cycles = [self.random_cycle(self.rng.random() < 0.8) for _ in range(300)]
+            seen = model.run_config_stream(cycles, self.tables, writes, gains=(0x30, 0x30), shifts=(1, 0),
+                                           revision=revision)
+            for edge, (valid, smp_data, smp_dec) in enumerate(cycles):
+                out_valid, out_data = seen[edge + model.LATENCY]
+                self.assertEqual(out_valid, valid, edge)
+                if valid:
+                    gains, shifts = model.sample_settings(edge, writes, (0x30, 0x30), (1, 0), revision)
+                    expected = model.sample_llr_data(smp_data, smp_dec, self.tables, (1, 1), gains, shifts)
+                    self.assertEqual(out_data, expected, (revision, edge))
+
+    def test_release_1_0_mixes(self):
+        # One CFG_X write at edge 50 in a stream without idle cycles
+        cycles = [self.telling_cycle() for _ in range(100)]
+        writes = {50: (0,) + self.NEW}
+        names = ("old", "new", "mixed", "mixed")
+        outcomes = {}
+        for revision in (0, 1):
+            seen = model.run_config_stream(cycles, self.tables, writes, gains=(self.OLD[0], 0x20),
+                                           shifts=(self.OLD[1], 0), revision=revision)
+            labels = []
+            for edge, (_, smp_data, smp_dec) in enumerate(cycles):
+                observed = seen[edge + model.LATENCY][1] & ((1 << 48) - 1)
+                labels.append(names[self.pairs(smp_data, smp_dec).index(observed)])
+            outcomes[revision] = labels
+        print("\n  release 1.0: %d old, %d mixed, %d new; release 1.1: %d old, %d new" %
+              (outcomes[0].count("old"), outcomes[0].count("mixed"), outcomes[0].count("new"),
+               outcomes[1].count("old"), outcomes[1].count("new")))
+        self.assertEqual(outcomes[1], ["old"] * 50 + ["new"] * 50)
+        self.assertEqual(outcomes[0], ["old"] * 44 + ["mixed"] * 6 + ["new"] * 50)
+        self.assertEqual(outcomes[0][44:50], ["mixed"] * (model.LLR_EDGE - 1))
+
+
 class ProofTest(unittest.TestCase):
     def test_rtl_fraction_exact(self):
         reachable, brackets = reachable_set()
