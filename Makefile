@@ -14,7 +14,7 @@ export FLOW_HOME
 
 include tools/flow.mk
 
-.PHONY: picture-rev11 rev11-config-check-fails rev11-source rev11-synth rev11-eco rev11-gds rev11-views rev11-timing signoff-rev11 views picture-drop slvt-share-fails picture-final signoff scan-flush scan-flush-fails xcheck xcheck-netlist xcheck-fails model-test bench-check equivalence-placed all synth floorplan place repair cts cts-repair route eco finish gds timing place-report picture check check-floorplan check-floorplan-fails slvt-share ci early clean FORCE
+.PHONY: bench-check-rev11 picture-rev11 rev11-config-check-fails rev11-source rev11-synth rev11-eco rev11-gds rev11-views rev11-timing signoff-rev11 views picture-drop slvt-share-fails picture-final signoff scan-flush scan-flush-fails xcheck xcheck-netlist xcheck-fails model-test bench-check equivalence-placed all synth floorplan place repair cts cts-repair route eco finish gds timing place-report picture check check-floorplan check-floorplan-fails slvt-share ci early clean FORCE
 .DELETE_ON_ERROR:
 
 all: repair place-report picture check
@@ -267,7 +267,7 @@ signoff: gds views timing
 # own checks on the ECO netlist and the sign-off under the ECO configuration
 signoff-rev11: rev11-gds rev11-views rev11-timing
 	$(SCAN_FLUSH) $(REV11)/final/$(DESIGN).v
-	$(XCHECK) $(REV11)/final/$(DESIGN).v
+	$(XCHECK) $(REV11)/final/$(DESIGN).v +identity=48441104
 	$(PYTHON) scripts/slvt_share.py $(REV11)/final/$(DESIGN).def
 	signoff run signoff/$(DESIGN)_eco.toml
 
@@ -456,12 +456,16 @@ model-test:
 bench-check:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
 
+# The bench of release 1.1 on the patched copy, under the ECO configuration
+bench-check-rev11: $(REV11_SRC)/design.json
+	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench --out $(BUILD)/signoff-bench-rev11
+
 # Equivalence of the placed netlist, with scan stitched, to the RTL
 equivalence-placed: $(BUILD)/repair/$(DESIGN).odb
 	$(EQUIVALENCE_PLACED) $(BUILD)/repair/$(DESIGN).v placed scan
 
 # Continuous integration
-ci: model-test xcheck xcheck-fails bench-check repair check scan-flush scan-flush-fails xcheck-netlist equivalence-placed early
+ci: model-test xcheck xcheck-fails bench-check bench-check-rev11 rev11-config-check-fails repair check scan-flush scan-flush-fails xcheck-netlist equivalence-placed early
 
 # Constraints and taps before routing
 early: $(BUILD)/repair/$(DESIGN).odb

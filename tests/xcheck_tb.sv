@@ -19,7 +19,8 @@ module xcheck_tb;
   localparam int IDLE_CYCLES = 300;
   localparam int SAMPLE_CYCLES = 48;
   localparam int DRAIN_CYCLES = 32;
-  localparam logic [31:0] IDENTITY = 32'h4844_0104;
+  // ID of release 1.0; +identity=HEX gives that of another revision
+  localparam logic [31:0] IDENTITY_1_0 = 32'h4844_0104;
   localparam int REPORT_LIMIT = 5;
   localparam int BUS_WAIT_LIMIT = 32;
 
@@ -203,6 +204,7 @@ module xcheck_tb;
 
   initial begin
     logic [31:0] data;
+    logic [31:0] identity;
     int attempts;
     bit skip_reset;
 
@@ -260,11 +262,13 @@ module xcheck_tb;
     $display("xcheck: %0d sample cycles, %0d with llr_valid", SAMPLE_CYCLES, valid_cycles);
 
     // Read the identity register
+    identity = IDENTITY_1_0;
+    if ($value$plusargs("identity=%h", identity)) $display("xcheck: ID expected %h", identity);
     bus_read(12'h000, data, attempts);
     $display("xcheck: ID reads %h after %0d attempts", data, attempts);
-    if (data !== IDENTITY) begin
+    if (data !== identity) begin
       errors++;
-      $error("xcheck: ID reads %h, expected %h", data, IDENTITY);
+      $error("xcheck: ID reads %h, expected %h", data, identity);
     end
     repeat (DRAIN_CYCLES) @(posedge clk);
 
