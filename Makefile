@@ -14,7 +14,7 @@ export FLOW_HOME
 
 include tools/flow.mk
 
-.PHONY: bench-check-rev11 picture-rev11 rev11-config-check-fails rev11-source rev11-synth rev11-eco rev11-gds rev11-views rev11-timing signoff-rev11 views picture-drop slvt-share-fails picture-final signoff scan-flush scan-flush-fails xcheck xcheck-netlist xcheck-fails model-test bench-check equivalence-placed all synth floorplan place repair cts cts-repair route eco finish gds timing place-report picture check check-floorplan check-floorplan-fails slvt-share ci early clean FORCE
+.PHONY: check-scan-rev11 check-scan-rev11-fails check-scan-def bench-check-rev11 picture-rev11 rev11-config-check-fails rev11-source rev11-synth rev11-eco rev11-gds rev11-views rev11-timing signoff-rev11 views picture-drop slvt-share-fails picture-final signoff scan-flush scan-flush-fails xcheck xcheck-netlist xcheck-fails model-test bench-check equivalence-placed all synth floorplan place repair cts cts-repair route eco finish gds timing place-report picture check check-floorplan check-floorplan-fails slvt-share ci early clean FORCE
 .DELETE_ON_ERROR:
 
 all: repair place-report picture check
@@ -265,7 +265,7 @@ signoff: gds views timing
 
 # Full sign-off of release 1.1: release 1.0 rebuilt, the ECO, the project's
 # own checks on the ECO netlist and the sign-off under the ECO configuration
-signoff-rev11: rev11-gds rev11-views rev11-timing
+signoff-rev11: rev11-gds rev11-views rev11-timing check-scan-rev11 check-scan-rev11-fails
 	$(SCAN_FLUSH) $(REV11)/final/$(DESIGN).v
 	$(XCHECK) $(REV11)/final/$(DESIGN).v +identity=48441104
 	$(PYTHON) scripts/slvt_share.py $(REV11)/final/$(DESIGN).def
@@ -404,6 +404,39 @@ check-floorplan-fails: $(BUILD)/repair/$(DESIGN).odb
 	@grep -q 'FAIL sram_order' $(BUILD)/check/check_wrong.log && grep -q 'FAIL pins' $(BUILD)/check/check_wrong.log \
 	    || { echo "check_floorplan: stopped on the wrong floorplan without naming its faults"; exit 1; }
 	@echo "check_floorplan: failed the wrong floorplan as it should"
+
+# The scan items of the floorplan check on the ECO's final layout. A routed
+# DEF holds no placement regions, so the floorplan items are not judged here;
+# every scan item must be there and pass.
+SCAN_ITEMS := scan_chains scan_coverage scan_balance scan_flops scan_enable_tree
+
+define check_scan
+	-@CHECK_DEF=$(1) openroad -exit -no_splash -no_init -threads $(FLOW_THREADS) \
+	    scripts/check_floorplan.tcl > $(2) 2>&1
+	@for item in $(SCAN_ITEMS); do \
+	    grep "check_floorplan: ok   $$item: " $(2) \
+	    || { grep "$$item" $(2); echo "check_scan: FAIL $$item, see $(2)"; exit 1; }; \
+	done
+	@echo "check_scan: PASS, $(words $(SCAN_ITEMS)) scan items of $(1)"
+endef
+
+check-scan-rev11: $(REV11)/final/$(DESIGN).gds
+	@mkdir -p $(REV11)/check
+	$(call check_scan,$(REV11)/final/$(DESIGN).def,$(REV11)/check/check_floorplan.log)
+
+# The scan check must fail on the ECO layout with one new flop cut from its chain
+check-scan-rev11-fails: $(REV11)/final/$(DESIGN).gds
+	@mkdir -p $(REV11)/check
+	@sed 's/ ( g_lane\\\[0\\\]\.u_lane\.shift1\\\[0\\\]\$$_DFF_P_ SI )//' $(REV11)/final/$(DESIGN).def > $(REV11)/check/cut.def
+	@if cmp -s $(REV11)/final/$(DESIGN).def $(REV11)/check/cut.def; then echo "check_scan: the cut was not made"; exit 1; fi
+	@if $(MAKE) -s --no-print-directory check-scan-def CHECK_SCAN_DEF=$(REV11)/check/cut.def > $(REV11)/check/cut.log 2>&1; then \
+	    cat $(REV11)/check/cut.log; echo "check_scan: passed a cut chain"; exit 1; \
+	fi
+	@grep 'check_scan: FAIL' $(REV11)/check/cut.log
+	@echo "check_scan: failed the cut chain as it should"
+
+check-scan-def:
+	$(call check_scan,$(CHECK_SCAN_DEF),$(CHECK_SCAN_DEF:.def=.log))
 
 slvt-share: $(BUILD)/repair/$(DESIGN).odb
 	$(PYTHON) scripts/slvt_share.py $(BUILD)/repair/$(DESIGN).def
