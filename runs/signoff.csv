@@ -15,3 +15,19 @@ rabaul_hdm,setup_slack_ns,0.033478
 rabaul_hdm,synth_cells,36250
 rabaul_hdm,timed_endpoints,22851
 rabaul_hdm,wire_length_um,318551
+rabaul_hdm_eco,bench_cycles,25306
+rabaul_hdm_eco,bench_latency_cycles,8
+rabaul_hdm_eco,bench_llrs_per_cycle,16
+rabaul_hdm_eco,cell_area_um2,5559.75
+rabaul_hdm_eco,core_area_um2,19791.7
+rabaul_hdm_eco,die_area_um2,20407.9
+rabaul_hdm_eco,excepted_endpoints,1083
+rabaul_hdm_eco,exceptions,17
+rabaul_hdm_eco,hold_slack_ns,0.005704
+rabaul_hdm_eco,max_delays_ns,23.757
+rabaul_hdm_eco,period_ns,0.941
+rabaul_hdm_eco,power_mw,54.8758
+rabaul_hdm_eco,setup_slack_ns,0.033311
+rabaul_hdm_eco,synth_cells,35931
+rabaul_hdm_eco,timed_endpoints,23043
+rabaul_hdm_eco,wire_length_um,320502
