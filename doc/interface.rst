@@ -131,7 +131,8 @@ not listed read 0 and ignore writes, and the three counters wrap at 16 bits.
    ==============  =============  =========  ==========  =====================
    Offset          Name           Access     Reset       Contents
    ==============  =============  =========  ==========  =====================
-   0x000           ``ID``         RO         0x48440104  0x48440100 ORed with
+   0x000           ``ID``         RO         0x48441104  0x48440100 ORed with
+                                                         ``REVISION`` and
                                                          LANES
    0x004           ``CTRL``       RW         0           counting, automatic
                                                          builds, window
@@ -161,6 +162,8 @@ not listed read 0 and ignore writes, and the three counters wrap at 16 bits.
    ====================  ======  =============================================
    Register              Bits    Field
    ====================  ======  =============================================
+   ``ID``                15:12   ``REVISION``: 1 in release 1.1, 0 in release
+                                 1.0
    ``CTRL``              0, 1    ``COUNT_X``, ``COUNT_Y``: the histogram
                                  counts
    ``CTRL``              2, 3    ``AUTO_X``, ``AUTO_Y``: build whenever the
@@ -343,12 +346,15 @@ bus.
    |                            | lowering ``WINDOW`` below the count starts an    | with the stream stopped. A write     |
    |                            | automatic or armed build at once.                | during the stream is not covered.    |
    +----------------------------+--------------------------------------------------+--------------------------------------+
-   | ``CFG`` write while        | A sample uses the gain in force when it is       | not covered                          |
-   | samples stream             | quantized (before edge 1), the table-valid bit   |                                      |
-   |                            | in force at its SRAM read (edge 2) and the shift |                                      |
-   |                            | in force at its LLR register (edge 7). A sample  |                                      |
-   |                            | in flight can combine an old gain with a new     |                                      |
-   |                            | shift.                                           |                                      |
+   | ``CFG`` write while        | A sample uses the gain and the shift in force    | vectors: ``CFG_X`` written once      |
+   | samples stream             | when it is quantized (before edge 1) and the     | during a stream without idle cycles, |
+   |                            | table-valid bit in force at its SRAM read        | every sample's LLRs those of the old |
+   |                            | (edge 2). The sample taken at the edge at which  | or the new value, with one switch    |
+   |                            | ``CFG`` changes is the first to use the new gain | and no mixed sample                  |
+   |                            | and shift, and every earlier sample uses both    |                                      |
+   |                            | old fields, so no sample combines an old field   |                                      |
+   |                            | with a new one. Release 1.0 differs, see section |                                      |
+   |                            | Differences between revisions.                   |                                      |
    +----------------------------+--------------------------------------------------+--------------------------------------+
    | overrun clear and a new    | The flag stays set.                              | not covered                          |
    | overrun in one cycle       |                                                  |                                      |
@@ -503,3 +509,26 @@ compute domain itself clears in one edge of its synchronous reset.
 The internal compute reset falls at the third rising edge of ``clk`` after
 ``rst_n`` rises. Software that starts after both resets can read ``ID`` until
 it gets OKAY.
+
+Differences between revisions
+-----------------------------
+
+This document describes release 1.1. Release 1.0 differs in its ``ID`` and
+in the edge at which a sample's shift is taken. You can tell the revisions
+apart by the ``REVISION`` field of ``ID``.
+
+.. table:: Differences between revisions
+
+   =====================  ==========================  ==========================
+   Behaviour              Release 1.1                 Release 1.0
+   =====================  ==========================  ==========================
+   ``ID``                 0x48441104, ``REVISION``    0x48440104, ``REVISION``
+                          1                           0
+   shift of a sample      in force when the sample    in force at its LLR
+                          is quantized (before edge   register (edge 7)
+                          1), as its gain
+   ``CFG`` write while    no mixed sample             the samples taken at the
+   samples stream                                     six edges before the
+                                                      change combine the old
+                                                      gain with the new shift
+   =====================  ==========================  ==========================

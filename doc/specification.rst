@@ -106,7 +106,8 @@ and each level subtracts at most 3, so every value stays within -9 to 255 and
 
 The LLR of bit b is ``M(b=1) - M(b=0)``, within -264 to 264, and it is positive
 when 0 is the likelier value. It is scaled by the polarization's ``shift`` (0 to
-3) with rounding half away from zero and saturated::
+3), the one in force when the sample was quantized, with rounding half away
+from zero and saturated::
 
    y = sign(x) * ((|x| + (shift ? 2^(shift-1) : 0)) >> shift)
    llr = clamp(y, -31, 31)
@@ -173,7 +174,7 @@ edge 0.
    0        port registers ``smp_valid``, ``smp_data``,  west ends of the
             ``smp_dec``                                  bands
    1        bin address, decision, ``bin_valid``, after  west ends of the
-            the quantizer                                bands
+            the quantizer, and ``shift1`` in each lane   bands
    2        SRAM captures the address (lane read,        macro
             histogram take)
    3        128-bit table word                           street, at the read
@@ -199,6 +200,23 @@ Each polarization has a table-valid bit. The compute reset clears it, and it is
 set when a build writes its last word or when software declares a table that
 it loaded complete. The bit is sampled with the SRAM read and carried with the
 sample to the LLR stage.
+
+The shift is sampled at edge 1, together with the bin address that the gain
+gave, and carried with the sample through ``shift1`` to ``shift6`` in each lane
+to the LLR stage. Like the table-valid flops, these run free, which is safe
+because the stream never stalls. A ``CFG`` write therefore changes the gain and
+the shift from the same sample on, the one taken at the edge at which the
+register changes.
+
+Differences between revisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This document describes release 1.1. In release 1.0 the LLR stage read the
+shift of ``CFG`` directly at edge 7, so after a ``CFG`` write the samples
+taken at the six edges before the change combined the old gain with the new
+shift. Its ``ID`` reads 0x48440104, with 0 in the ``REVISION`` field where
+release 1.1 has 1. Both differences are listed in the Rabaul-HDM Interface,
+section Differences between revisions.
 
 Histogram and table builder
 ---------------------------
