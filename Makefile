@@ -14,7 +14,7 @@ export FLOW_HOME
 
 include tools/flow.mk
 
-.PHONY: check-scan-rev11 check-scan-rev11-fails check-scan-def bench-check-rev11 picture-rev11 rev11-config-check-fails rev11-source rev11-synth rev11-eco rev11-gds rev11-views rev11-timing signoff-rev11 views picture-drop slvt-share-fails picture-final signoff scan-flush scan-flush-fails xcheck xcheck-netlist xcheck-fails model-test bench-check equivalence-placed all synth floorplan place repair cts cts-repair route eco finish gds timing place-report picture check check-floorplan check-floorplan-fails slvt-share ci early clean FORCE
+.PHONY: rev11-paths check-scan-rev11 check-scan-rev11-fails check-scan-def bench-check-rev11 picture-rev11 rev11-config-check-fails rev11-source rev11-synth rev11-eco rev11-gds rev11-views rev11-timing signoff-rev11 views picture-drop slvt-share-fails picture-final signoff scan-flush scan-flush-fails xcheck xcheck-netlist xcheck-fails model-test bench-check equivalence-placed all synth floorplan place repair cts cts-repair route eco finish gds timing place-report picture check check-floorplan check-floorplan-fails slvt-share ci early clean FORCE
 .DELETE_ON_ERROR:
 
 all: repair place-report picture check
@@ -233,6 +233,21 @@ $(BUILD)/timing/%.log: $(BUILD)/finish/$(DESIGN).odb $(LIBRARY) constraints/shif
 
 $(REV11)/timing/%.log: $(REV11)/finish/$(DESIGN).odb $(LIBRARY) constraints/shift.sdc flow/corners.tcl flow/corner_report.tcl
 	$(call corner_timing,$(REV11))
+
+# Paths through the ECO's cells per mode at SS and FF, on the wires that each
+# corner's timing run extracted
+REV11_PATHS := $(foreach mode,$(MODES),$(foreach corner,slow fast,$(REV11)/paths/$(mode)_$(corner).log))
+
+rev11-paths: $(REV11_PATHS)
+	@grep -h '^rev11_paths: ' $^
+
+$(REV11)/paths/%.log: $(REV11)/timing/%.log flow/rev11_paths.tcl
+	@mkdir -p $(@D)
+	@FLOW_CORNER=$(lastword $(subst _, ,$*)) FLOW_INPUT=$(REV11)/finish/$(DESIGN).odb \
+	    FLOW_SPEF=$(REV11)/timing/$*/$(DESIGN)_$(lastword $(subst _, ,$*)).spef \
+	    FLOW_SDC=constraints/$(firstword $(subst _, ,$*)).sdc FLOW_STAGE_DIR=$(REV11)/paths/$* \
+	    $(LAYOUT) flow/rev11_paths.tcl > $@.new 2>&1 || { tail -n 30 $@.new; exit 1; }
+	@mv $@.new $@
 
 # Picture of the routed block, and the small copy that the README shows: the
 # floorplan with its SRAM outlines and units beside the routing
