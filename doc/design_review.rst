@@ -7,7 +7,9 @@ finding below comes with the concrete case that broke the plan, the fix that
 the Rabaul-HDM Specification and Interface now carry, and the test or run that
 shows the fix holds. Rows R1 to R14 come from the review of the plan, rows
 S1 to S3 from a second review of the interface, and rows L1 to L4 from a
-review of the signed-off layout.
+review of the signed-off layout. The second table holds the findings of
+release 1.1: V1 to V3 from the review of release 1.0, and E1 to E4 from the
+review of the plan of its ECO.
 
 The testbench has twelve runs: ``workload``, ``directed``, ``vectors``,
 ``first_build``, ``idle_phase``, ``histogram``, ``reset_access``,
@@ -155,3 +157,73 @@ results are cited from the run records by title.
                                                    feeds the M9 pins.
    ===  ========  ===============================  ===========================  ========================
 
+Release 1.1 is a functional ECO on the routed database of release 1.0, so
+its findings are closed by the ECO's sign-off configuration and the run
+record Release 1.1. One finding of the ECO plan's review was not upheld:
+that a configuration of another name could not include the locked limits.
+The ECO configuration includes them unchanged and passes the lock check in
+every run of it, CI included.
+
+.. table:: Findings of release 1.1
+
+   ===  ========  ===============================  ===========================  ========================
+   ID   Severity  Failing case                     Fix, or reason for none      Test or run
+   ===  ========  ===============================  ===========================  ========================
+   V1   serious   In release 1.0 the quantizer     The shift in force at        ``vectors``: one CFG_X
+                  takes the gain before edge 1     quantization travels with    write during a stream
+                  and each lane's LLR stage the    the sample in shift1 to      without idle cycles,
+                  shift at edge 7. One CFG_X       shift6 of each lane, as the  every sample old or new
+                  write of gain and shift during   table-valid bit does, so     and one switch. It fails
+                  a dense stream gives the six     gain and shift come from     the 1.0 RTL on six mixed
+                  samples taken before the change  one edge. ID gains REVISION  samples (run 19) and
+                  the old gain with the new        (bits 15:12), 1 in release   passes 1.1 (runs 21 and
+                  shift.                           1.1. Made as a functional    22). ID in ``protocol``.
+                                                   ECO on the 1.0 database.
+   V2   minor     The documents took each SRAM at  The integration notes give   Integration notes,
+                  4 mW, while sign-off power and   the power in its parts       section Power in parts,
+                  drop take 7.1 mW a SRAM: 3.1 mW  (logic, SRAMs by their       from runs 20 and 21 by
+                  from the SRAM model on the       model, the 4 mW allowance,   ``power_parts.py``.
+                  workload and the 4 mW that the   leakage) and the current
+                  limits add to each instance.     per SRAM at which the drop
+                                                   was judged, for both
+                                                   releases.
+   V3   minor     The Releases table named a tag   The Releases table names     README, Releases; ``git
+                  ``v1.0`` that the repository     each release by its commit;  tag``.
+                  did not hold.                    the tags ``v1.0`` and
+                                                   ``v1.1`` are set on those
+                                                   commits.
+   E1   serious   The ECO rewires the shift        The frozen check keeps       Sign-off frozen (193
+                  inputs of the lanes' scale       placement, pins, pin order   added, 43 removed, 0
+                  logic, changes the ID read       and outline, and its         resized, 0 moved) and
+                  logic and leaves old shift       exceptions list every        equiv of the ECO
+                  cells without loads, none of     added, removed and rewired   configuration (runs 21
+                  which a frozen netlist allows;   cell and every changed       and 22).
+                  equivalence needs a netlist      clock or scan connection,
+                  synthesized from the patched     with a reason. The ECO
+                  RTL.                             configuration's synthesized
+                                                   netlist is the synthesis of
+                                                   the patched copy.
+   E2   serious   Most clock leaves beside the     Each new flop takes the      Equivalence of the ECO
+                  lanes are gated by a stage       leaf of the lane's           netlist, sign-off clocks
+                  valid, and the nets at the read  table-valid flop of the      and hold at FF +5.7 ps
+                  pins are SRAM clocks about 40    same stage (of stage 2 for   (runs 21 and 22).
+                  ps early. A shift flop there     shift1), which the edit
+                  holds when the RTL shifts, or    generator checks is on the
+                  misses hold at FF.               free-running tree of clk
+                                                   and clocks no SRAM.
+   E3   serious   Stitching 48 new flops into      Six new flops go into each   ``make
+                  their nearest chains lengthens   chain, in front of the       check-scan-rev11`` (scan
+                  only chains 0, 1, 6 and 7,       nearest compute-domain       items of the floorplan
+                  breaking the one-flop balance    flop, so the chains end      check) and the scan
+                  of the chains.                   where they did. Lengths are  flush of all eight
+                                                   656 and 657.                 chains of the ECO
+                                                                                netlist (run 21).
+   E4   minor     The patched bench also expects   ID is checked in             The CFG check on the 1.0
+                  the new ID, so on the 1.0 RTL    ``protocol``, apart from     RTL fails on a mixed
+                  it would fail on ID before any   the CFG check, which runs    sample (run 19) and
+                  mixed sample; with tables        in ``vectors`` on loaded     passes on 1.1 (run 21).
+                  invalid every LLR is zero and    tables with values whose
+                  the check passes on any RTL.     four gain and shift pairs
+                                                   give four different LLRs
+                                                   for each sample.
+   ===  ========  ===============================  ===========================  ========================

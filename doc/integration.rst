@@ -18,6 +18,11 @@ records (commit ``63a8006``, record Closure on the frozen outline), whose
 views were built by that command. The README states whether the views come
 from a signed-off run.
 
+These notes describe release 1.0 unless a figure names release 1.1. For
+release 1.1, ``make rev11-views`` builds the same set of views from the
+ECO's layout into ``build/rev11/views``. The ports, pins, outline, supply
+pins and budgets do not change; what does is listed in section Release 1.1.
+
 .. table:: Delivered views
 
    ==============================  ==============================================
@@ -153,8 +158,8 @@ chip and the block, because their drops add.
    ==========================================  ==================================
    Figure                                      Value
    ==========================================  ==================================
-   power on the sustained workload             54.8 mW (estimate), of which the
-                                               six SRAMs take 42.6 mW
+   power on the sustained workload             54.8 mW (estimate), in its parts
+                                               below
    current per rail                            78.3 mA (estimate)
    current per M9 pin                          1.9 to 12.3 mA, the most on the
                                                pins over SRAM columns
@@ -164,6 +169,40 @@ chip and the block, because their drops add.
    block share                                 1.81%, 12.7 mV
    left to the chip at the block's pins        1.19%, 8.3 mV
    ==========================================  ==================================
+
+Power in parts
+~~~~~~~~~~~~~~
+
+Sign-off takes each SRAM at the power of its model on the workload plus
+the 4 mW that the statement of work sets for each instance, and judges the
+drop at that sum. The parts below are split from the sign-off power report
+by ``scripts/power_parts.py``, on the workload at TT (0.7 V), for release
+1.0 (run 20) and release 1.1 (run 21). They are estimates, since the SRAM's
+view is typical only and the activity comes from a run without cell
+delays.
+
+.. table:: Block power in parts
+
+   ==============================================  ============  ============
+   Part                                            Release 1.0   Release 1.1
+   ==============================================  ============  ============
+   logic, dynamic (cells, clock tree included)     12.12 mW      12.21 mW
+   logic, leakage                                  0.05 mW       0.05 mW
+   six SRAMs by their model, dynamic               17.84 mW      17.84 mW
+   six SRAMs by their model, leakage               0.77 mW       0.77 mW
+   six SRAMs, 4 mW each by the statement of work   24.00 mW      24.00 mW
+   total                                           54.79 mW      54.88 mW
+   each SRAM as sign-off takes it                  7.00 to       7.00 to
+                                                   7.17 mW       7.17 mW
+   current per SRAM at which the drop is judged    10.0 to       10.0 to
+                                                   10.25 mA      10.25 mA
+   static drop                                     1.59%         1.59%
+   ==============================================  ============  ============
+
+The six SRAMs therefore take 42.6 mW of the block's 54.8 mW: 18.6 mW from
+their model (3.0 to 3.2 mW each, the lane tables above the histograms) and
+24 mW of allowance. A chip budget that already counts 4 mW per SRAM should
+add only the model's part.
 
 The drop along a pin is that of a uniformly loaded strap fed at both ends,
 the pin's current per micron times its resistance per micron times the
@@ -198,3 +237,34 @@ setup on ``hclk`` and in scan shift, and 8 ps for hold throughout.
 
 The samples go straight into the port registers and the LLRs leave straight
 from the output register, so neither port has logic between pin and flop.
+
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO on the routed block of release 1.0 (run
+record Release 1.1). Each lane carries the shift with its sample, and
+``ID`` reads 0x48441104. Pins, pin order, outline, supply pins, the LEF's
+obstructions and the port budgets are those of release 1.0, and no cell of
+release 1.0 moved or changed size. What differs for the integrator:
+
+.. table:: Figures of release 1.1, run 21
+
+   ==================================  =========================================
+   Figure                              Value
+   ==================================  =========================================
+   placed cells                        39,615 (193 added, 43 removed)
+   scan chains                         chain 0 656 flops, chains 1 to 7 657
+   setup slack, func, SS               +33.3 ps
+   hold slack, FF, both modes          +5.7 ps
+   ``clk`` registers, insertion        5,170; SS 205.8 to 233.2 ps, mean 217.9;
+                                       TT 150.7 to 170.5, mean 160.2; FF 119.3
+                                       to 136.7, mean 127.9
+   ``ahb_hclk`` insertion              as release 1.0
+   power on the workload               54.9 mW (estimate), parts in section
+                                       Power in parts
+   static drop                         1.59% (estimate)
+   ==================================  =========================================
+
+The insertion figures come from the project's own timing of the ECO layout
+(``make rev11-timing``); the mean moved by 0.1 ps against release 1.0, so a
+chip balanced to release 1.0 needs no change.

@@ -18,6 +18,13 @@ The ports, the registers and the outcome of every request are given in the
 Rabaul-HDM Interface. This document describes how the block works and derives
 its main sizes and margins.
 
+The function described here is that of release 1.1. The layout figures
+(cell counts, slack, drop, chain lengths) are those of release 1.0, from the
+runs that each section names. Release 1.1 changes the routed layout of
+release 1.0 by a functional ECO; its figures are in the run record Release
+1.1, and section Differences between revisions below gives what it changes
+in the function.
+
 Sizing
 ------
 

@@ -24,3 +24,11 @@ and DRC counts the markers that sign-off judges. A dash means the stage was not 
    12, 63a8006, "sign-off with --record, same build", +33.5, 0, +9.4, 0, 0, "5,535", Closure on the frozen outline
    13, 9338043, "make signoff, clean checkout (release)", +33.5, 0, +9.4, 0, 0, "5,535", Release 1.0
    14, 9338043, "sign-off with --release, same build", +33.5, 0, +9.4, 0, 0, "5,535", Release 1.0
+   15, 5ea93c9, "release 1.1 ECO, first full sign-off", +33.3, 0, -1.4, 0, 0, "5,560", Release 1.1
+   16, cd467d6, "release 1.1 ECO, parasitics, power, drop and slack", +33.3, 0, +5.7, --, --, "5,560", Release 1.1
+   17, 54b3933, "release 1.1 ECO, full sign-off, working build", +33.3, 0, +5.7, 0, 0, "5,560", Release 1.1
+   18, 54b3933, "release 1.1 sign-off with --record, same build", +33.3, 0, +5.7, 0, 0, "5,560", Release 1.1
+   19, 9f612a2, "release 1.1 bench on the release 1.0 RTL (fails as it must)", --, --, --, --, --, --, Release 1.1
+   20, 1dc40ad, "make signoff, clean checkout (release 1.0 again)", +33.5, 0, +9.4, 0, 0, "5,535", Release 1.1
+   21, 1dc40ad, "make signoff-rev11, same checkout (release 1.1)", +33.3, 0, +5.7, 0, 0, "5,560", Release 1.1
+   22, 1dc40ad, "release 1.1 sign-off with --release, same build", +33.3, 0, +5.7, 0, 0, "5,560", Release 1.1

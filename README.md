@@ -19,17 +19,21 @@ routing. `make picture-final` draws both from the final DEF.
 
 ## Status
 
-The block is **signed off** on the outline frozen at RTL freeze. `make
-signoff` from a clean checkout of commit `63a8006` (run 11 of the table of
-runs) rebuilt it from the RTL to GDS, passed the project's own checks on the
-final netlist and every sign-off check but the record, which saw the
-narrower shift exceptions of that commit. `signoff run --record` on the
-same build (run 12) wrote the new figures, committed in `298fc19`, and ended
-with `SIGNOFF PASS rabaul_hdm: 28 passed`. The release run (runs 13 and 14,
-below) repeated the whole from a clean checkout of `9338043` and passed
-`make signoff` and `signoff run --release`. `signoff/pending` is empty. The RTL is
-frozen at commit `dcca3c4`. Every figure below comes from run 11, whose
-record is `runs/closure.rst`.
+Two releases are signed off. **Release 1.0** is the block built from the
+RTL: `make signoff` from a clean checkout of `1dc40ad` (run 20 of the table
+of runs) rebuilt it to GDS and ended with `SIGNOFF PASS rabaul_hdm: 29
+passed`, with every figure equal to run 11. **Release 1.1** carries the
+shift with each sample to its LLR stage and gives `ID` a revision field,
+made as a functional ECO on the routed database of release 1.0: `make
+signoff-rev11` on the same checkout (run 21) rebuilt release 1.0, ran the
+ECO stage and signed it off under its own configuration with the frozen
+check passing, `SIGNOFF PASS rabaul_hdm_eco: 31 passed`, and `signoff run
+signoff/rabaul_hdm_eco.toml --release` passed on the same build (run 22).
+`signoff/pending` is empty. The RTL of release 1.0 is frozen at commit
+`dcca3c4`; release 1.1 changes it only through `eco/rtl.patch`.
+
+The table below gives the figures of release 1.0, from run 11 (record
+`runs/closure.rst`), which run 20 repeated. Release 1.1's figures follow it.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -48,6 +52,17 @@ record is `runs/closure.rst`.
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 caught | sign-off mutants |
 | Coverage | 90% of lines and branches | 98.7% of lines, 97.2% of branches | sign-off coverage |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS (run 12; run 11 failed only the record) | `make signoff` |
+
+Release 1.1 (run 21, record `runs/rev11.rst`) differs from these figures
+in: setup slack +33.3 ps (func, SS), hold slack +5.7 ps at FF in both modes
+(now on a new scan link), 39,615 placed cells (193 added, 43 removed, none
+moved or resized, 341 nets rerouted), scan chains of 656 and 657 flops,
+54.9 mW on the workload, 5,559.7 um2 of cell area. Drop (1.59%), outline,
+pins, layers, clock skew and the SLVT share are unchanged; the bench,
+gate-level runs, coverage (98.7% of lines, 97.2% of branches) and mutants
+(30 of 30, 20 of 20) pass under the ECO
+configuration. The power is given in its parts, for both releases, in the
+integration notes, section Power in parts.
 
 The project's own checks passed in run 11: the scan flush through all
 eight chains of the final netlist, the four-state check that no control
@@ -70,10 +85,18 @@ one exact cycle have no test, and the interface says so row by row.
 
 | Version | Commit | Run | Verdicts | Open |
 |---|---|---|---|---|
-| 1.0 | `9338043` (tag `v1.0`) | runs 13 and 14, record `runs/release.rst` | `make signoff`: SIGNOFF PASS rabaul_hdm: 29 passed. `--release`: SIGNOFF PASS rabaul_hdm: 29 passed | nothing in `signoff/pending`. Estimates on the typical-only SRAM view, six same-cycle meetings of requests without a test, eight uncovered branches of the -log unit |
+| 1.0 | `9338043` (tag `v1.0`) | runs 13 and 14, record `runs/release.rst`; rebuilt in run 20 from `1dc40ad` | `make signoff`: SIGNOFF PASS rabaul_hdm: 29 passed. `--release`: SIGNOFF PASS rabaul_hdm: 29 passed | nothing in `signoff/pending`. Estimates on the typical-only SRAM view, six same-cycle meetings of requests without a test, eight uncovered branches of the -log unit |
+| 1.1 | `1dc40ad` (tag `v1.1`) | runs 21 and 22, record `runs/rev11.rst` | `make signoff-rev11`: SIGNOFF PASS rabaul_hdm_eco: 31 passed. `--release`: SIGNOFF PASS rabaul_hdm_eco: 31 passed | nothing in `signoff/pending`. As release 1.0, and 23 compare points of the sign-off RTL comparison rest on random cycles |
 
-Release 1.0 is signed off. Its figures equal those of run 11 in the table
-above.
+Each release is named by its commit; the tags `v1.0` and `v1.1` are set on
+those commits in this repository. A clean checkout of `1dc40ad` builds and
+signs off both: `make signoff` gives release 1.0 and `make signoff-rev11`
+release 1.1 (`make rev11-views` builds the views of release 1.1). The
+figures of the Status table belong to release 1.0; those of the paragraph
+after it, of the run record `runs/rev11.rst` and of the integration notes'
+tables that name release 1.1 belong to release 1.1. The specification and
+the interface describe the function of release 1.1 and list release 1.0 as
+a difference between revisions.
 
 ## Layout of the repository
 
@@ -85,8 +108,9 @@ above.
 | `constraints/` | SDC for the functional and scan-shift modes |
 | `flow/` | layout scripts (OpenROAD commands) by stage |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `scripts/` | floorplan check, pictures, flavour share |
-| `signoff/` | sign-off configuration, locked limits and pending items |
+| `scripts/` | floorplan check, pictures, flavour share, the ECO edit generator, the power split |
+| `signoff/` | sign-off configurations of both releases, locked limits, the ECO's frozen table and pending items |
+| `eco/` | the RTL and bench patches of release 1.1 |
 | `doc/` | specification, interface, review table, integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tests/` | test inputs written here (`cases/`) and from elsewhere (`fixtures/`) |
@@ -110,7 +134,19 @@ placement with its floorplan, scan and SLVT checks, the scan flush and the
 four-state check of the placed netlist, the equivalence of that netlist
 with the RTL and the early sign-off checks on the placed layout. Each of
 the project's checks is also run once on a bad input and must fail there.
-CI took about 13 minutes on this machine.
+It also applies the patches of release 1.1 to a copy and runs the
+sign-off lock, design and bench checks on it under the ECO configuration,
+and runs the release 1.1 bench on the release 1.0 RTL, where its CFG check
+must fail on a mixed sample. CI took about 15 minutes on this machine (a
+clean checkout of `1dc40ad` with an empty home folder).
+
+`make signoff-rev11` builds release 1.1: release 1.0 to its final
+layout, the patched copy and its synthesis, the ECO stage, the views and
+per-corner timing, the scan items of the floorplan check, the scan flush
+and the four-state check on the ECO netlist, and the sign-off under
+`signoff/rabaul_hdm_eco.toml`; it took 27 minutes after `make signoff` on a
+clean checkout. `make rev11-paths` times the paths through the ECO's cells
+and `make picture-rev11` draws them.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, reports
 timing per mode and corner, runs the project's checks on the final netlist
