@@ -444,10 +444,10 @@ check-scan-rev11-fails: $(REV11)/final/$(DESIGN).gds
 	@mkdir -p $(REV11)/check
 	@sed 's/ ( g_lane\\\[0\\\]\.u_lane\.shift1\\\[0\\\]\$$_DFF_P_ SI )//' $(REV11)/final/$(DESIGN).def > $(REV11)/check/cut.def
 	@if cmp -s $(REV11)/final/$(DESIGN).def $(REV11)/check/cut.def; then echo "check_scan: the cut was not made"; exit 1; fi
-	@if $(MAKE) -s --no-print-directory check-scan-def CHECK_SCAN_DEF=$(REV11)/check/cut.def > $(REV11)/check/cut.log 2>&1; then \
-	    cat $(REV11)/check/cut.log; echo "check_scan: passed a cut chain"; exit 1; \
+	@if $(MAKE) -s --no-print-directory check-scan-def CHECK_SCAN_DEF=$(REV11)/check/cut.def > $(REV11)/check/cut_make.log 2>&1; then \
+	    cat $(REV11)/check/cut_make.log; echo "check_scan: passed a cut chain"; exit 1; \
 	fi
-	@grep 'check_scan: FAIL' $(REV11)/check/cut.log
+	@grep "check_scan: FAIL" $(REV11)/check/cut_make.log
 	@echo "check_scan: failed the cut chain as it should"
 
 check-scan-def:

@@ -302,6 +302,9 @@ proc scan_sinks {net} {
 set lengths {}
 set chain_faults {}
 set chained 0
+# A chain longer than the design's cell count must loop; count the cells
+# once, since a routed layout holds some 200,000 with its fill
+set cell_count [llength [$block getInsts]]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set bterm [$block findBTerm "scan_in\[$chain\]"]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -314,7 +317,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set latched 0
     set last ""
     set end ""
-    while {$length <= [llength [$block getInsts]]} {
+    while {$length <= $cell_count} {
         set sinks [scan_sinks $net]
         if {[llength $sinks] != 1} {
             lappend chain_faults "chain $chain forks or stops after $length flops"
