@@ -100,7 +100,9 @@ Runs 15 to 22 of the table of runs.
   signoff/rabaul_hdm_eco.toml --release`` on the same build (run 22).
   Their verdict lines are in ``runs/signoff_excerpt_rev11.txt``.
   ``make signoff`` took 13 minutes and ``make signoff-rev11`` 27 more,
-  seven of them in the check of the cut chain.
+  about 14 of them in the two scan checks of the ECO layout, whose chain
+  walk counted the 200,000 cells of the filled layout at every step; since
+  ``f795946`` it counts them once and each check takes 7 s.
 
 Frozen check
 ------------

@@ -145,7 +145,8 @@ layout, the patched copy and its synthesis, the ECO stage, the views and
 per-corner timing, the scan items of the floorplan check, the scan flush
 and the four-state check on the ECO netlist, and the sign-off under
 `signoff/rabaul_hdm_eco.toml`; it took 27 minutes after `make signoff` on a
-clean checkout. `make rev11-paths` times the paths through the ECO's cells
+clean checkout of `1dc40ad`, 14 of them in the two scan checks of the ECO
+layout, which take seconds since `f795946`. `make rev11-paths` times the paths through the ECO's cells
 and `make picture-rev11` draws them.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, reports
