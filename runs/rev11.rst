@@ -103,6 +103,11 @@ Runs 15 to 22 of the table of runs.
   about 14 of them in the two scan checks of the ECO layout, whose chain
   walk counted the 200,000 cells of the filled layout at every step; since
   ``f795946`` it counts them once and each check takes 7 s.
+* Runs 23 and 24 repeated both on a clean checkout of ``a7586ca``, with
+  the faster scan check: ``SIGNOFF PASS rabaul_hdm: 29 passed`` in 13
+  minutes, then ``SIGNOFF PASS rabaul_hdm_eco: 31 passed`` in 12.5 more.
+  CI passed on a clean checkout of the same commit with an empty home
+  folder in 11 minutes.
 
 Frozen check
 ------------

@@ -32,3 +32,5 @@ and DRC counts the markers that sign-off judges. A dash means the stage was not 
    20, 1dc40ad, "make signoff, clean checkout (release 1.0 again)", +33.5, 0, +9.4, 0, 0, "5,535", Release 1.1
    21, 1dc40ad, "make signoff-rev11, same checkout (release 1.1)", +33.3, 0, +5.7, 0, 0, "5,560", Release 1.1
    22, 1dc40ad, "release 1.1 sign-off with --release, same build", +33.3, 0, +5.7, 0, 0, "5,560", Release 1.1
+   23, a7586ca, "make signoff, clean checkout (release 1.0 again)", +33.5, 0, +9.4, 0, 0, "5,535", Release 1.1
+   24, a7586ca, "make signoff-rev11, same checkout (release 1.1 again)", +33.3, 0, +5.7, 0, 0, "5,560", Release 1.1
