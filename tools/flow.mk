@@ -3,8 +3,9 @@
 # Every run takes six threads, so that results repeat exactly
 FLOW_THREADS := 6
 
-# Synthesis of rtl/*.sv into $(SYNTH_DIR)/rabaul_hdm.v
-SYNTH = SYNTH_THREADS=$(FLOW_THREADS) SYNTH_OUT=$(SYNTH_DIR) gatesyn tools/synth.tcl
+# Synthesis of rtl/*.sv, or of a speed grade's sources, into $(SYNTH_DIR)/rabaul_hdm.v
+SYNTH = SYNTH_THREADS=$(FLOW_THREADS) SYNTH_OUT=$(SYNTH_DIR) SYNTH_SDC=$(SDC) SYNTH_FLAVOURS="$(SYNTH_FLAVOURS)" \
+    SYNTH_SOURCES="$(if $(GRADE),$(RTL_SOURCES))" gatesyn tools/synth.tcl
 
 # Synthesis of the patched sources of release 1.1
 SYNTH_REV11 = SYNTH_THREADS=$(FLOW_THREADS) SYNTH_OUT=$(REV11)/synth SYNTH_SOURCES="$$(ls $(REV11_SRC)/rtl/*.sv)" \

@@ -10,13 +10,16 @@ set out [setting SYNTH_OUT build/synth]
 file mkdir $out
 puts "synth: $top into $out"
 
-# Read the LVT libraries at SS, and the SRAM last because the first file sets the units
+# Read the libraries at SS, LVT alone or with more flavours, and the SRAM
+# last because the first file sets the units
 set lib_dir [setting PLATFORM_DIR [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7]/lib/NLDM
 set libs {}
-foreach group {AO INVBUF OA SIMPLE} date {211120 220122 211120 211120} {
-    lappend libs $lib_dir/asap7sc7p5t_${group}_LVT_SS_nldm_${date}.lib.gz
+foreach flavour [setting SYNTH_FLAVOURS LVT] {
+    foreach group {AO INVBUF OA SIMPLE} date {211120 220122 211120 211120} {
+        lappend libs $lib_dir/asap7sc7p5t_${group}_${flavour}_SS_nldm_${date}.lib.gz
+    }
+    lappend libs $lib_dir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
 }
-lappend libs $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 lappend libs $lib_dir/fakeram_256x128.lib
 read_liberty $libs
 set_thread_count [setting SYNTH_THREADS 4]
