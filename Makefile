@@ -1,20 +1,43 @@
 # Rabaul-HDM build
 
 DESIGN := rabaul_hdm
+
+# Release 1.2, the 1.25 GHz speed grade, runs the same flow from its own
+# sources and constraints in a folder of its own (make GRADE=1g25 ...)
+GRADE :=
+ifeq ($(GRADE),1g25)
+BUILD := build/1g25
+SDC := constraints/func_1g25.sdc
+RTL_SOURCES = $(sort $(wildcard $(BUILD)/src/rtl/*.sv))
+SYNTH_FLAVOURS := LVT SLVT
+FLOW_GRADE := flow/grade_1g25.tcl
+FLOW_PIN_REFERENCE := build/floorplan/$(DESIGN).def
+else ifeq ($(GRADE),)
 BUILD := build
+SDC := constraints/func.sdc
+RTL_SOURCES := $(sort $(wildcard rtl/*.sv))
+SYNTH_FLAVOURS := LVT
+FLOW_GRADE :=
+FLOW_PIN_REFERENCE :=
+else
+$(error GRADE=$(GRADE) is not a speed grade of this design)
+endif
+export FLOW_GRADE FLOW_PIN_REFERENCE
+SHIFT_SDC := constraints/shift.sdc
+mode_sdc = $(if $(filter func,$(1)),$(SDC),$(SHIFT_SDC))
+
 SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 REV11 := $(BUILD)/rev11
 REV11_SRC := $(REV11)/src
 REV11_NETLIST := $(REV11)/synth/$(DESIGN).v
-SDC := constraints/func.sdc
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 include tools/flow.mk
 
-.PHONY: rev11-paths check-scan-rev11 check-scan-rev11-fails check-scan-def bench-check-rev11 picture-rev11 rev11-config-check-fails rev11-source rev11-synth rev11-eco rev11-gds rev11-views rev11-timing signoff-rev11 views picture-drop slvt-share-fails picture-final signoff scan-flush scan-flush-fails xcheck xcheck-netlist xcheck-fails model-test bench-check equivalence-placed all synth floorplan place repair cts cts-repair route eco finish gds timing place-report picture check check-floorplan check-floorplan-fails slvt-share ci early clean FORCE
+.PHONY: groups grade-source rev11-paths check-scan-rev11 check-scan-rev11-fails check-scan-def bench-check-rev11 picture-rev11 rev11-config-check-fails rev11-source rev11-synth rev11-eco rev11-gds rev11-views rev11-timing signoff-rev11 views picture-drop slvt-share-fails picture-final signoff scan-flush scan-flush-fails xcheck xcheck-netlist xcheck-fails model-test bench-check equivalence-placed all synth floorplan place repair cts cts-repair route eco finish gds timing place-report picture check check-floorplan check-floorplan-fails slvt-share ci early clean FORCE
 .DELETE_ON_ERROR:
 
 all: repair place-report picture check
@@ -39,12 +62,12 @@ endef
 
 MODES := func shift
 
-LIBRARY := flow/settings.tcl flow/setup.tcl flow/query.tcl $(SDC) tools/flow.mk
+LIBRARY := flow/settings.tcl flow/setup.tcl flow/query.tcl $(SDC) tools/flow.mk $(FLOW_GRADE)
 
 # Synthesis
 synth: $(NETLIST)
 
-$(SYNTH_DIR)/inputs.sha256: $(sort $(wildcard rtl/*.sv)) tools/synth.tcl $(SDC) tools/flow.mk FORCE
+$(SYNTH_DIR)/inputs.sha256: $(RTL_SOURCES) tools/synth.tcl $(SDC) tools/flow.mk FORCE
 	$(checksum)
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256
@@ -56,7 +79,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 # Floorplan, power grid, taps and scan flops
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 
-$(BUILD)/floorplan/inputs.sha256: $(NETLIST) $(LIBRARY) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl FORCE
+$(BUILD)/floorplan/inputs.sha256: $(NETLIST) $(LIBRARY) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(FLOW_PIN_REFERENCE) FORCE
 	$(checksum)
 
 $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha256
@@ -194,7 +217,7 @@ $(REV11_VIEW_DIR)/$(DESIGN).gds $(REV11_VIEW_DIR)/$(DESIGN).v: $(REV11_VIEW_DIR)
 # Run the view script for one corner and mode on the final layout in $(4)
 define view
 	@mkdir -p $(@D)
-	@FLOW_CORNER=$(1) FLOW_MODE=$(2) FLOW_INPUT=$(4)/finish/$(DESIGN).odb FLOW_SDC=constraints/$(2).sdc \
+	@FLOW_CORNER=$(1) FLOW_MODE=$(2) FLOW_INPUT=$(4)/finish/$(DESIGN).odb FLOW_SDC=$(call mode_sdc,$(2)) \
 	    FLOW_STAGE_DIR=$(@D) $(LAYOUT) flow/views.tcl > $(@D)/views_$(2)_$(3).log 2>&1 \
 	    || { tail -n 30 $(@D)/views_$(2)_$(3).log; echo "views: failed, see $(@D)/views_$(2)_$(3).log"; exit 1; }
 	@grep '^views: ' $(@D)/views_$(2)_$(3).log
@@ -222,7 +245,7 @@ rev11-timing: $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(REV11)/timin
 define corner_timing
 	@mkdir -p $(@D)
 	@FLOW_CORNER=$(lastword $(subst _, ,$*)) FLOW_WIRES=extracted FLOW_INPUT=$< \
-	    FLOW_SDC=constraints/$(firstword $(subst _, ,$*)).sdc FLOW_STAGE_DIR=$(1)/timing/$* \
+	    FLOW_SDC=$(call mode_sdc,$(firstword $(subst _, ,$*))) FLOW_STAGE_DIR=$(1)/timing/$* \
 	    $(LAYOUT) flow/corner_report.tcl > $@.new 2>&1 || { tail -n 30 $@.new; exit 1; }
 	@mv $@.new $@
 	@grep '^corner_report: ' $@ | sed -n '1,3p' | sed 's/^corner_report/$*/'
@@ -377,6 +400,28 @@ $(REV11)/final/inputs.sha256: $(REV11)/finish/$(DESIGN).odb scripts/merge_gds.py
 $(REV11)/final/$(DESIGN).gds: $(REV11)/final/inputs.sha256
 	$(call merge_gds,$(REV11))
 
+# Release 1.2: the 1.25 GHz speed grade, built from the sources of release
+# 1.1 and the grade's own patches, with its bench runs at the grade's clock
+GRADE_SRC := build/1g25/src
+GRADE_PATCHES := $(ECO_PATCHES) $(sort $(wildcard grade/*.patch))
+GRADE_PERIOD_NS := 0.800
+
+grade-source: $(GRADE_SRC)/design.json
+
+$(GRADE_SRC)/inputs.sha256: $(sort $(wildcard rtl/*.sv tb/*.sv)) design.json $(GRADE_PATCHES) scripts/grade_design.py FORCE
+	$(checksum)
+
+$(GRADE_SRC)/design.json: $(GRADE_SRC)/inputs.sha256
+	@rm -rf $(GRADE_SRC)/rtl $(GRADE_SRC)/tb
+	@cp -r rtl tb $(GRADE_SRC)/
+	@for patch in $(GRADE_PATCHES); do patch -s -p1 -d $(GRADE_SRC) < $$patch || exit 1; done
+	@$(PYTHON) scripts/grade_design.py design.json $@ --source $(GRADE_SRC) --period-ns $(GRADE_PERIOD_NS)
+
+# Any target of the flow for the grade, in its own folder: make grade-place,
+# grade-gds, grade-timing and so on. Its pins are those of release 1.0.
+grade-%: $(GRADE_SRC)/design.json $(BUILD)/floorplan/$(DESIGN).odb
+	@$(MAKE) --no-print-directory GRADE=1g25 $*
+
 # Congestion and timing on global routes of the repaired placement
 place-report: $(BUILD)/report/congestion.rpt
 
@@ -385,6 +430,17 @@ $(BUILD)/report/inputs.sha256: $(BUILD)/repair/$(DESIGN).odb $(LIBRARY) flow/rep
 
 $(BUILD)/report/congestion.rpt: $(BUILD)/report/inputs.sha256
 	$(call layout,report,$(BUILD)/repair/$(DESIGN).odb)
+
+# Worst setup slack by endpoint group on the repaired placement, on placement
+# wires and on global routes, with the worst path of each group
+groups: $(BUILD)/groups/placement/groups.txt $(BUILD)/groups/global/groups.txt
+
+$(BUILD)/groups/%/groups.txt: $(BUILD)/repair/$(DESIGN).odb $(LIBRARY) flow/groups.tcl
+	@mkdir -p $(@D)
+	@FLOW_WIRES=$* FLOW_INPUT=$< FLOW_SDC=$(SDC) FLOW_STAGE_DIR=$(@D) \
+	    $(LAYOUT) flow/groups.tcl > $(@D)/groups.log 2>&1 || { tail -n 30 $(@D)/groups.log; exit 1; }
+	@echo "== groups on $* wires"
+	@cat $@
 
 # Picture of the placement, one colour a unit
 HIGHLIGHTS := g_lane[0] g_lane[1] g_lane[2] g_lane[3] g_pol[0] g_pol[1] u_ingress u_regs

@@ -32,9 +32,9 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $srams] SRAM clock pins taken off the tree"
 
-# Build the trees from BUFx8 to BUFx16f, 24 registers a leaf at most
+# Build the trees, 24 registers a leaf at most
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+clock_tree_synthesis -buf_list $clock_buffers \
     -sink_clustering_size 24 -sink_clustering_max_diameter 30 -balance_levels
 detailed_placement
 estimate_parasitics -placement
@@ -81,7 +81,6 @@ proc net_distance {net x y} {
 # corner. That lead carries the SRAM's hold at FF without hold buffers.
 set sram_clock_lead 40.0
 set sram_clock_reach 40.0
-set sram_clock_cells {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 foreach sram $srams {
     set name [$sram getName]
     set slot [sram_slot $name]

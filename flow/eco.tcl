@@ -24,8 +24,11 @@ set hold_before [sta::worst_slack -min]
 puts [format "eco: before, setup %.1f ps, total %.1f ps; hold %.1f ps, total %.1f ps" \
     $setup_before [sta::total_negative_slack -max] $hold_before [sta::total_negative_slack -min]]
 
-# Keep the hold margin of the tree stage, and stop here if nothing misses
-set hold_margin 5.0
+# Keep the hold margin of the tree stage, unless the caller sets its own,
+# and stop here if nothing misses
+if {![info exists hold_margin]} {
+    set hold_margin 5.0
+}
 if {$setup_before >= 0.0 && $hold_before >= $hold_margin} {
     puts "eco: no violations, the routed design is kept as it is"
     save_stage eco

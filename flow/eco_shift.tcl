@@ -4,4 +4,12 @@
 # into the reset synchronizer and the lockup latches, which the functional
 # constraints leave out, and their hold misses only show in this mode.
 set ::env(FLOW_SDC) [file join [file dirname [info script]] .. constraints shift.sdc]
+
+# Mend only real hold misses in this mode where a setting asks for it, because
+# the buffers it adds lie on functional paths too, where this mode can't see
+# their setup
+source [file join [file dirname [info script]] settings.tcl]
+if {[info exists shift_hold_margin]} {
+    set hold_margin $shift_hold_margin
+}
 source [file join [file dirname [info script]] eco.tcl]

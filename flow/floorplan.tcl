@@ -29,17 +29,24 @@ puts [format "floorplan: scan netlist %.1f um2 of cells, %.1f um2 of macros" $ce
 # Size the core at the starting utilization, on whole rows and sites
 set row_height 0.27
 set site_width 0.054
-set core_area [expr {$macro_area + $cell_area / $utilization}]
-set rows [expr {int(sqrt($core_area / $aspect_ratio) / $row_height)}]
-set best 1.0
-foreach count [list $rows [expr {$rows + 1}]] {
-    set height [expr {$count * $row_height}]
-    set width [expr {$site_width * round($aspect_ratio * $height / $site_width)}]
-    set error [expr {abs($cell_area / ($width * $height - $macro_area) - $utilization)}]
-    if {$error < $best} {
-        set best $error
-        set core_height $height
-        set core_width $width
+if {[info exists core_size]} {
+
+    # Keep the outline that the settings give, at whatever utilization
+    lassign $core_size core_width core_height
+    set utilization [expr {$cell_area / ($core_width * $core_height - $macro_area)}]
+} else {
+    set core_area [expr {$macro_area + $cell_area / $utilization}]
+    set rows [expr {int(sqrt($core_area / $aspect_ratio) / $row_height)}]
+    set best 1.0
+    foreach count [list $rows [expr {$rows + 1}]] {
+        set height [expr {$count * $row_height}]
+        set width [expr {$site_width * round($aspect_ratio * $height / $site_width)}]
+        set error [expr {abs($cell_area / ($width * $height - $macro_area) - $utilization)}]
+        if {$error < $best} {
+            set best $error
+            set core_height $height
+            set core_width $width
+        }
     }
 }
 set die_width [expr {$core_width + 2 * $core_margin}]
@@ -264,21 +271,54 @@ foreach port [get_ports *] {
     }
 }
 
-# Spread the scan ports in pairs along the south edge, one pair for each chain's column
-set chain_width [expr {$core_width / double($scan_chains)}]
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set left [expr {$core_left + $chain * $chain_width}]
-    place_pin -pin_name "scan_in\[$chain\]" -layer M5 -force_to_die_boundary \
-        -location [list [expr {$left + 0.3 * $chain_width}] 0]
-    place_pin -pin_name "scan_out\[$chain\]" -layer M5 -force_to_die_boundary \
-        -location [list [expr {$left + 0.7 * $chain_width}] 0]
-}
+if {[info exists pin_reference]} {
 
-# Place the other ports
-foreach {region names} $port_groups {
-    set_io_pin_constraint -region $region -pin_names $names
+    # Copy every signal pin from the reference layout: its shape, layer and status
+    set reference [open $pin_reference]
+    set text [read $reference]
+    close $reference
+    regexp {UNITS DISTANCE MICRONS (\d+)} $text -> reference_units
+    set scale [expr {$dbu / $reference_units}]
+    set pins_text [string range $text [string first "\nPINS " $text] [string first "\nEND PINS" $text]]
+    set pattern {- (\S+) \+ NET \S+ \+ DIRECTION \w+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;}
+    set count 0
+    foreach {match name layer left low right high status x y} [regexp -all -inline -- $pattern $pins_text] {
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "floorplan: pin $name of $pin_reference is not a port of the design"
+        }
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin [[[ord::get_db] getTech] findLayer $layer] \
+            [expr {($x + $left) * $scale}] [expr {($y + $low) * $scale}] \
+            [expr {($x + $right) * $scale}] [expr {($y + $high) * $scale}]
+        $pin setPlacementStatus [string map {FIXED FIRM} $status]
+        incr count
+    }
+    set signal_ports 0
+    foreach bterm [$block getBTerms] {
+        incr signal_ports [expr {[$bterm getSigType] eq "SIGNAL"}]
+    }
+    if {$count != $signal_ports} {
+        error "floorplan: $pin_reference places $count pins of the $signal_ports signal ports"
+    }
+    puts "floorplan: $count pins placed as in $pin_reference"
+} else {
+    # Spread the scan ports in pairs along the south edge, one pair for each chain's column
+    set chain_width [expr {$core_width / double($scan_chains)}]
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        set left [expr {$core_left + $chain * $chain_width}]
+        place_pin -pin_name "scan_in\[$chain\]" -layer M5 -force_to_die_boundary \
+            -location [list [expr {$left + 0.3 * $chain_width}] 0]
+        place_pin -pin_name "scan_out\[$chain\]" -layer M5 -force_to_die_boundary \
+            -location [list [expr {$left + 0.7 * $chain_width}] 0]
+    }
+
+    # Place the other ports
+    foreach {region names} $port_groups {
+        set_io_pin_constraint -region $region -pin_names $names
+    }
+    place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 2
 }
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 2
 
 # Build the power grid
 source [file join [file dirname [info script]] pdn.tcl]

@@ -42,6 +42,10 @@ set tap_distance 25
 set strap_layer M9
 set strap_width 0.456
 
+# Clock tree buffers, and the drivers of the SRAM clock pins
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set sram_clock_cells {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
 # Scan
 set scan_chains 8
 set lockup_master DLLx1_ASAP7_75t_L
@@ -50,3 +54,8 @@ set scan_fanout 24
 
 # Placement
 set place_density 0.62
+
+# Settings of a speed grade, over those above
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+    source $::env(FLOW_GRADE)
+}
