@@ -31,7 +31,7 @@ proc endpoint_group {start end} {
         "min* level 3"     {*u_network*level3[[]*}
         "LLR registers"    {*u_lane*llr*}
         "lane SRAM inputs" {*u_lane*u_table*}
-        "histogram SRAM inputs" {*u_hist*u_memory*}
+        "histogram SRAM inputs" {*u_histogram.u_sram.u_macro*}
         "builders"         {*u_builder*}
         "histograms"       {*u_hist*}
         "lanes, other"     {*u_lane*}

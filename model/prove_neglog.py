@@ -301,6 +301,40 @@ def describe_failure(failure, fraction):
     return exact != hardware and built == hardware
 
 
+def entry_bounds(reachable, fraction=RTL_FRACTION):
+    # Return the least and largest entry of any reachable (s, S) with s > 0,
+    # from the least ratio S/s of the reachable set and the largest total.
+    constants = model.neglog_constants(fraction)
+    least = min(reachable.total_bounds(smoothed)[0] / smoothed for smoothed in range(1, model.MAX_SMOOTHED + 1))
+    scale = 1 << fraction
+    lowest = sum(1 for constant in constants if least * scale >= constant)
+    highest = sum(1 for constant in constants if model.MAX_TOTAL * scale >= constant)
+    return lowest, highest, least
+
+
+def search_indices(entry, bits=6):
+    # Return the threshold indices that the search forms on its way to an
+    # entry, most significant bit first: the bits found above the trial bit,
+    # then the trial bit clear and ones below it (the trial entry less one).
+    indices = []
+    for bit in range(bits - 1, -1, -1):
+        prefix = (entry >> (bit + 1)) << (bit + 1)
+        indices.append(prefix | ((1 << bit) - 1))
+    return indices
+
+
+def tested_indices(reachable, fraction=RTL_FRACTION):
+    # Return the threshold indices that any input can make the search test:
+    # those on the path of an entry between the bounds, and on the path of
+    # entry 63, which a point with no smoothed count gets
+    lowest, highest, least = entry_bounds(reachable, fraction)
+    tested = {}
+    for entry in list(range(lowest, highest + 1)) + [model.NEGLOG_STEPS]:
+        for index in search_indices(entry):
+            tested.setdefault(index, entry)
+    return tested, lowest, highest, least
+
+
 def main():
     parser = argparse.ArgumentParser(description="Prove the neglog threshold method exact.")
     parser.add_argument("--first", type=int, default=8, help="smallest F tried")
@@ -310,6 +344,8 @@ def main():
                         help="show the failure of a too small F (24 if none given)")
     parser.add_argument("--time-limit", type=float, default=50.0, help="seconds before the run fails")
     parser.add_argument("--quiet-constants", action="store_true", help="skip the constant tables")
+    parser.add_argument("--indices", action="store_true",
+                        help="list the threshold indices that some reachable input makes the search test")
     options = parser.parse_args()
     started = time.monotonic()
     deadline = started + options.time_limit
@@ -328,6 +364,24 @@ def main():
           (model.MAX_SMOOTHED, model.MAX_TOTAL, smallest_ratio))
     assert smallest_ratio >= 1
     print("  done in %.2f s" % (time.monotonic() - started))
+
+    if options.indices:
+        tested, lowest, highest, least = tested_indices(reachable)
+        print("entries of s > 0 lie in %d..%d (S/s from %.4f to %d), s = 0 gives %d" %
+              (lowest, highest, least, model.MAX_TOTAL, model.NEGLOG_STEPS))
+        print("never tested: %s" % " ".join(str(index) for index in range(64) if index not in tested))
+        for index in (1, 2):
+            print("index %d: on the path of entry %d" % (index, tested[index]))
+
+        # One count in a corner bin is reachable and gives the least ratio, 9/4
+        corner = [[0] * model.POINTS for _ in range(model.BINS)]
+        corner[0][0] = 1
+        smoothed = model.smoothed_counts(corner)[0][0]
+        total = model.point_totals(corner)[0]
+        entry = model.entry_hardware(smoothed, total)
+        print("a count of point 0 in corner bin 0 alone: s=%d S=%d, entry %d, search path %s" %
+              (smoothed, total, entry, search_indices(entry)))
+        return 0
 
     if options.fail_demo is not None:
         fraction = options.fail_demo

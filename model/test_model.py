@@ -527,6 +527,21 @@ class ProofTest(unittest.TestCase):
         self.assertNotEqual(model.entry_hardware(2738, 10829, 24), model.entry_exact(2738, 10829))
         self.assertIsNone(reachable.find(2738, 10829, 10829))
 
+    def test_threshold_indices_tested(self):
+        # Indices 1 and 2 lie on the path of entry 3, which one count in a
+        # corner bin gives; 0, 56, 57, 58, 60 and the default never do
+        reachable, _ = reachable_set()
+        tested, lowest, highest, _ = prove_neglog.tested_indices(reachable)
+        self.assertEqual((lowest, highest), (3, 55))
+        self.assertEqual([index for index in range(64) if index not in tested], [0, 56, 57, 58, 60, 63])
+        self.assertEqual(prove_neglog.search_indices(3), [31, 15, 7, 3, 1, 2])
+        self.assertEqual(prove_neglog.search_indices(63), [31, 47, 55, 59, 61, 62])
+        corner = [[0] * model.POINTS for _ in range(model.BINS)]
+        corner[0][5] = 1
+        smoothed = model.smoothed_counts(corner)[0][5]
+        total = model.point_totals(corner)[5]
+        self.assertEqual((smoothed, total, model.entry_hardware(smoothed, total)), (4, 9, 3))
+
     def test_fail_demo_exit(self):
         result = subprocess.run([sys.executable, os.path.join(HERE, "prove_neglog.py"), "--fail-demo"],
                                 capture_output=True, text=True, timeout=60)
