@@ -15,6 +15,22 @@ rabaul_hdm,setup_slack_ns,0.033478
 rabaul_hdm,synth_cells,36250
 rabaul_hdm,timed_endpoints,22851
 rabaul_hdm,wire_length_um,318551
+rabaul_hdm_1g25,bench_cycles,25819
+rabaul_hdm_1g25,bench_latency_cycles,8
+rabaul_hdm_1g25,bench_llrs_per_cycle,16
+rabaul_hdm_1g25,cell_area_um2,5829.55
+rabaul_hdm_1g25,core_area_um2,19791.7
+rabaul_hdm_1g25,die_area_um2,20407.9
+rabaul_hdm_1g25,excepted_endpoints,1083
+rabaul_hdm_1g25,exceptions,17
+rabaul_hdm_1g25,hold_slack_ns,0.006033
+rabaul_hdm_1g25,max_delays_ns,23.875
+rabaul_hdm_1g25,period_ns,0.8
+rabaul_hdm_1g25,power_mw,65.587
+rabaul_hdm_1g25,setup_slack_ns,0.003565
+rabaul_hdm_1g25,synth_cells,38536
+rabaul_hdm_1g25,timed_endpoints,23049
+rabaul_hdm_1g25,wire_length_um,337868
 rabaul_hdm_eco,bench_cycles,25306
 rabaul_hdm_eco,bench_latency_cycles,8
 rabaul_hdm_eco,bench_llrs_per_cycle,16
