@@ -37,7 +37,7 @@ export FLOW_HOME
 
 include tools/flow.mk
 
-.PHONY: groups grade-source rev11-paths check-scan-rev11 check-scan-rev11-fails check-scan-def bench-check-rev11 picture-rev11 rev11-config-check-fails rev11-source rev11-synth rev11-eco rev11-gds rev11-views rev11-timing signoff-rev11 views picture-drop slvt-share-fails picture-final signoff scan-flush scan-flush-fails xcheck xcheck-netlist xcheck-fails model-test bench-check equivalence-placed all synth floorplan place repair cts cts-repair route eco finish gds timing place-report picture check check-floorplan check-floorplan-fails slvt-share ci early clean FORCE
+.PHONY: signoff-1g25 check-scan-1g25 bench-check-1g25 picture-1g25 picture-drop-1g25 groups grade-source rev11-paths check-scan-rev11 check-scan-rev11-fails check-scan-def bench-check-rev11 picture-rev11 rev11-config-check-fails rev11-source rev11-synth rev11-eco rev11-gds rev11-views rev11-timing signoff-rev11 views picture-drop slvt-share-fails picture-final signoff scan-flush scan-flush-fails xcheck xcheck-netlist xcheck-fails model-test bench-check equivalence-placed all synth floorplan place repair cts cts-repair route eco finish gds timing place-report picture check check-floorplan check-floorplan-fails slvt-share ci early clean FORCE
 .DELETE_ON_ERROR:
 
 all: repair place-report picture check
@@ -415,12 +415,47 @@ $(GRADE_SRC)/design.json: $(GRADE_SRC)/inputs.sha256
 	@rm -rf $(GRADE_SRC)/rtl $(GRADE_SRC)/tb
 	@cp -r rtl tb $(GRADE_SRC)/
 	@for patch in $(GRADE_PATCHES); do patch -s -p1 -d $(GRADE_SRC) < $$patch || exit 1; done
-	@$(PYTHON) scripts/grade_design.py design.json $@ --source $(GRADE_SRC) --period-ns $(GRADE_PERIOD_NS)
+	@$(PYTHON) scripts/grade_design.py design.json $@ --source $(GRADE_SRC) --period-ns $(GRADE_PERIOD_NS) \
+	    --sdc constraints/func_1g25.sdc
 
 # Any target of the flow for the grade, in its own folder: make grade-place,
 # grade-gds, grade-timing and so on. Its pins are those of release 1.0.
 grade-%: $(GRADE_SRC)/design.json $(BUILD)/floorplan/$(DESIGN).odb
 	@$(MAKE) --no-print-directory GRADE=1g25 $*
+
+# Release 1.2: the grade's layout, views and extracted timing, the project's
+# own checks and the sign-off under the grade's configuration. Release 1.0 is
+# built first, since its floorplan gives the pins and its final layout is the
+# start of the frozen check.
+G125 := build/1g25
+
+signoff-1g25: gds grade-gds grade-views grade-timing grade-check-floorplan check-scan-1g25
+	$(SCAN_FLUSH) $(G125)/final/$(DESIGN).v
+	$(XCHECK) $(G125)/final/$(DESIGN).v +identity=48441104
+	$(PYTHON) scripts/slvt_share.py $(G125)/final/$(DESIGN).def
+	signoff run signoff/$(DESIGN)_1g25.toml
+
+check-scan-1g25: grade-gds
+	@mkdir -p $(G125)/check
+	$(call check_scan,$(G125)/final/$(DESIGN).def,$(G125)/check/check_floorplan.log)
+
+# The grade's bench on its patched sources, under its configuration
+bench-check-1g25: $(GRADE_SRC)/design.json
+	signoff run signoff/$(DESIGN)_1g25.toml --only lock,design,bench --out $(BUILD)/signoff-bench-1g25
+
+# Pictures of the grade: the floorplan beside the routing, and the drop map
+picture-1g25: grade-gds scripts/draw_layout.py scripts/draw_floorplan.py
+	@mkdir -p $(G125)/pictures
+	$(PYTHON) scripts/draw_layout.py $(G125)/final/$(DESIGN).def $(G125)/pictures/routed.png --width 640
+	$(PYTHON) scripts/draw_floorplan.py $(G125)/final/$(DESIGN).def $(G125)/pictures/floorplan.png
+	convert $(G125)/pictures/floorplan.png \( $(G125)/pictures/routed.png -resize x512 \) -background white \
+	    -splice 8x0 +append +repage -resize 880x -colors 96 PNG8:doc/images/layout_1g25.png
+
+picture-drop-1g25: scripts/drop_map.py
+	@mkdir -p $(G125)/pictures
+	$(PYTHON) scripts/drop_map.py $(BUILD)/signoff/$(DESIGN)_1g25/ir $(G125)/final/$(DESIGN).def \
+	    --png $(G125)/pictures/ir_drop.png
+	convert $(G125)/pictures/ir_drop.png -resize 800x -colors 64 PNG8:doc/images/ir_drop_1g25.png
 
 # Congestion and timing on global routes of the repaired placement
 place-report: $(BUILD)/report/congestion.rpt
@@ -569,7 +604,7 @@ equivalence-placed: $(BUILD)/repair/$(DESIGN).odb
 	$(EQUIVALENCE_PLACED) $(BUILD)/repair/$(DESIGN).v placed scan
 
 # Continuous integration
-ci: model-test xcheck xcheck-fails bench-check bench-check-rev11 rev11-config-check-fails repair check scan-flush scan-flush-fails xcheck-netlist equivalence-placed early
+ci: model-test xcheck xcheck-fails bench-check bench-check-rev11 bench-check-1g25 rev11-config-check-fails repair check scan-flush scan-flush-fails xcheck-netlist equivalence-placed early
 
 # Constraints and taps before routing
 early: $(BUILD)/repair/$(DESIGN).odb

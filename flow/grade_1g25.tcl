@@ -18,3 +18,7 @@ set port_register_inset 1.5
 # Hold repair in scan shift mends only real misses. Its buffers on the sample
 # inputs cost functional setup, which that mode does not see.
 set shift_hold_margin 0.0
+
+# Utilization of the grade's scan netlist in that outline, which the
+# floorplan check holds the placement to
+set utilization 0.484

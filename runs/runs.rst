@@ -34,3 +34,7 @@ and DRC counts the markers that sign-off judges. A dash means the stage was not 
    22, 1dc40ad, "release 1.1 sign-off with --release, same build", +33.3, 0, +5.7, 0, 0, "5,560", Release 1.1
    23, a7586ca, "make signoff, clean checkout (release 1.0 again)", +33.5, 0, +9.4, 0, 0, "5,535", Release 1.1
    24, a7586ca, "make signoff-rev11, same checkout (release 1.1 again)", +33.3, 0, +5.7, 0, 0, "5,560", Release 1.1
+   25, "before ebc8a5c", "release 1.2 trial: 1.1 sources at 800 ps, global route", -36.8, -101.4, +2.7, --, --, "5,250 (scan netlist)", Release 1.2
+   26, "before ebc8a5c", "release 1.2 attempt 1, GDS, own timing", -28.0, -469.9, +6.9, --, 0, --, Release 1.2
+   27, ebc8a5c, "release 1.2 attempt 1 with port registers at their pins, sign-off", +3.6, 0, +6.0, 21 edges, 0, "5,830", Release 1.2
+   28, ebc8a5c, "release 1.2 sign-off with --record, same build", +3.6, 0, +6.0, 21 edges, 0, "5,830", Release 1.2

@@ -10,6 +10,7 @@ parser.add_argument("output", help="design.json of the grade")
 parser.add_argument("--source", required=True, help="folder of the grade's patched rtl/ and tb/")
 parser.add_argument("--period-ns", type=float, required=True, help="compute clock period")
 parser.add_argument("--clock", default="clk", help="port of the compute clock")
+parser.add_argument("--sdc", required=True, help="functional constraints of the grade")
 args = parser.parse_args()
 
 with open(args.design) as file:
@@ -24,6 +25,9 @@ def moved(path):
 
 design["files"] = [moved(path) for path in design["files"]]
 design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
+
+# Name the grade's functional constraints as the flow's
+design["flow"]["sdc"] = [args.sdc]
 
 # Set the compute clock, and run every bench run at it
 clocks = [clock for clock in design["clocks"] if clock["port"] == args.clock]
