@@ -9,7 +9,9 @@ shows the fix holds. Rows R1 to R14 come from the review of the plan, rows
 S1 to S3 from a second review of the interface, and rows L1 to L4 from a
 review of the signed-off layout. The second table holds the findings of
 release 1.1: V1 to V3 from the review of release 1.0, and E1 to E4 from the
-review of the plan of its ECO.
+review of the plan of its ECO. The third table holds those of release 1.2,
+the speed grade: G1 to G5 from the review of its plan and W1 from the
+review of release 1.1.
 
 The testbench has twelve runs: ``workload``, ``directed``, ``vectors``,
 ``first_build``, ``idle_phase``, ``histogram``, ``reset_access``,
@@ -226,4 +228,75 @@ every run of it, CI included.
                   the check passes on any RTL.     four gain and shift pairs
                                                    give four different LLRs
                                                    for each sample.
+   ===  ========  ===============================  ===========================  ========================
+
+Release 1.2 is the 1.25 GHz speed grade of release 1.1, built again inside
+the outline. Its plan was reviewed against the statement of work, the
+release 1.0 worst paths and budgets, the interface, the integration notes
+and the locked bench. All five findings, G1 to G5, changed the plan, G4
+and G5 only in part. W1 comes from the review of release 1.1.
+
+.. table:: Findings of release 1.2
+
+   ===  ========  ===============================  ===========================  ========================
+   ID   Severity  Failing case                     Fix, or reason for none      Test or run
+   ===  ========  ===============================  ===========================  ========================
+   G1   serious   The proposed limits took the     Every neighbour's budget     Sign-off port budgets
+                  LLR output delay as 40% of the   stays in picoseconds: 376    and slack of
+                  period, 320 ps at 800 ps, while  ps on LLRs, 612 ps on        rabaul_hdm_1g25 (runs
+                  the statement of work gives 376  samples, 1.0 ns on the bus.  28, 32 and 33). The
+                  ps, so the egress plan rested    The LLR registers of lanes   output ports' worst path
+                  on 56 ps it does not have.       0 and 1 reach the east pins  was +76.5 ps on global
+                                                   without an egress register.  routes in the trial (run
+                                                                                25).
+   G2   serious   Every endpoint under 141 ps of   Every endpoint group was     Run record Release 1.2:
+                  slack at 941 ps misses at 800    timed from the trial on.     the trial by endpoint
+                  ps, not only the min* levels     The crossing bound is        group (run 25), attempt
+                  and the -log compare: LLR        derived from the handshake   1 (runs 26 and 27),
+                  registers, builders,             as one compute period. The   sign-off setup +3.6 ps
+                  histograms, and the crossing     fixes followed the paths:    at SS (run 32).
+                  bound of 0.75 of the period      the port gate, the min*
+                  against a 617 ps path.           correction, the builder's
+                                                   take, SLVT clock buffers,
+                                                   input registers at their
+                                                   pins.
+   G3   serious   At 800 ps the locked bench's     The grade's interface        Sign-off bench and gate-
+                  11-cycle rst_n pulse is 8.8 ns,  states 13 cycles (10.4 ns).  level runs of
+                  short of the 10.4 ns that        Every bench run of the       rabaul_hdm_1g25, 12 runs
+                  covers the bridge's withdrawal   grade runs at                at 800 ps (runs 32 and
+                  of a request, and the twelve     +period_ns=0.800, on the     33), and bench-
+                  runs had never run at the        RTL and on both netlists. A  check-1g25 in CI.
+                  grade's clock ratio.             run that failed on the
+                                                   short pulse would stand in
+                                                   tb/pending with its failing
+                                                   line. None failed.
+   G4   serious,  The chip balances its clock to   The grade is not held to     Integration Notes,
+        in part   the block's mean insertion. A    release 1.1's insertion,     section Release 1.2,
+                  new tree moves it at every       since a new grade is timed   from make grade-timing
+                  corner, and a chip built for     again at the chip. Its       on the final layout (run
+                  release 1.1 would see that as    integration notes give its   32).
+                  skew on every port path.         means at SS, TT and FF
+                                                   beside release 1.1's (31.8
+                                                   ps shorter at SS).
+   G5   serious,  The grade draws about a fifth    The limit stays the          Sign-off ir of
+        in part   more current, so the block's     statement of work's 3% per   rabaul_hdm_1g25, 2.64%
+                  share of the 3% drop grows and   rail at 4.71 mW per SRAM.    VSS and 1.93% VDD (runs
+                  a chip grid built to release     The integration notes give   28 and 32), and
+                  1.1's 1.19% would exceed the     the grade's current per M9   drop_map.py on it.
+                  limit.                           pin (2.5 to 15.0 mA) and
+                                                   its own split: feeds 6 um
+                                                   apart, block 2.71%, chip
+                                                   0.29%.
+   W1   minor     The README said two of the       Traced. Both lie on the      prove_neglog.py
+                  eight uncovered branches of the  search path of entry 3,      --indices and the model
+                  -log unit, threshold indices 1   which one count of a point   test of the threshold
+                  and 2, were not traced.          alone in a grid corner bin   indices, which fails on
+                                                   gives (smoothed 4, total     a wrong search path.
+                                                   9), so an input reaches
+                                                   them. The bench never
+                                                   builds such a table, and
+                                                   since it is locked the gap
+                                                   stays open. Indices 0, 56,
+                                                   57, 58, 60 and the default
+                                                   are never tested.
    ===  ========  ===============================  ===========================  ========================

@@ -268,3 +268,101 @@ release 1.0 moved or changed size. What differs for the integrator:
 The insertion figures come from the project's own timing of the ECO layout
 (``make rev11-timing``); the mean moved by 0.1 ps against release 1.0, so a
 chip balanced to release 1.0 needs no change.
+
+Release 1.2
+-----------
+
+Release 1.2 is the 1.25 GHz speed grade of release 1.1 (run record Release
+1.2). It drops into the place of release 1.1: the function, ``ID``
+(0x48441104), pins, pin places and pin order, outline, supply pins, layers
+and port budgets in picoseconds are the same, and sign-off's frozen check
+holds its pins, pin order and outline equal to the release 1.0 layout.
+Everything inside the outline was built again, so its timing views, clock
+insertion, power and drop are its own. ``make grade-views`` writes its
+views to ``build/1g25/views``, in the same set as release 1.0's.
+
+.. table:: Figures of release 1.2, run 32
+
+   ==================================  =========================================
+   Figure                              Value
+   ==================================  =========================================
+   ``clk`` period                      800 ps at SS 0.63 V 100 C, the same 28
+                                       ps setup and 8 ps hold uncertainty
+   minimum ``rst_n``                   13 ``clk`` cycles (10.4 ns)
+   placed cells                        41,815, 22.1% of them SLVT
+   scan chains                         chains 0 to 6 657 flops, chain 7 658
+   setup slack, func, SS               +3.6 ps, on the sample inputs
+   hold slack, FF, both modes          +6.0 ps, on bus inputs
+   power on the workload               65.6 mW (estimate), in its parts below
+   static drop                         2.64% VSS, 1.93% VDD (estimate)
+   ==================================  =========================================
+
+The grade's clock tree is built from SLVT buffers, so its insertion is
+shorter than release 1.1's at every corner. Balance the chip's clock to
+the grade's means. A chip balanced to release 1.1 sees the difference as
+skew on every port path, 31.8 ps at SS.
+
+.. table:: Clock insertion of release 1.2 beside release 1.1
+
+   ============  ======  =========  ===============  =======  ===========  =====================
+   Clock         Corner  Registers  Insertion (ps)   Mean     Mean of 1.1  Port registers from
+                                                     (ps)     (ps)         the mean
+   ============  ======  =========  ===============  =======  ===========  =====================
+   ``clk``       SS      5,172      176.7 to 197.9   186.1    217.9        6.3 ps
+   ``clk``       TT      5,172      132.9 to 149.1   140.8    160.2        5.6 ps
+   ``clk``       FF      5,172      109.4 to 125.6   116.6    127.9        5.9 ps
+   ``ahb_hclk``  SS      85         57.6 to 60.5     58.9     69.7         1.7 ps
+   ``ahb_hclk``  TT      85         42.9 to 45.1     44.0     51.0         1.1 ps
+   ``ahb_hclk``  FF      85         33.9 to 37.5     35.9     40.3         1.9 ps
+   ============  ======  =========  ===============  =======  ===========  =====================
+
+The insertion figures come from the project's own timing of the grade's
+final layout (``make grade-timing``), one corner a session, as release
+1.1's came from ``make rev11-timing``.
+
+Power rises with the clock, with the SLVT share and with the SRAMs, which
+sign-off takes at 4.71 mW each (the statement of work's 4 mW scaled with the
+clock) on top of their model. The parts are split by
+``scripts/power_parts.py`` from the sign-off power of run 28, on the
+workload at TT.
+
+.. table:: Block power of release 1.2 in parts
+
+   ==============================================  ============  ============
+   Part                                            Release 1.1   Release 1.2
+   ==============================================  ============  ============
+   logic, dynamic (cells, clock tree included)     12.21 mW      15.44 mW
+   logic, leakage                                  0.05 mW       0.14 mW
+   six SRAMs by their model, dynamic               17.84 mW      20.98 mW
+   six SRAMs by their model, leakage               0.77 mW       0.77 mW
+   six SRAMs, allowance of the limits              24.00 mW      28.26 mW
+   total                                           54.88 mW      65.59 mW
+   each SRAM as sign-off takes it                  7.00 to       8.22 to
+                                                   7.17 mW       8.40 mW
+   current per SRAM at which the drop is judged    10.0 to       11.74 to
+                                                   10.25 mA      12.00 mA
+   ==============================================  ============  ============
+
+The grade draws 20% more current than release 1.1, so the block takes a
+larger share of the 3% and leaves the chip less. Feed each M9 pin at points
+at most 6 um apart, not 12: the drop along a pin falls with the square of
+the feed pitch.
+
+.. table:: Block current and drop of release 1.2, run 28
+
+   ==========================================  ==================================
+   Figure                                      Value
+   ==========================================  ==================================
+   current per rail                            93.7 mA (estimate)
+   current per M9 pin                          2.5 to 15.0 mA, the most on the
+                                               pins over SRAM columns
+   current per via stack                       52 uA mean, 110 uA largest
+   block drop, pins fed over their length      2.64% VSS, 1.93% VDD (estimate)
+   drop along a pin between feeds 6 um apart   at most 0.47 mV, 0.07%
+   block share                                 2.71%, 19.0 mV
+   left to the chip at the block's pins        0.29%, 2.0 mV
+   ==========================================  ==================================
+
+With feeds 12 um apart, as for release 1.1, the drop along a pin would be
+1.9 mV (0.27%) and the chip would keep 0.09%. A chip grid built to release
+1.1's share of 1.19% would break the 3% limit under the grade.

@@ -17,6 +17,7 @@ Ports
    Port                  Dir  Bits  Clock         Function
    ====================  ===  ====  ============  ============================
    ``clk``               in   1                   compute clock, 941 ps
+                                                  (800 ps in release 1.2)
    ``rst_n``             in   1     none          compute reset, low-active,
                                                   asynchronous
    ``smp_valid``         in   1     ``clk``       four samples present
@@ -463,8 +464,8 @@ compute domain itself clears in one edge of its synchronous reset.
    +=================+================+==========================================+
    | ``rst_n``       | 11 ``clk``     | The bridge sees the compute reset        |
    |                 | cycles (10.4   | through its two-flop synchronizer and    |
-   |                 | ns)            | withdraws a pending request. The         |
-   |                 |                | withdrawal must reach the compute side   |
+   |                 | ns), 13 in     | withdraws a pending request. The         |
+   |                 | release 1.2    | withdrawal must reach the compute side   |
    |                 |                | before that side leaves reset, or it     |
    |                 |                | would serve the stale request. This      |
    |                 |                | needs more than four ``ahb_hclk``        |
@@ -532,3 +533,35 @@ apart by the ``REVISION`` field of ``ID``.
                                                       change combine the old
                                                       gain with the new shift
    =====================  ==========================  ==========================
+
+Speed grade 1.25 GHz
+--------------------
+
+Release 1.2 is a speed grade of release 1.1 and replaces it in the same
+place in the chip. Its function, ``ID`` (0x48441104), registers, ports, pin
+places and pin order, outline and port budgets in picoseconds are those of
+release 1.1. You cannot tell it from release 1.1 by ``ID``, so the chip's
+own records must say which grade it holds. It differs only where the faster
+clock reaches the interface.
+
+.. table:: Differences of the speed grade
+
+   =========================  ==========================  ==========================
+   Behaviour                  Release 1.2                 Release 1.1
+   =========================  ==========================  ==========================
+   ``clk`` period             800 ps (1.25 GHz)           941 ps (1.0625 GHz)
+   samples per polarization   up to 2.46 GBd with one     about 2 GBd
+                              idle cycle in 64
+   minimum ``rst_n`` length   13 ``clk`` cycles (10.4     11 ``clk`` cycles (10.4
+                              ns)                         ns)
+   =========================  ==========================  ==========================
+
+The reset minimum stays at 10.4 ns, because it must cover the bridge's
+withdrawal of a request, which takes more than four ``ahb_hclk`` cycles
+whatever the compute clock. At 800 ps that is 13 cycles. A pulse of 11
+cycles (8.8 ns) can let the compute side leave reset before the withdrawal
+arrives and serve a stale request. The 400 MHz fabric clock, scan shift at
+100 MHz, latency (8 cycles) and throughput (16 LLRs a valid cycle) are
+unchanged. The clock insertion, power and drop of the grade are given in
+the Rabaul-HDM Integration Notes, section Release 1.2.
+

@@ -23,7 +23,9 @@ The function described here is that of release 1.1. The layout figures
 runs that each section names. Release 1.1 changes the routed layout of
 release 1.0 by a functional ECO; its figures are in the run record Release
 1.1, and section Differences between revisions below gives what it changes
-in the function.
+in the function. Release 1.2 is a speed grade of release 1.1 at 1.25 GHz,
+built again from synthesis; section Speed grade 1.25 GHz gives how it
+differs, and its figures are in the run record Release 1.2.
 
 Sizing
 ------
@@ -590,3 +592,45 @@ up to 18 ps of clock skew against it. The worst hold paths are a bus input at
 its 0 ps hold budget and direct flop-to-flop steps in the builders. In scan
 shift the lockup latch path sets setup at +4,850.9 ps and has +23.0 ps of
 hold at FF.
+
+Speed grade 1.25 GHz
+--------------------
+
+Release 1.2 runs the function of release 1.1 at an 800 ps compute clock
+(1.25 GHz at SS), which takes up to 2.46 GBd per polarization with one idle
+cycle in 64, so fewer instances carry a given stream. Ports, pin places and
+order, outline, layers, the six SRAMs, latency and the neighbours' budgets in
+picoseconds are those of release 1.1. Everything inside the outline is built
+again from the sources of release 1.1 with the grade's own patch
+(``grade/rtl.patch``), which changes no port's cycle behaviour and not the
+histogram's take timing:
+
+* The sample port registers load on every edge. In release 1.1 they sit
+  behind a clock gate on ``smp_valid``, whose clock pin arrives about 124 ps
+  ahead of the registers at SS, so its enable would miss the 160 ps that the
+  612 ps input budget leaves. Only the bin registers, which load on
+  ``port_valid``, read the port registers.
+* Each min* operator subtracts its correction beside the select: the low two
+  bits directly, the upper seven from the smaller operand or a copy one less,
+  made during the compare and picked by the low bits' borrow.
+* The table builder registers its pass-one take, so the gate of the 352 total
+  operands starts at a flop.
+
+At 800 ps a flop-to-flop stage has (772 - 120..73 - 24) x 0.95, 597 to 641
+ps, for logic and wire. A sample input has 800 - 612 - 28 = 160 ps for the
+wire, its register's setup and the derate on the clock, and so the grade
+places each input register beside its pin. The clock tree is built from
+SLVT buffers, which shortens the insertion at SS from 218 to 186 ps and the
+5% derate on it with it. SLVT makes up 22.1% of the grade's cells against
+the limit of 35%. The crossing from ``hclk`` to ``clk`` is bounded to one
+compute period, since the register file takes the bus's address and data
+two compute periods after its first synchronizer flop caught the request.
+
+The minimum compute reset is 13 cycles, the same 10.4 ns as release 1.1's 11
+cycles, because it must cover the bridge's withdrawal of a request over more
+than four fabric cycles. Sign-off gives +3.6 ps of setup slack at SS, on the
+sample inputs, and +6.0 ps of hold slack at FF (run 32). The grade takes
+65.6 mW on the workload and drops 2.64% with each SRAM at 4.71 mW (estimates),
+with the split of the 3% between block and chip in the Rabaul-HDM
+Integration Notes, section Release 1.2.
+

@@ -48,7 +48,9 @@ unchanged.
 Trial
 -----
 
-Run 25 synthesized the release 1.1 sources at 800 ps with LVT and SLVT
+Run 25, on the grade's files as they stood before ``ebc8a5c`` (its
+constraints and flow, without ``grade/rtl.patch`` and the settings below),
+synthesized the release 1.1 sources at 800 ps with LVT and SLVT
 (36,266 cells, 6,076 of them SLVT, 5,255 flops) and placed them on the
 release 1.0 floorplan with the release 1.0 pins (46.2% of the core outside
 the SRAMs). The grade's constraints above were in force. ``make
@@ -160,6 +162,23 @@ attempt was enough, so the grade stands closed at 800 ps.
    extracted, own timing, SS (ps)   --          -28.0       +3.3
    hold, own timing, FF (ps)        --          +6.9        +5.1
    ===============================  ==========  ==========  ==========
+
+Release runs
+------------
+
+Runs 29 to 33 used two clean checkouts of ``3e73cf7``, each with an empty
+build folder, side by side. On the first, ``make signoff`` gave ``SIGNOFF
+PASS rabaul_hdm: 29 passed`` in 12 minutes (run 29), ``make
+signoff-rev11`` ``SIGNOFF PASS rabaul_hdm_eco: 31 passed`` in 11 more (run
+30) and ``--release`` on that build passed with 31 (run 31). On the second,
+``make signoff-1g25`` built release 1.0 to its final layout, then the grade
+from its sources, ran the project's checks (floorplan check PASS, scan
+items PASS, scan flush PASS through 8 chains, four-state check PASS, SLVT
+22.1%) and ended ``SIGNOFF PASS rabaul_hdm_1g25: 30 passed`` in 15 minutes
+(run 32), the record check now comparing with the rows of run 28. ``signoff
+run signoff/rabaul_hdm_1g25.toml --release`` on that build passed with 30
+(run 33). The grade's figures repeat those of run 28 exactly. The verdict
+lines are in ``runs/signoff_excerpt_1g25.txt``.
 
 Sign-off slack
 --------------

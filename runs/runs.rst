@@ -6,6 +6,8 @@ one whose files the run used. Slack is at the SS corner with 5% OCV, the
 SRAM's 10% derate and the clock uncertainty in. Area is the standard-cell
 area without taps and fill. Hold is the worst over every mode and corner,
 and DRC counts the markers that sign-off judges. A dash means the stage was not reached.
+Runs 25 and 26 used the files of the grade as they stood before
+``ebc8a5c``, which the run record Release 1.2 describes.
 
 .. csv-table:: Runs of the flow
    :header: "No.", "Commit", "Stage reached", "WNS (ps)", "TNS (ps)", "Hold (ps)", "Overflow", "DRC", "Area (um2)", "Record"
@@ -38,3 +40,8 @@ and DRC counts the markers that sign-off judges. A dash means the stage was not 
    26, "before ebc8a5c", "release 1.2 attempt 1, GDS, own timing", -28.0, -469.9, +6.9, --, 0, --, Release 1.2
    27, ebc8a5c, "release 1.2 attempt 1 with port registers at their pins, sign-off", +3.6, 0, +6.0, 21 edges, 0, "5,830", Release 1.2
    28, ebc8a5c, "release 1.2 sign-off with --record, same build", +3.6, 0, +6.0, 21 edges, 0, "5,830", Release 1.2
+   29, 3e73cf7, "make signoff, clean checkout (release 1.0 again)", +33.5, 0, +9.4, 0, 0, "5,535", Release 1.2
+   30, 3e73cf7, "make signoff-rev11, same checkout (release 1.1 again)", +33.3, 0, +5.7, 0, 0, "5,560", Release 1.2
+   31, 3e73cf7, "release 1.1 sign-off with --release, same build", +33.3, 0, +5.7, 0, 0, "5,560", Release 1.2
+   32, 3e73cf7, "make signoff-1g25, second clean checkout (release 1.2)", +3.6, 0, +6.0, 21 edges, 0, "5,830", Release 1.2
+   33, 3e73cf7, "release 1.2 sign-off with --release, same build", +3.6, 0, +6.0, 21 edges, 0, "5,830", Release 1.2

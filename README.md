@@ -1,7 +1,8 @@
 # Rabaul-HDM
 
 Rabaul-HDM is the 16-QAM demapper slice of a coherent optical DSP, hardened
-as one flat block, `rabaul_hdm`, in ASAP7 at a 1.0625 GHz compute clock.
+as one flat block, `rabaul_hdm`, in ASAP7 at a 1.0625 GHz compute clock,
+and as a speed grade at 1.25 GHz.
 Four lanes, two per polarization, each quantize an I/Q sample onto a 16 x 16
 bin grid, read a 128-bit word of 16 point likelihoods from their own SRAM
 table and reduce it to four bit LLRs with a shared network of 36 min*
@@ -19,18 +20,23 @@ routing. `make picture-final` draws both from the final DEF.
 
 ## Status
 
-Two releases are signed off. **Release 1.0** is the block built from the
-RTL: `make signoff` from a clean checkout of `1dc40ad` (run 20 of the table
-of runs) rebuilt it to GDS and ended with `SIGNOFF PASS rabaul_hdm: 29
-passed`, with every figure equal to run 11. **Release 1.1** carries the
-shift with each sample to its LLR stage and gives `ID` a revision field,
-made as a functional ECO on the routed database of release 1.0: `make
-signoff-rev11` on the same checkout (run 21) rebuilt release 1.0, ran the
-ECO stage and signed it off under its own configuration with the frozen
-check passing, `SIGNOFF PASS rabaul_hdm_eco: 31 passed`, and `signoff run
-signoff/rabaul_hdm_eco.toml --release` passed on the same build (run 22).
+Three releases are signed off, and one clean checkout of `3e73cf7` builds
+and signs off all three (runs 29 to 33 of the table of runs, each on an
+empty build folder). **Release 1.0** is the block built from the RTL: `make
+signoff` ended with `SIGNOFF PASS rabaul_hdm: 29 passed`, with every figure
+equal to run 11. **Release 1.1** carries the shift with each sample to its
+LLR stage and gives `ID` a revision field, made as a functional ECO on the
+routed database of release 1.0: `make signoff-rev11` rebuilt release 1.0,
+ran the ECO stage and signed it off under its own configuration with the
+frozen check passing, `SIGNOFF PASS rabaul_hdm_eco: 31 passed`, and `signoff
+run signoff/rabaul_hdm_eco.toml --release` passed on the same build.
+**Release 1.2** is the 1.25 GHz speed grade of release 1.1, built again from
+synthesis inside the same outline and pins: `make signoff-1g25` ended with
+`SIGNOFF PASS rabaul_hdm_1g25: 30 passed`, with setup slack +3.6 ps at SS at
+800 ps and hold +6.0 ps at FF, and `--release` passed on the same build.
 `signoff/pending` is empty. The RTL of release 1.0 is frozen at commit
-`dcca3c4`; release 1.1 changes it only through `eco/rtl.patch`.
+`dcca3c4`; release 1.1 changes it only through `eco/rtl.patch`, and release
+1.2 through that and `grade/rtl.patch`.
 
 The table below gives the figures of release 1.0, from run 11 (record
 `runs/closure.rst`), which run 20 repeated. Release 1.1's figures follow it.
@@ -64,6 +70,21 @@ gate-level runs, coverage (98.7% of lines, 97.2% of branches) and mutants
 configuration. The power is given in its parts, for both releases, in the
 integration notes, section Power in parts.
 
+Release 1.2 (run 32, record `runs/rev12.rst`) runs the function of release
+1.1 at an 800 ps compute clock and differs from these figures in: setup
+slack +3.6 ps at SS (on the sample inputs) and hold +6.0 ps at FF in both
+modes; 41,815 placed cells and 5,829.6 um2 of cell area; SLVT 22.1% of
+cells; clock skew 21 ps, port skew 11 ps, slew 25 ps at TT, with the clock
+insertion 31.8 ps shorter than release 1.1's at SS; 65.6 mW on the
+workload with each SRAM at 4.71 mW on top of its model; static drop 2.64%
+VSS and 1.93% VDD; scan chains of 657 and 658 flops; a minimum compute
+reset of 13 cycles (10.4 ns). Coverage is 98.3% of lines and 96.9% of
+branches of its sources, and the mutants are caught 100% in both sets.
+Outline, pins, pin order and layers are release 1.0's, which sign-off's
+frozen check holds. The project's own checks (floorplan check, scan items
+on the final layout, scan flush, four-state check, SLVT count) passed in
+run 32.
+
 The project's own checks passed in run 11: the scan flush through all
 eight chains of the final netlist, the four-state check that no control
 output is unknown after reset, and the SLVT count. Utilization, keep-outs,
@@ -77,7 +98,10 @@ of every path at an SRAM, its power and the static drop. The DRC deck ran on
 to the cells' pins because ASAP7 has no LVS deck. Eight branches of the -log
 unit stay uncovered. Six of them are entries of the threshold table
 (thresholds 0, 56, 57, 58 and 60 and the default) that no reachable
-histogram gives, and the other two were not traced. Six
+histogram gives. The other two, thresholds 1 and 2, are reachable: they lie
+on the search for entry 3, which a point whose counts lie in a grid corner
+bin gives (`model/prove_neglog.py --indices`, review row W1), and the bench
+builds no such table. Six
 meetings of requests in the Rabaul-HDM Interface that need a bus write in
 one exact cycle have no test, and the interface says so row by row.
 
@@ -85,18 +109,21 @@ one exact cycle have no test, and the interface says so row by row.
 
 | Version | Commit | Run | Verdicts | Open |
 |---|---|---|---|---|
-| 1.0 | `9338043` (tag `v1.0`) | runs 13 and 14, record `runs/release.rst`; rebuilt in run 20 from `1dc40ad` | `make signoff`: SIGNOFF PASS rabaul_hdm: 29 passed. `--release`: SIGNOFF PASS rabaul_hdm: 29 passed | nothing in `signoff/pending`. Estimates on the typical-only SRAM view, six same-cycle meetings of requests without a test, eight uncovered branches of the -log unit |
-| 1.1 | `1dc40ad` (tag `v1.1`) | runs 21 and 22, record `runs/rev11.rst` | `make signoff-rev11`: SIGNOFF PASS rabaul_hdm_eco: 31 passed. `--release`: SIGNOFF PASS rabaul_hdm_eco: 31 passed | nothing in `signoff/pending`. As release 1.0, and 23 compare points of the sign-off RTL comparison rest on random cycles |
+| 1.0 | `9338043` (tag `v1.0`) | runs 13 and 14, record `runs/release.rst`; rebuilt in run 20 from `1dc40ad` and run 29 from `3e73cf7` | `make signoff`: SIGNOFF PASS rabaul_hdm: 29 passed. `--release`: SIGNOFF PASS rabaul_hdm: 29 passed | nothing in `signoff/pending`. Estimates on the typical-only SRAM view, six same-cycle meetings of requests without a test, eight uncovered branches of the -log unit |
+| 1.1 | `1dc40ad` (tag `v1.1`) | runs 21 and 22, record `runs/rev11.rst`; rebuilt in runs 30 and 31 from `3e73cf7` | `make signoff-rev11`: SIGNOFF PASS rabaul_hdm_eco: 31 passed. `--release`: SIGNOFF PASS rabaul_hdm_eco: 31 passed | nothing in `signoff/pending`. As release 1.0, and 23 compare points of the sign-off RTL comparison rest on random cycles |
+| 1.2 | `3e73cf7` | runs 32 and 33, record `runs/rev12.rst` | `make signoff-1g25`: SIGNOFF PASS rabaul_hdm_1g25: 30 passed. `--release`: SIGNOFF PASS rabaul_hdm_1g25: 30 passed | nothing in `signoff/pending`. As release 1.1; setup +3.6 ps and hold +6.0 ps leave little room; the block's drop leaves 0.29% of the 3% to the chip |
 
 Each release is named by its commit; the tags `v1.0` and `v1.1` are set on
-those commits in this repository. A clean checkout of `1dc40ad` builds and
-signs off both: `make signoff` gives release 1.0 and `make signoff-rev11`
-release 1.1 (`make rev11-views` builds the views of release 1.1). The
-figures of the Status table belong to release 1.0; those of the paragraph
-after it, of the run record `runs/rev11.rst` and of the integration notes'
-tables that name release 1.1 belong to release 1.1. The specification and
-the interface describe the function of release 1.1 and list release 1.0 as
-a difference between revisions.
+those commits in this repository. A clean checkout of `3e73cf7` builds and
+signs off all three: `make signoff` gives release 1.0, `make signoff-rev11`
+release 1.1 and `make signoff-1g25` release 1.2 (`make rev11-views` and
+`make grade-views` build the views of releases 1.1 and 1.2). The figures of
+the Status table belong to release 1.0; those of the paragraphs after it,
+of the run records `runs/rev11.rst` and `runs/rev12.rst` and of the
+integration notes' tables that name a release belong to that release. The
+specification and the interface describe the function of release 1.1, list
+release 1.0 as a difference between revisions and release 1.2 as a speed
+grade with its own period and minimum reset.
 
 ## Layout of the repository
 
@@ -105,12 +132,13 @@ a difference between revisions.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | self-checking testbench and its run list |
 | `model/` | reference model, the exhaustive proof of the table-entry method, their tests |
-| `constraints/` | SDC for the functional and scan-shift modes |
+| `constraints/` | SDC for the functional and scan-shift modes, and the functional SDC of the 1.25 GHz grade |
 | `flow/` | layout scripts (OpenROAD commands) by stage |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `scripts/` | floorplan check, pictures, flavour share, the ECO edit generator, the power split |
-| `signoff/` | sign-off configurations of both releases, locked limits, the ECO's frozen table and pending items |
+| `scripts/` | floorplan check, pictures, flavour share, the ECO edit generator, the power split, the grade's design description |
+| `signoff/` | sign-off configurations of the three releases, locked limits, the ECO's frozen table and pending items |
 | `eco/` | the RTL and bench patches of release 1.1 |
+| `grade/` | the RTL patch of release 1.2, on top of `eco/` |
 | `doc/` | specification, interface, review table, integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tests/` | test inputs written here (`cases/`) and from elsewhere (`fixtures/`) |
@@ -137,8 +165,10 @@ the project's checks is also run once on a bad input and must fail there.
 It also applies the patches of release 1.1 to a copy and runs the
 sign-off lock, design and bench checks on it under the ECO configuration,
 and runs the release 1.1 bench on the release 1.0 RTL, where its CFG check
-must fail on a mixed sample. CI took about 15 minutes on this machine (a
-clean checkout of `1dc40ad` with an empty home folder).
+must fail on a mixed sample. It applies the patches of release 1.2 to
+another copy and runs the lock, design and bench checks of the grade's
+configuration on it, every bench run at 800 ps. CI took about 15 minutes
+on this machine (a clean checkout of `1dc40ad` with an empty home folder).
 
 `make signoff-rev11` builds release 1.1: release 1.0 to its final
 layout, the patched copy and its synthesis, the ECO stage, the views and
@@ -146,8 +176,20 @@ per-corner timing, the scan items of the floorplan check, the scan flush
 and the four-state check on the ECO netlist, and the sign-off under
 `signoff/rabaul_hdm_eco.toml`; it took 27 minutes after `make signoff` on a
 clean checkout of `1dc40ad`, 14 of them in the two scan checks of the ECO
-layout, which take seconds since `f795946`. `make rev11-paths` times the paths through the ECO's cells
-and `make picture-rev11` draws them.
+layout, which take seconds since `f795946`. `make rev11-paths` times the
+paths through the ECO's cells and `make picture-rev11` draws them.
+
+`make signoff-1g25` builds release 1.2: release 1.0 to its final layout
+(for the pins and the frozen check), the patched copy, and the release 1.0
+flow run again with `GRADE=1g25` in `build/1g25` from synthesis to GDS with
+the grade's constraints (`constraints/func_1g25.sdc`) and settings
+(`flow/grade_1g25.tcl`), then the views, per-corner timing, the floorplan
+check, the scan items on the final layout, the scan flush, the four-state
+check, the SLVT count and the sign-off under `signoff/rabaul_hdm_1g25.toml`.
+It took 15 minutes on a clean checkout of `3e73cf7`. Any stage of the
+grade runs alone as `make grade-STAGE` (`grade-place`, `grade-gds`,
+`grade-groups` for the slack by endpoint group), and `make picture-1g25`
+draws it.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, reports
 timing per mode and corner, runs the project's checks on the final netlist
