@@ -37,7 +37,7 @@ export FLOW_HOME
 
 include tools/flow.mk
 
-.PHONY: signoff-1g25 check-scan-1g25 bench-check-1g25 picture-1g25 picture-drop-1g25 groups grade-source rev11-paths check-scan-rev11 check-scan-rev11-fails check-scan-def bench-check-rev11 picture-rev11 rev11-config-check-fails rev11-source rev11-synth rev11-eco rev11-gds rev11-views rev11-timing signoff-rev11 views picture-drop slvt-share-fails picture-final signoff scan-flush scan-flush-fails xcheck xcheck-netlist xcheck-fails model-test bench-check equivalence-placed all synth floorplan place repair cts cts-repair route eco finish gds timing place-report picture check check-floorplan check-floorplan-fails slvt-share ci early clean FORCE
+.PHONY: groups-final signoff-1g25 check-scan-1g25 bench-check-1g25 picture-1g25 picture-drop-1g25 groups grade-source rev11-paths check-scan-rev11 check-scan-rev11-fails check-scan-def bench-check-rev11 picture-rev11 rev11-config-check-fails rev11-source rev11-synth rev11-eco rev11-gds rev11-views rev11-timing signoff-rev11 views picture-drop slvt-share-fails picture-final signoff scan-flush scan-flush-fails xcheck xcheck-netlist xcheck-fails model-test bench-check equivalence-placed all synth floorplan place repair cts cts-repair route eco finish gds timing place-report picture check check-floorplan check-floorplan-fails slvt-share ci early clean FORCE
 .DELETE_ON_ERROR:
 
 all: repair place-report picture check
@@ -475,6 +475,18 @@ $(BUILD)/groups/%/groups.txt: $(BUILD)/repair/$(DESIGN).odb $(LIBRARY) flow/grou
 	@FLOW_WIRES=$* FLOW_INPUT=$< FLOW_SDC=$(SDC) FLOW_STAGE_DIR=$(@D) \
 	    $(LAYOUT) flow/groups.tcl > $(@D)/groups.log 2>&1 || { tail -n 30 $(@D)/groups.log; exit 1; }
 	@echo "== groups on $* wires"
+	@cat $@
+
+# The same on the final layout, through the built trees, on the wires that
+# the slow corner's timing run extracted
+groups-final: $(BUILD)/groups/final/groups.txt
+
+$(BUILD)/groups/final/groups.txt: $(BUILD)/timing/func_slow.log flow/groups.tcl
+	@mkdir -p $(@D)
+	@FLOW_TREE=built FLOW_SPEF=$(BUILD)/timing/func_slow/$(DESIGN)_slow.spef FLOW_INPUT=$(BUILD)/finish/$(DESIGN).odb \
+	    FLOW_SDC=$(SDC) FLOW_STAGE_DIR=$(@D) $(LAYOUT) flow/groups.tcl > $(@D)/groups.log 2>&1 \
+	    || { tail -n 30 $(@D)/groups.log; exit 1; }
+	@echo "== groups on the final layout"
 	@cat $@
 
 # Picture of the placement, one colour a unit

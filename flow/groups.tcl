@@ -14,8 +14,10 @@ if {[info exists ::env(FLOW_TREE)] && $::env(FLOW_TREE) eq "built"} {
     set_propagated_clock [all_clocks]
 }
 
-# Time on global routes, or on placement wires
-if {[info exists ::env(FLOW_WIRES)] && $::env(FLOW_WIRES) eq "global"} {
+# Time on extracted wires, on global routes, or on placement wires
+if {[info exists ::env(FLOW_SPEF)]} {
+    read_spef $::env(FLOW_SPEF)
+} elseif {[info exists ::env(FLOW_WIRES)] && $::env(FLOW_WIRES) eq "global"} {
     set_global_routing_layer_adjustment $signal_layers 0.25
     global_route -allow_congestion -congestion_report_file $report_dir/congestion.rpt
     estimate_parasitics -global_routing

@@ -197,7 +197,7 @@ shift  TT      +4,870.8      +4,867.5      +11.5       +15.3
 shift  FF      +4,883.2      +4,880.4      +5.7        +6.0
 =====  ======  ============  ============  ==========  ==========
 
-.. table:: Five worst setup paths at SS and hold paths at FF, run 28 (func; shift reads the same hold paths)
+.. table:: Five worst paths of each check at SS and FF, run 28 (func; shift reads the same hold paths)
 
    ======  =====  ==========  ==============================================================
    Check   Rank   Slack (ps)  Path
@@ -212,6 +212,13 @@ shift  FF      +4,883.2      +4,880.4      +5.7        +6.0
    hold    3      +6.3        ``ahb_haddr[8]`` to ``u_bridge.reg_addr[6]``
    hold    4      +6.3        ``ahb_hwdata[18]`` to ``u_bridge.reg_wdata[18]``
    hold    5      +6.3        ``ahb_hwdata[3]`` to ``u_bridge.reg_wdata[3]``
+   setup   FF     +77.2       ``smp_data[47]``, then ``smp_data[42]`` (+78.0), ``smp_valid``
+                              to ``port_valid`` (+81.5), ``smp_data[12]`` (+82.2) and
+                              ``smp_data[45]`` (+82.6), each to its port register
+   hold    SS     +26.2       ``u_regs.ignored_count[5]`` to ``command_data[35]``, then
+                              ``ahb_haddr[7]`` (+26.3), ``build_count[10]`` to
+                              ``command_data[38]`` (+26.3), ``overrun_count[10]`` to
+                              ``command_data[42]`` (+26.7), ``ahb_hwdata[3]`` (+26.9)
    ======  =====  ==========  ==============================================================
 
 The input window now binds both ways. A sample input has 800 - 612 = 188 ps
@@ -219,9 +226,36 @@ at its register, of which the uncertainty takes 36 ps, the register's setup
 and hold about 40 ps and the 5% derate on the clock insertion about 36 ps at
 SS. The rest must hold the input buffer, the wire and whatever hold needs at
 FF. The worst sample paths at FF hold read +7.5 ps. Sign-off lists only the
-five worst paths of each group, and at SS the clock group is led by the
-sample inputs, so the worst flop-to-flop path is not among them. The
-project's own timing of the same layout puts it above +3.3 ps.
+five worst paths of each group, and the clock group is led by the sample
+inputs, so no flop-to-flop path is among them. The project's group report
+on the final layout and its SS extraction (``flow/groups.tcl``, one corner
+in the session) gives them.
+
+.. table:: Worst setup slack by endpoint group on the final layout at SS (ps)
+
+   =====================  =======  ==========================================================
+   Group                  Slack    Worst path
+   =====================  =======  ==========================================================
+   input ports            +5.7     ``smp_data[47]`` to its port register
+   ingress                +13.6    ``u_regs.gain[3]`` through a quantizer to ``bin_addr[8]``
+   min* level 2           +23.3    ``g_lane[3]``, ``level1[63]`` to ``level2[34]``
+   LLR registers          +23.3    ``g_lane[1]``, ``level3[18]`` to ``llr[6]``
+   builders               +27.7    the -log unit's fraction sum, ``operand_threshold`` to
+                                   ``low_carry``
+   min* level 3           +29.6    ``g_lane[3]``, ``level2[54]`` to ``level3[31]``
+   histograms             +34.2    ``g_pol[0].u_builder.tick[2]`` to ``read_written``
+   histogram SRAM inputs  +48.9    ``take_addr[1]`` to the SRAM's address; the loop from the
+                                   SRAM's read data to its write data has more
+   min* level 1           +53.1    ``g_lane[2]``, ``word[65]`` to ``level1[95]``
+   output ports           +87.8    ``g_lane[1].u_lane.llr[10]`` to ``llr_data[34]``
+   crossings hclk to clk  +114.4   ``u_bridge.reg_addr[1]`` to ``u_regs.reg_rdata[24]``, 800
+                                   ps bound
+   =====================  =======  ==========================================================
+
+Against the trial after the trees (on global routes there, on extracted
+wires here), min* level 3 went from +8.8 to +29.6 ps and level 1 from
++21.8 to +53.1 ps, while level 2 stayed near +23 ps. ``make grade-groups-final``
+writes this table.
 
 Area, flavours and power
 ------------------------
