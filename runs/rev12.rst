@@ -339,3 +339,7 @@ change of tools. The block's drop of 2.64% leaves 0.36% of the 3% to the
 chip before the drop along the pins is counted. The bench ran all twelve
 runs at 800 ps on the RTL and on both netlists and none failed, so no run
 stands as a listed miss for the 11-cycle reset pulse.
+
+CI (``.ci/run``, which runs ``make ci``, now with the grade's lock, design
+and bench checks) passed on a clean checkout of ``e2739fd`` with an empty
+home folder in 10.4 minutes.

@@ -111,9 +111,9 @@ one exact cycle have no test, and the interface says so row by row.
 |---|---|---|---|---|
 | 1.0 | `9338043` (tag `v1.0`) | runs 13 and 14, record `runs/release.rst`; rebuilt in run 20 from `1dc40ad` and run 29 from `3e73cf7` | `make signoff`: SIGNOFF PASS rabaul_hdm: 29 passed. `--release`: SIGNOFF PASS rabaul_hdm: 29 passed | nothing in `signoff/pending`. Estimates on the typical-only SRAM view, six same-cycle meetings of requests without a test, eight uncovered branches of the -log unit |
 | 1.1 | `1dc40ad` (tag `v1.1`) | runs 21 and 22, record `runs/rev11.rst`; rebuilt in runs 30 and 31 from `3e73cf7` | `make signoff-rev11`: SIGNOFF PASS rabaul_hdm_eco: 31 passed. `--release`: SIGNOFF PASS rabaul_hdm_eco: 31 passed | nothing in `signoff/pending`. As release 1.0, and 23 compare points of the sign-off RTL comparison rest on random cycles |
-| 1.2 | `3e73cf7` | runs 32 and 33, record `runs/rev12.rst` | `make signoff-1g25`: SIGNOFF PASS rabaul_hdm_1g25: 30 passed. `--release`: SIGNOFF PASS rabaul_hdm_1g25: 30 passed | nothing in `signoff/pending`. As release 1.1; setup +3.6 ps and hold +6.0 ps leave little room; the block's drop leaves 0.29% of the 3% to the chip |
+| 1.2 | `3e73cf7` (tag `v1.2`) | runs 32 and 33, record `runs/rev12.rst` | `make signoff-1g25`: SIGNOFF PASS rabaul_hdm_1g25: 30 passed. `--release`: SIGNOFF PASS rabaul_hdm_1g25: 30 passed | nothing in `signoff/pending`. As release 1.1; setup +3.6 ps and hold +6.0 ps leave little room; the block's drop leaves 0.29% of the 3% to the chip |
 
-Each release is named by its commit; the tags `v1.0` and `v1.1` are set on
+Each release is named by its commit; the tags `v1.0`, `v1.1` and `v1.2` are set on
 those commits in this repository. A clean checkout of `3e73cf7` builds and
 signs off all three: `make signoff` gives release 1.0, `make signoff-rev11`
 release 1.1 and `make signoff-1g25` release 1.2 (`make rev11-views` and
@@ -167,8 +167,8 @@ sign-off lock, design and bench checks on it under the ECO configuration,
 and runs the release 1.1 bench on the release 1.0 RTL, where its CFG check
 must fail on a mixed sample. It applies the patches of release 1.2 to
 another copy and runs the lock, design and bench checks of the grade's
-configuration on it, every bench run at 800 ps. CI took about 15 minutes
-on this machine (a clean checkout of `1dc40ad` with an empty home folder).
+configuration on it, every bench run at 800 ps. CI took about 10 minutes
+on this machine (a clean checkout of `e2739fd` with an empty home folder).
 
 `make signoff-rev11` builds release 1.1: release 1.0 to its final
 layout, the patched copy and its synthesis, the ECO stage, the views and
