@@ -338,7 +338,13 @@ both repeat exactly from a clean checkout, but leave little room for a
 change of tools. The block's drop of 2.64% leaves 0.36% of the 3% to the
 chip before the drop along the pins is counted. The bench ran all twelve
 runs at 800 ps on the RTL and on both netlists and none failed, so no run
-stands as a listed miss for the 11-cycle reset pulse.
+stands as a listed miss for the 11-cycle reset pulse. The locked bench
+never builds a table with an entry of 3, so thresholds 1 and 2 of the -log
+unit stay uncovered although an input reaches them (review row W1). The
+sign-off comparison of the layout netlist with the grade's RTL leaves 16 of
+16,736 compare points (bits of ``u_ingress.bin_addr`` and others) to
+20,000 random cycles rather than a proof (run 28); the equivalence check
+with the grade's synthesis is a full proof.
 
 CI (``.ci/run``, which runs ``make ci``, now with the grade's lock, design
 and bench checks) passed on a clean checkout of ``e2739fd`` with an empty
