@@ -1,0 +1,4 @@
+# Tool command lines of the checks that no layout stage reads
+
+# Compute reset hazard run of a release's RTL
+HAZARD = tools/hazard.sh
