@@ -14,6 +14,7 @@ parser = argparse.ArgumentParser(
 parser.add_argument("table", help="spare-cell table")
 parser.add_argument("def_file", help="layout DEF")
 parser.add_argument("--reach", type=float, default=15.0, help="largest distance in um from a logic cell to a cluster")
+parser.add_argument("--change", help="listing of a metal change, whose pin lines give the used spares' connections")
 args = parser.parse_args()
 
 PREFIX = "spare_"
@@ -114,10 +115,32 @@ extra = [name for name in instances if name.startswith(PREFIX) and name not in s
 result("extra", not extra, f"{len(extra)} instances named {PREFIX}* outside the table"
        + (f": {listed(extra)}" if extra else ""))
 
+# Read the connections that a metal change gave the spares it uses
+used = defaultdict(dict)
+if args.change:
+    with open(args.change) as handle:
+        for line in handle:
+            words = line.split()
+            if words and words[0] == "pin" and len(words) == 4 and words[1].replace("\\", "") in spares:
+                used[words[1].replace("\\", "")][words[2]] = None if words[3] == "-" else words[3].replace("\\", "")
+    if not used:
+        sys.exit(f"check_spares: {args.change} names no spare cell")
+
+# Hold each used spare to the connections of the change
+astray = []
+for name, wanted in used.items():
+    pins = pins_of.get(name, {})
+    for pin in sorted(set(wanted) | set(pins)):
+        if pins.get(pin) != wanted.get(pin):
+            astray.append(f"{name}/{pin} is on {pins.get(pin) or 'no net'}, not {wanted.get(pin) or 'open'}")
+if args.change:
+    result("used", not astray, listed(astray, 3) if astray else
+           f"{len(used)} spares used by the change ({listed(used, 8)}), each pin on the change's net")
+
 # Check that the inputs sit on the cluster's tie nets and the outputs are open
 loose = []
 for name, spare in spares.items():
-    if name not in instances:
+    if name not in instances or name in used:
         continue
     cell = instances[name][0]
     pins = pins_of.get(name, {})
@@ -134,7 +157,8 @@ for name, spare in spares.items():
                 loose.append(f"{name}/{pin} is on {net}, not {wanted}")
     for pin in sorted(input_pins.get(cell, set()) - set(pins)):
         loose.append(f"{name}/{pin} is open")
-result("ties", not loose, listed(loose, 3) if loose else "every input on its cluster's tie net, every output open")
+result("ties", not loose, listed(loose, 3) if loose else
+       f"every input of the {len(spares) - len(used)} unused spares on its cluster's tie net, every output open")
 
 # Check that each spare stands on a row site of its orientation, overlapping no other instance
 row_height = round(sizes["INVx1_ASAP7_75t_L"][1] * units)

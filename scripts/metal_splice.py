@@ -40,8 +40,10 @@ if not masks or not touched:
 # technology LEF; each DEF's VIAS section adds its own vias later
 layer_order = []
 via_layers = {}
+widths = {}
 with open(args.lef) as lef:
     via = None
+    layer = None
     for line in lef:
         words = line.split()
         if len(words) >= 2 and words[0] == "VIA":
@@ -52,7 +54,12 @@ with open(args.lef) as lef:
         elif via and len(words) >= 2 and words[0] == "END" and words[1] == via:
             via = None
         elif len(words) == 2 and words[0] == "LAYER":
-            layer_order.append(words[1])
+            layer = words[1]
+            layer_order.append(layer)
+        elif layer and len(words) >= 2 and words[0] == "WIDTH" and layer not in widths:
+            widths[layer] = float(words[1])
+        elif len(words) >= 2 and words[0] == "END" and words[1] == layer:
+            layer = None
 
 
 def read_def(path):
@@ -115,6 +122,85 @@ def wire_layers(record):
     return layers, length
 
 
+def wire_geometry(record, units):
+    """Return a net's wire rectangles by layer and its vias as (name, x, y), as DEF paths draw them"""
+    rects = defaultdict(list)
+    vias = []
+    routing = re.split(r"^\s+(?:\+ (?:ROUTED|FIXED|COVER|NOSHIELD)|NEW) ", record, flags=re.M)[1:]
+    for statement in routing:
+        tokens = re.findall(r"\(|\)|[^\s()]+", statement.replace(";", " "))
+        if not tokens:
+            continue
+        layer = tokens[0]
+        index = 1
+        point = None
+        while index < len(tokens):
+            token = tokens[index]
+            if token == "(":
+                close = tokens.index(")", index)
+                values = tokens[index + 1:close]
+                index = close + 1
+                x = point[0] if values[0] == "*" else int(values[0])
+                y = point[1] if values[1] == "*" else int(values[1])
+                half = round(widths[layer] * units / 2)
+                ext = int(values[2]) if len(values) > 2 else half
+                if point is not None:
+                    (x0, y0, e0), (x1, y1) = point, (x, y)
+                    if (x1, y1) < (x0, y0):
+                        x0, y0, x1, y1, e0, ext_lo, ext_hi = x1, y1, x0, y0, ext, ext, e0
+                    else:
+                        ext_lo, ext_hi = e0, ext
+                    if y0 == y1:
+                        rects[layer].append((x0 - ext_lo, y0 - half, x1 + ext_hi, y0 + half))
+                    else:
+                        rects[layer].append((x0 - half, y0 - ext_lo, x0 + half, y1 + ext_hi))
+                point = (x, y, ext)
+            elif token == "RECT":
+                close = tokens.index(")", index)
+                dx0, dy0, dx1, dy1 = (int(value) for value in tokens[index + 2:close])
+                rects[layer].append((point[0] + dx0, point[1] + dy0, point[0] + dx1, point[1] + dy1))
+                index = close + 1
+            elif token == "MASK":
+                index += 2
+            elif token in via_layers:
+                vias.append((token, point[0], point[1]))
+                routing_layers = [name for name in via_layers[token] if name in widths and name != layer
+                                  and name.startswith("M")]
+                if routing_layers:
+                    layer = routing_layers[0]
+                index += 1
+            else:
+                fail(f"unread word {token} in a net's routing")
+    return rects, vias
+
+
+def covered(rects, xs, ys):
+    """Return the cells of a grid that rectangles cover"""
+    cells = set()
+    for x0, y0, x1, y1 in rects:
+        for i in range(xs.index(x0), xs.index(x1)):
+            for j in range(ys.index(y0), ys.index(y1)):
+                cells.add((i, j))
+    return cells
+
+
+def changed_layers(base_record, eco_record, units):
+    """Return the layers on which two records of a net draw different metal or place different vias"""
+    base_rects, base_vias = wire_geometry(base_record, units)
+    eco_rects, eco_vias = wire_geometry(eco_record, units)
+    layers = set()
+    for layer in set(base_rects) | set(eco_rects):
+        both = base_rects[layer] + eco_rects[layer]
+        xs = sorted({value for rect in both for value in (rect[0], rect[2])})
+        ys = sorted({value for rect in both for value in (rect[1], rect[3])})
+        if covered(base_rects[layer], xs, ys) != covered(eco_rects[layer], xs, ys):
+            layers.add(layer)
+    for via in set(base_vias) | set(eco_vias):
+        if base_vias.count(via) != eco_vias.count(via):
+            layers |= via_layers[via[0]]
+    return layers
+
+
 print(f"metal_splice: reading {args.base_def}")
 _, base_head, base_nets, base_tail, units = read_def(args.base_def)
 print(f"metal_splice: reading {args.eco_def}")
@@ -139,22 +225,22 @@ absent = sorted(touched - set(eco_nets))
 if absent:
     fail(f"{len(absent)} touched nets are missing from the ECO's DEF, first {absent[0]}")
 
-# The touched nets may lie on the change's masks only, before and after
+# The touched nets may change only the change's masks; a wire that they keep
+# on a held mask must draw the same metal and vias as in the base
 changed_masks = set()
 before = defaultdict(int)
 after = defaultdict(int)
 for name in sorted(touched):
-    for label, records, totals in (("base", base_nets, before), ("ECO", eco_nets, after)):
+    for records, totals in ((base_nets, before), (eco_nets, after)):
         if name not in records:
             continue
-        layers, length = wire_layers(records[name])
-        held = sorted(layers - set(masks))
-        if held:
-            fail(f"net {name} has wire on {', '.join(held)} in the {label}, which the change holds")
-        for layer, value in length.items():
+        for layer, value in wire_layers(records[name])[1].items():
             totals[layer] += value
-    if base_nets.get(name) != eco_nets[name]:
-        changed_masks |= wire_layers(base_nets.get(name, ""))[0] | wire_layers(eco_nets[name])[0]
+    layers = changed_layers(base_nets.get(name, ""), eco_nets[name], units)
+    held = sorted(layers - set(masks), key=layer_order.index)
+    if held:
+        fail(f"net {name} changes its wire on {', '.join(held)}, which the change holds")
+    changed_masks |= layers
 
 # Write the base with the touched nets of the ECO, in the ECO's order
 nets = [eco_nets[name] if name in touched else base_nets[name] for name in eco_nets]
