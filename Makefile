@@ -44,6 +44,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 include tools/flow.mk
+include tools/checks.mk
 
 .PHONY: bench-check-base picture-base picture-drop-base signoff-base check-scan-base check-supply-pins-base check-supply-pins-fails base-source groups-final signoff-1g25 check-scan-1g25 bench-check-1g25 picture-1g25 picture-drop-1g25 groups grade-source rev11-paths check-scan-rev11 check-scan-rev11-fails check-scan-def bench-check-rev11 picture-rev11 rev11-config-check-fails rev11-source rev11-synth rev11-eco rev11-gds rev11-views rev11-timing signoff-rev11 views picture-drop slvt-share-fails picture-final signoff scan-flush scan-flush-fails xcheck xcheck-netlist xcheck-fails model-test bench-check equivalence-placed all synth floorplan place repair cts cts-repair route eco finish gds timing place-report picture check check-floorplan check-floorplan-fails slvt-share ci early clean FORCE
 .DELETE_ON_ERROR:
@@ -473,6 +474,66 @@ $(BASE_SRC)/design.json: $(BASE_SRC)/inputs.sha256
 base-%: $(BASE_SRC)/design.json $(BUILD)/floorplan/$(DESIGN).odb
 	@$(MAKE) --no-print-directory GRADE=base $*
 
+# Release 1.4: revision 2 of the base, whose sources add the revision's
+# own patches to those of the base
+REV2 := build/rev2
+REV2_SRC := $(REV2)/src
+REV2_PATCHES := $(BASE_PATCHES) revision2/rtl.patch revision2/bench.patch
+
+rev2-source: $(REV2_SRC)/design.json
+	@:
+
+$(REV2_SRC)/inputs.sha256: $(sort $(wildcard rtl/*.sv tb/*.sv)) design.json $(REV2_PATCHES) scripts/grade_design.py FORCE
+	$(checksum)
+
+$(REV2_SRC)/design.json: $(REV2_SRC)/inputs.sha256
+	@rm -rf $(REV2_SRC)/rtl $(REV2_SRC)/tb
+	@cp -r rtl tb $(REV2_SRC)/
+	@for patch in $(REV2_PATCHES); do patch -s -p1 -d $(REV2_SRC) < $$patch || exit 1; done
+	@$(PYTHON) scripts/grade_design.py design.json $@ --source $(REV2_SRC) --period-ns $(GRADE_PERIOD_NS) \
+	    --sdc constraints/func_1g25.sdc
+
+# Compute reset hazard of the register handshake, at RTL with both crossings
+# at their constraint bounds. Release 1.3 runs its own RTL with the hazard
+# testbench of revision 2.
+.PHONY: rev2-hazard rev2-hazard-fails
+HAZARD_LOGS := $(REV2)/hazard
+
+rev2-hazard: base-source rev2-source
+	$(HAZARD) $(REV2_SRC) +reset_cycles=10
+	$(HAZARD) $(REV2_SRC) +reset_cycles=11
+	$(HAZARD) $(REV2_SRC) +test=test_mode +reset_cycles=10
+	$(HAZARD) $(REV2_SRC) +test=one_edge
+	$(HAZARD) $(BASE_SRC) --bench $(REV2_SRC)/tb +reset_cycles=13
+
+# A run whose reset is too short for its release must fail, with a read and
+# a write that ended with ERROR and were still served after the reset. The
+# arguments are the log name, the script's arguments and a title.
+define hazard_fails
+	@mkdir -p $(HAZARD_LOGS)
+	@if $(HAZARD) $(2) > $(HAZARD_LOGS)/$(1).log 2>&1; then \
+	    cat $(HAZARD_LOGS)/$(1).log; echo "hazard: $(3) passed"; exit 1; \
+	fi
+	@grep -m 1 '^ERROR .* read: ended with ERROR but was served after the reset' $(HAZARD_LOGS)/$(1).log \
+	    && grep -m 1 '^ERROR .* write: ended with ERROR but was served after the reset and took effect' \
+	    $(HAZARD_LOGS)/$(1).log \
+	    || { tail -n 5 $(HAZARD_LOGS)/$(1).log; echo "hazard: $(3) failed without the expected errors"; exit 1; }
+	@grep 'cases covered' $(HAZARD_LOGS)/$(1).log
+	@echo "hazard: $(3) failed as it should"
+endef
+
+rev2-hazard-fails: base-source rev2-source
+	$(call hazard_fails,base_11,$(BASE_SRC) --bench $(REV2_SRC)/tb +reset_cycles=11,release 1.3 at 11 cycles)
+	$(call hazard_fails,rev2_5,$(REV2_SRC) +reset_cycles=5,revision 2 at 5 cycles)
+
+# A fresh synthesis of the revision's sources, the reference of equivalence
+# for the hand-wired layout
+REV2_NETLIST := $(REV2)/synth/$(DESIGN).v
+
+rev2-synth: $(REV2_SRC)/design.json
+	@$(MAKE) --no-print-directory GRADE=base SYNTH_DIR=$(REV2)/synth \
+	    RTL_SOURCES="$(sort $(wildcard $(REV2_SRC)/rtl/*.sv))" $(REV2_NETLIST)
+
 # Metal-only change on the routed base (make base-metal, base-metal-timing,
 # base-signoff-metal). The touched nets are routed again on the change's
 # masks while every other net keeps its wires, and the final DEF is the
@@ -491,14 +552,20 @@ $(METAL)/finish/inputs.sha256: $(METAL_BASE)/finish/$(DESIGN).odb $(METAL_CHANGE
     flow/metal_eco.tcl scripts/metal_splice.py FORCE
 	$(checksum)
 
-$(METAL)/finish/$(DESIGN).odb: $(METAL)/finish/inputs.sha256
+# Apply a change in the folder $(1)/finish and splice its nets into the base
+define metal_stage
 	@echo "== metal"
-	@FLOW_INPUT=$(METAL_BASE)/finish/$(DESIGN).odb FLOW_SDC=$(SDC) FLOW_STAGE_DIR=$(@D) FLOW_CHANGE=$(METAL_CHANGE) \
-	    $(LAYOUT) flow/metal_eco.tcl > $(@D)/metal_eco.log 2>&1 \
-	    || { tail -n 30 $(@D)/metal_eco.log; echo "metal: failed, see $(@D)/metal_eco.log"; exit 1; }
-	@grep '^metal_eco: ' $(@D)/metal_eco.log
-	@$(PYTHON) scripts/metal_splice.py $(METAL_BASE)/finish/$(DESIGN).def $(@D)/eco.def $(@D)/$(DESIGN).def \
-	    --change $(@D)/change.txt --lef $(TECH_LEF)
+	@mkdir -p $(1)/finish
+	@FLOW_INPUT=$(METAL_BASE)/finish/$(DESIGN).odb FLOW_SDC=$(SDC) FLOW_STAGE_DIR=$(1)/finish FLOW_CHANGE=$(METAL_CHANGE) \
+	    $(LAYOUT) flow/metal_eco.tcl > $(1)/finish/metal_eco.log 2>&1 \
+	    || { tail -n 30 $(1)/finish/metal_eco.log; echo "metal: failed, see $(1)/finish/metal_eco.log"; exit 1; }
+	@grep '^metal_eco: ' $(1)/finish/metal_eco.log | grep -v '^metal_eco: net '
+	@$(PYTHON) scripts/metal_splice.py $(METAL_BASE)/finish/$(DESIGN).def $(1)/finish/eco.def $(1)/finish/$(DESIGN).def \
+	    --change $(1)/finish/change.txt --lef $(TECH_LEF) --wires $(1)/finish/wires.tsv
+endef
+
+$(METAL)/finish/$(DESIGN).odb: $(METAL)/finish/inputs.sha256
+	$(call metal_stage,$(METAL))
 
 $(METAL)/final/inputs.sha256: $(METAL)/finish/$(DESIGN).odb scripts/merge_gds.py FORCE
 	$(checksum)
@@ -541,6 +608,92 @@ metal-revision2:
 # compares it with the base's final layout
 signoff-metal: $(METAL_BASE)/final/$(DESIGN).gds metal metal-check-fails
 	signoff run signoff/$(DESIGN)_1g25_metal.toml -D base=$(METAL_BASE) -D metal=$(METAL)
+
+# Release 1.4: revision 2 of the base as a metal-only change on its spares.
+# The change description names its cells and nets, the flop's clock leaf
+# and the masks, and the stage keeps the wires of every touched net.
+REV2_CHANGE := revision2/change.tcl
+REV2_UNUSED := $(REV2)/check/spares_unused.tsv
+REV2_GATED_LEAF := clknet_leaf_0_u_regs__0243_
+
+.PHONY: rev2-source rev2-synth rev2-metal rev2-metal-only rev2-timing rev2-check-spares rev2-check-spares-fails \
+    rev2-clock-leaf rev2-clock-leaf-fails check-scan-rev2 rev2-xcheck signoff-rev2 bench-check-rev2
+
+REV2_MAKE = $(MAKE) --no-print-directory GRADE=base METAL=$(REV2) METAL_CHANGE=$(REV2_CHANGE)
+
+rev2-metal: $(REV2_SRC)/design.json
+	@$(REV2_MAKE) $(REV2)/final/$(DESIGN).gds
+
+# The stage alone, on a routed base that is already built, with the DEF and
+# netlist that equivalence reads
+rev2-metal-only:
+	$(call metal_stage,$(REV2))
+	@mkdir -p $(REV2)/final
+	@cp $(REV2)/finish/$(DESIGN).def $(REV2)/finish/$(DESIGN).v $(REV2)/final/
+
+rev2-timing: rev2-metal
+	@$(REV2_MAKE) metal-timing
+
+# Spares: every unused one as the base's table has it, each used one on the
+# change's nets; the floorplan check and the scan flush leave out only the
+# unused flops, so the used one must be on its chain
+$(REV2_UNUSED): $(REV2)/finish/change.txt $(SPARE_TABLE)
+	@mkdir -p $(@D)
+	@awk 'NR == FNR { if ($$1 == "pin") used[$$2] = 1; next } !($$1 in used)' $(REV2)/finish/change.txt $(SPARE_TABLE) > $@
+	@echo "spares: $$(grep -vc '^#\|^name' $(SPARE_TABLE)) in the base's table, $$(grep -vc '^#\|^name' $@) left unused by the change"
+
+rev2-check-spares: rev2-metal
+	$(PYTHON) scripts/check_spares.py $(SPARE_TABLE) $(REV2)/final/$(DESIGN).def --change $(REV2)/finish/change.txt
+
+rev2-check-spares-fails: rev2-metal
+	@mkdir -p $(REV2)/check
+	@sed 's/( spare_bridge_nand2_0 B )/( spare_bridge_nand2_0 A )/' $(REV2)/final/$(DESIGN).def > $(REV2)/check/spare_rewired.def
+	@if cmp -s $(REV2)/final/$(DESIGN).def $(REV2)/check/spare_rewired.def; then echo "check_spares: no pin was moved"; exit 1; fi
+	@if $(PYTHON) scripts/check_spares.py $(SPARE_TABLE) $(REV2)/check/spare_rewired.def --change $(REV2)/finish/change.txt \
+	    > $(REV2)/check/spare_rewired.log 2>&1; then \
+	    cat $(REV2)/check/spare_rewired.log; echo "check_spares: passed a used spare on the wrong net"; exit 1; \
+	fi
+	@grep "check_spares: FAIL used: " $(REV2)/check/spare_rewired.log
+	@echo "check_spares: failed a used spare on the wrong net as it should"
+
+check-scan-rev2: export CHECK_SPARES = $(REV2_UNUSED)
+check-scan-rev2: rev2-metal $(REV2_UNUSED)
+	$(call check_scan,$(REV2)/final/$(DESIGN).def,$(REV2)/check/check_floorplan.log)
+
+# The new flop's clock leaf must come from clk through buffers and inverters
+rev2-clock-leaf: rev2-metal
+	$(PYTHON) scripts/check_clock_leaf.py $(REV2)/final/$(DESIGN).v $(REV2)/finish/change.txt
+
+rev2-clock-leaf-fails: rev2-metal
+	@mkdir -p $(REV2)/check
+	@sed 's/^pin spare_bridge_flop_0 CLK .*/pin spare_bridge_flop_0 CLK $(REV2_GATED_LEAF)/' $(REV2)/finish/change.txt \
+	    > $(REV2)/check/gated_leaf.txt
+	@if $(PYTHON) scripts/check_clock_leaf.py $(REV2)/final/$(DESIGN).v $(REV2)/check/gated_leaf.txt \
+	    > $(REV2)/check/gated_leaf.log 2>&1; then \
+	    cat $(REV2)/check/gated_leaf.log; echo "check_clock_leaf: passed a gated leaf"; exit 1; \
+	fi
+	@grep "check_clock_leaf: FAIL" $(REV2)/check/gated_leaf.log
+	@echo "check_clock_leaf: failed the gated leaf as it should"
+
+# ID reads 0x48442104 after reset, and the four-state check fails on the old value
+rev2-xcheck: rev2-metal
+	$(XCHECK) $(REV2)/final/$(DESIGN).v +identity=48442104
+	@if $(XCHECK) $(REV2)/final/$(DESIGN).v +identity=48441104 > $(REV2)/check/xcheck_old.log 2>&1; then \
+	    echo "rev2: ID still reads 0x48441104"; exit 1; \
+	fi
+	@echo "rev2: ID reads 0x48442104, and the old value fails as it should"
+
+# The locked bench with the revision's patch, under its configuration
+bench-check-rev2: $(REV2_SRC)/design.json
+	signoff run signoff/$(DESIGN)_1g25_rev2.toml --only lock,design,bench --out build/signoff-bench-rev2
+
+# Release 1.4 from the sources: the base, the change, the project's checks
+# and the sign-off under the revision's configuration
+signoff-rev2: base-gds rev2-synth rev2-metal rev2-timing rev2-hazard rev2-hazard-fails rev2-check-spares \
+    rev2-check-spares-fails check-scan-rev2 rev2-clock-leaf rev2-clock-leaf-fails rev2-xcheck
+	$(SCAN_FLUSH) $(REV2)/final/$(DESIGN).v --spares $(REV2_UNUSED)
+	$(PYTHON) scripts/slvt_share.py $(REV2)/final/$(DESIGN).def
+	signoff run signoff/$(DESIGN)_1g25_rev2.toml
 
 # Release 1.2: the grade's layout, views and extracted timing, the project's
 # own checks and the sign-off under the grade's configuration. Release 1.0 is
@@ -860,7 +1013,7 @@ equivalence-placed: $(BUILD)/repair/$(DESIGN).odb
 	$(EQUIVALENCE_PLACED) $(BUILD)/repair/$(DESIGN).v placed scan
 
 # Continuous integration
-ci: model-test xcheck xcheck-fails bench-check bench-check-rev11 bench-check-1g25 bench-check-base rev11-config-check-fails repair check check-supply-pins-fails scan-flush scan-flush-fails spare-flop-checks xcheck-netlist equivalence-placed early
+ci: model-test xcheck xcheck-fails bench-check bench-check-rev11 bench-check-1g25 bench-check-base bench-check-rev2 rev2-hazard rev2-hazard-fails rev11-config-check-fails repair check check-supply-pins-fails scan-flush scan-flush-fails spare-flop-checks xcheck-netlist equivalence-placed early
 
 # Constraints and taps before routing
 early: $(BUILD)/repair/$(DESIGN).odb

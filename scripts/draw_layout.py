@@ -14,6 +14,10 @@ parser.add_argument("--width", type=int, default=1000, help="image width in pixe
 parser.add_argument("--highlight", action="append", default=[],
                     help="instance name prefix to colour and label, up to eight")
 parser.add_argument("--grid", action="store_true", help="show the power grid")
+parser.add_argument("--net", action="append", default=[],
+                    help="net to highlight in the next colour after the instances, as the DEF names it")
+parser.add_argument("--window", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),
+                    help="draw only this window, in microns")
 parser.add_argument("--congestion", action="store_true",
                     help="route globally on M2 to M7 and show the congestion map instead of the cells")
 args = parser.parse_args()
@@ -57,8 +61,13 @@ for group, prefix in enumerate(args.highlight[:8]):
     view.append(f"    add_label -position [list [expr {{$x / $count / double($dbu)}}] [expr {{$y / $count / double($dbu)}}]] "
                 f"-color white -size 14 -anchor center {{{prefix}}}")
     view.append("}")
+for index, net in enumerate(args.net):
+    group = min(len(args.highlight[:8]) + index, 7)
+    view.append(f"if {{[catch {{select -type Net -name {{{net}}} -highlight {group}}}]}} "
+                f"{{ puts stderr {{draw_layout: no net {net}}}; exit 1 }}")
 view.append("gui::clear_selections")
-view.append(f"save_image -width {args.width} {os.path.abspath(args.png_file)}")
+area = f" -area {{{' '.join(f'{value:g}' for value in args.window)}}}" if args.window else ""
+view.append(f"save_image{area} -width {args.width} {os.path.abspath(args.png_file)}")
 
 with tempfile.TemporaryDirectory() as folder:
     view_script = os.path.join(folder, "view.tcl")
