@@ -544,7 +544,7 @@ METAL_BASE := $(BUILD)
 METAL_CHANGE := tests/cases/metal_change.tcl
 TECH_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
 
-.PHONY: metal-revision2 metal metal-timing metal-check-fails signoff-metal
+.PHONY: metal-revision2 metal metal-stage-only metal-timing metal-check-fails signoff-metal
 
 metal: $(METAL)/final/$(DESIGN).gds
 
@@ -566,6 +566,12 @@ endef
 
 $(METAL)/finish/$(DESIGN).odb: $(METAL)/finish/inputs.sha256
 	$(call metal_stage,$(METAL))
+
+# The stage alone, with no look at how the base was built
+metal-stage-only:
+	$(call metal_stage,$(METAL))
+	@mkdir -p $(METAL)/final
+	@cp $(METAL)/finish/$(DESIGN).def $(METAL)/finish/$(DESIGN).v $(METAL)/final/
 
 $(METAL)/final/inputs.sha256: $(METAL)/finish/$(DESIGN).odb scripts/merge_gds.py FORCE
 	$(checksum)
@@ -627,9 +633,7 @@ rev2-metal: $(REV2_SRC)/design.json
 # The stage alone, on a routed base that is already built, with the DEF and
 # netlist that equivalence reads
 rev2-metal-only:
-	$(call metal_stage,$(REV2))
-	@mkdir -p $(REV2)/final
-	@cp $(REV2)/finish/$(DESIGN).def $(REV2)/finish/$(DESIGN).v $(REV2)/final/
+	@$(REV2_MAKE) metal-stage-only
 
 rev2-timing: rev2-metal
 	@$(REV2_MAKE) metal-timing

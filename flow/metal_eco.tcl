@@ -230,7 +230,7 @@ proc pins_joined {alive neighbours at_pin} {
 # shape is a leaf there: walk instead from the lost pins, dropping each shape
 # whose loss leaves every kept pin connected. Shapes on a held mask stay, so
 # a cut branch can keep a stub there.
-proc prune_wire {net} {
+proc prune_wire {net landing} {
     set items [wire_shapes [$net getWire]]
     set pieces [lmap item $items {shape_pieces $item}]
     set pins [kept_pin_pieces $net]
@@ -273,6 +273,20 @@ proc prune_wire {net} {
         }
         foreach j [lindex $neighbours $i] {
             if {[lindex $alive $j]} { lappend frontier $j }
+        }
+    }
+    # Where a net gains pins, leave it the stripped metal that lands on a
+    # kept stub of a held mask, so that its new connection can reach the stub
+    # rather than a farther part of the wire
+    if {$landing} {
+        for {set i 0} {$i < $count} {incr i} {
+            if {[lindex $alive $i] || [pieces_touch [lindex $pieces $i] $lost_pins]} { continue }
+            foreach j [lindex $neighbours $i] {
+                if {[lindex $alive $j] && [lindex $held $j]} {
+                    lset alive $i 1
+                    break
+                }
+            }
         }
     }
     foreach piece $pieces flag $alive {
@@ -382,13 +396,15 @@ for {set level [[$tech findLayer $bottom_layer] getRoutingLevel]} {$level <= [[$
 # is that wire, so that the router makes only the new connections
 set kept_nets {}
 set anchors {}
+set anchor_ports {}
+set anchor_reach 3.0
 set stripped 0
 if {$metal_keep_wires} {
     foreach name [dict keys $touched] {
         set net [$block findNet $name]
         if {[$net getWire] eq "NULL"} { continue }
         if {[dict exists $lost $name]} {
-            lassign [prune_wire $net] kept removed
+            lassign [prune_wire $net [expr {[dict exists $added $name] && [llength [dict get $added $name]] > 0}]] kept removed
         } else {
             set kept [wire_shapes [$net getWire]]
             set removed {}
@@ -415,16 +431,37 @@ if {$metal_keep_wires} {
             $port setIoType INPUT
             set bpin [odb::dbBPin_create $port]
             $bpin setPlacementStatus PLACED
-            set boxes 0
-            foreach item $kept {
+            # Offer the router only the kept metal near the new pins, since
+            # global routing aims at a port as a whole and would otherwise
+            # join a far end of the wire
+            set candidates {}
+            foreach item $kept index [lsearch -all $kept *] {
                 foreach piece [shape_pieces $item] {
                     lassign $piece layer x0 y0 x1 y1
-                    if {$layer in $anchor_layers} {
-                        odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
-                        incr boxes
+                    if {$layer ni $anchor_layers} { continue }
+                    set distance Inf
+                    foreach iterm $new {
+                        set box [$iterm getBBox]
+                        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                        set gap [expr {max($x0 - $x, $x - $x1, 0) + max($y0 - $y, $y - $y1, 0)}]
+                        set distance [expr {min($distance, $gap)}]
                     }
+                    lappend candidates [list $distance $layer $x0 $y0 $x1 $y1 $index]
                 }
             }
+            set reach [expr {[lindex [lsort -real -index 0 $candidates] 0 0] + $anchor_reach * [$block getDbUnitsPerMicron]}]
+            set boxes 0
+            set port_items {}
+            foreach candidate $candidates {
+                lassign $candidate distance layer x0 y0 x1 y1 index
+                if {$distance <= $reach} {
+                    odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+                    dict set port_items $index 1
+                    incr boxes
+                }
+            }
+            dict set anchor_ports $name $port_items
             if {$boxes == 0} {
                 error "metal_eco: net $name keeps no wire on $anchor_layers to join its new pins to"
             }
@@ -463,10 +500,11 @@ foreach {net kept new anchor} $kept_nets {
 foreach net [$block getNets] {
     if {[$net isSpecial]} { continue }
     if {[dict exists $keep_wire [$net getName]]} {
-        # Hold a kept wire whole, or only its M1 where an anchor's port is the rest
+        # Hold a kept wire whole, but for the anchor's port above M1
         set swire [odb::dbSWire_create $net ROUTED]
-        foreach item [dict get $keep_wire [$net getName]] {
-            if {![dict get $anchored [$net getName]]} {
+        set port_items [expr {[dict exists $anchor_ports [$net getName]] ? [dict get $anchor_ports [$net getName]] : {}}]
+        foreach item [dict get $keep_wire [$net getName]] index [lsearch -all [dict get $keep_wire [$net getName]] *] {
+            if {![dict exists $port_items $index]} {
                 if {[lindex $item 0] eq "via"} {
                     odb::dbSBox_create $swire {*}[lrange $item 1 3] NONE
                 } else {
