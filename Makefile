@@ -623,7 +623,7 @@ REV2_UNUSED := $(REV2)/check/spares_unused.tsv
 REV2_GATED_LEAF := clknet_leaf_0_u_regs__0243_
 
 .PHONY: rev2-source rev2-synth rev2-metal rev2-metal-only rev2-timing rev2-check-spares rev2-check-spares-fails \
-    rev2-clock-leaf rev2-clock-leaf-fails check-scan-rev2 rev2-xcheck signoff-rev2 bench-check-rev2
+    rev2-clock-leaf rev2-clock-leaf-fails check-scan-rev2 rev2-xcheck signoff-rev2 bench-check-rev2 rev2-leaf picture-rev2
 
 REV2_MAKE = $(MAKE) --no-print-directory GRADE=base METAL=$(REV2) METAL_CHANGE=$(REV2_CHANGE)
 
@@ -678,6 +678,34 @@ rev2-clock-leaf-fails: rev2-metal
 	fi
 	@grep "check_clock_leaf: FAIL" $(REV2)/check/gated_leaf.log
 	@echo "check_clock_leaf: failed the gated leaf as it should"
+
+# Arrival at the new flop's clock leaf and slack through the change, beside
+# the base, at SS and FF
+REV2_THROUGH := spare_bridge_flop_0/D spare_bridge_flop_0/QN spare_bridge_nand2_0/Y spare_bridge_aoi22_0/Y
+BASE_THROUGH := u_regs._1383_/B u_regs._2501_/B
+LEAF_REPORT = FLOW_CORNER=$(2) FLOW_SPEF=$(1)/timing/func_$(2)/$(DESIGN)_$(2).spef FLOW_SDC=constraints/func_1g25.sdc \
+    FLOW_LEAF=clknet_leaf_69_clk FLOW_THROUGH="$(3)" FLOW_INPUT=$(1)/finish/$(DESIGN).odb FLOW_STAGE_DIR=$(REV2)/check \
+    $(LAYOUT) flow/leaf_report.tcl > $(REV2)/check/leaf_$(notdir $(1))_$(2).log 2>&1 \
+    || { tail -n 20 $(REV2)/check/leaf_$(notdir $(1))_$(2).log; exit 1; }; \
+    grep '^leaf_report: .*\(corner,\|through\)' $(REV2)/check/leaf_$(notdir $(1))_$(2).log
+
+rev2-leaf: rev2-timing base-timing
+	@mkdir -p $(REV2)/check
+	@for corner in slow fast; do \
+	    $(call LEAF_REPORT,$(BASE),$$corner,$(BASE_THROUGH)); \
+	    $(call LEAF_REPORT,$(REV2),$$corner,$(REV2_THROUGH)); \
+	done
+
+# Pictures of the change beside the bridge and at the revision ties
+picture-rev2: rev2-metal scripts/draw_metal.py
+	@mkdir -p $(REV2)/pictures
+	$(PYTHON) scripts/draw_metal.py $(REV2)/final/$(DESIGN).def $(BASE)/final/$(DESIGN).def $(REV2)/finish/change.txt \
+	    $(REV2)/pictures/bridge.png --window 50 112 72 128 --scale 36 \
+	    --title "Beside the bridge: the flop and four gates of cluster bridge"
+	$(PYTHON) scripts/draw_metal.py $(REV2)/final/$(DESIGN).def $(BASE)/final/$(DESIGN).def $(REV2)/finish/change.txt \
+	    $(REV2)/pictures/ties.png --window 70 30 90 46 --scale 36 --title "Revision bits 0 and 1 on their twin ties"
+	convert $(REV2)/pictures/bridge.png $(REV2)/pictures/ties.png -background white -splice 8x0 +append +repage \
+	    -resize 880x -colors 96 PNG8:doc/images/rev2_change.png
 
 # ID reads 0x48442104 after reset, and the four-state check fails on the old value
 rev2-xcheck: rev2-metal

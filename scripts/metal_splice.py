@@ -15,6 +15,7 @@ parser.add_argument("eco_def", help="DEF that the ECO session wrote")
 parser.add_argument("out_def", help="final DEF to write")
 parser.add_argument("--change", required=True, help="masks and touched nets that the ECO session listed")
 parser.add_argument("--lef", required=True, help="technology LEF, for the layers of its vias")
+parser.add_argument("--wires", help="write each touched net's wire per layer, before and after, to this file")
 args = parser.parse_args()
 
 
@@ -230,12 +231,16 @@ if absent:
 changed_masks = set()
 before = defaultdict(int)
 after = defaultdict(int)
+per_net = []
 for name in sorted(touched):
+    net_lengths = []
     for records, totals in ((base_nets, before), (eco_nets, after)):
-        if name not in records:
-            continue
-        for layer, value in wire_layers(records[name])[1].items():
+        lengths = wire_layers(records[name])[1] if name in records else {}
+        for layer, value in lengths.items():
             totals[layer] += value
+        net_lengths.append(lengths)
+    for layer in [layer for layer in layer_order if layer in net_lengths[0] or layer in net_lengths[1]]:
+        per_net.append((name, layer, net_lengths[0].get(layer, 0) / units, net_lengths[1].get(layer, 0) / units))
     layers = changed_layers(base_nets.get(name, ""), eco_nets[name], units)
     held = sorted(layers - set(masks), key=layer_order.index)
     if held:
@@ -255,4 +260,9 @@ print(f"metal_splice: masks changed {' '.join(order)}; every other mask and ever
 for layer in [layer for layer in layer_order if layer in before or layer in after]:
     print(f"metal_splice: touched wire on {layer}: {before[layer] / units:.2f} um before, "
           f"{after[layer] / units:.2f} um after")
+if args.wires:
+    with open(args.wires, "w") as table:
+        table.write("net\tlayer\tbefore_um\tafter_um\n")
+        for name, layer, length_before, length_after in per_net:
+            table.write(f"{name}\t{layer}\t{length_before:.3f}\t{length_after:.3f}\n")
 print(f"metal_splice: wrote {args.out_def}")
