@@ -373,3 +373,70 @@ open.
                   the shorter pulse would break.
    ===  ========  ===============================  ===========================  ========================
 
+
+Release 1.4 is revision 2 of the base, made by a metal-only change. Two
+findings from a reading of release 1.3, N1 and N2, led to its plan, and the
+plan's review added P1 to P5. All seven changed the plan. With revision 2
+the locked bench's 11-cycle reset lies above the 10-cycle minimum, which
+closes K3 for release 1.4; K3 stays open for release 1.3. The runs are
+those of the run record Release 1.4: the hazard runs come from ``make
+rev2-hazard`` and ``make rev2-hazard-fails``, and sign-off run 52 holds the
+frozen, equivalence and fault results.
+
+.. table:: Findings of release 1.4
+
+   ===  ========  ===============================  ===========================  ========================
+   ID   Severity  Failing case                     Fix, or reason for none      Test or run
+   ===  ========  ===============================  ===========================  ========================
+   N1   serious   The revision-2 trial of release  The stage keeps the wires    Frozen check of
+                  1.3 routed its two bit nets      of every touched net,        rabaul_hdm_1g25_rev2,
+                  again whole, from the ties to    strips only what served a    layers V4 to M9, and the
+                  the read logic, on M1 to M6,     lost pin and never on a      wire per layer of each
+                  while the proof holds every      held mask, and routes only   touched net in the run
+                  mask from V4 up.                 the new connections, each    record of release 1.4.
+                                                   to an anchor whose port is
+                                                   the kept wire. The splice
+                                                   compares held masks by
+                                                   geometry.
+   N2   serious   The grade needs 13 reset         Revision 2 serves no         Hazard runs: release 1.3
+                  cycles where release 1.1 needed  request after a compute      fails at 11 cycles (58
+                  11, and below 13 a write that    reset until a low sample of  of 696 cases) and passes
+                  the master saw end with ERROR    reg_req taken after it has   at 13; revision 2 passes
+                  can take effect. Release 1.3     come through, and ID reads   at 10 and 11. The four-
+                  reads the ID of releases 1.1     0x48442104.                  state check reads ID
+                  and 1.2.                                                      0x48442104.
+   P1   serious   With rst_n low for 5 cycles the  The minimum is set by the    Hazard runs: revision 2
+                  bridge raises a request after    last request that the        passes at 10 cycles (680
+                  the register file has taken a    bridge can raise before it   cases) and fails at 5 (58
+                  valid low sample; the write is   acts on the reset: 1.875 +   of 600), kept as a case
+                  served and the bridge answers    5.0 + 0.8 ns, about 7.8 ns,  that must fail.
+                  ERROR.                           so 10 cycles at 800 ps.
+   P2   serious   In test mode rst_n may be one    The test-mode row gets the   Hazard runs test_mode (a
+                  clk edge long, which the bridge  same 8.0 ns. The interface   read and a write waiting
+                  can miss; a read waiting for     states that a shorter        at the minimum, watchdog
+                  its acknowledge is then never    compute reset can hold       on ahb_hreadyout, 648
+                  served and the bus hangs until   ahb_hreadyout low until      cases) and one_edge (the
+                  ahb_hresetn.                     ahb_hresetn.                 stall, ended by
+                                                                                ahb_hresetn).
+   P3   serious   The nearest clock leaf may sit   The flop joins               make rev2-clock-leaf, and
+                  behind a clock gate or be an     clknet_leaf_69_clk, named    rev2-clock-leaf-fails on
+                  SRAM clock; on a gated leaf the  in the change description,   a gated leaf; the fault
+                  new flop never clears in reset   which also clocks reg_ack.   rev2_gated_leaf fails
+                  and every transfer can hang.     A project check traces it    equivalence in sign-off.
+                                                   to clk through buffers and
+                                                   inverters only.
+   P4   serious   A forced late resolution adds    The hazard run delays the    Hazard runs, RTL only,
+                  no time beyond the worst phase,  compute reset into the       with the count of cases
+                  and forces on hierarchical       bridge by 1.875 ns and       each covered.
+                  synchronizers do not bind in     reg_req into the register
+                  the flat netlist.                file by 0.8 ns, by forces
+                                                   on the first synchronizer
+                                                   stages; it is RTL only.
+   P5   minor     With the layout's own netlist    The configuration's          Equivalence of
+                  as reference, equivalence        synthesis netlist is a       rabaul_hdm_1g25_rev2, and
+                  compares the layout with         fresh synthesis of the       its faults rev2_gated_
+                  itself.                          revision's sources. Faults   leaf and rev2_no_gate.
+                                                   that clock the flop from a
+                                                   gated leaf or leave out its
+                                                   gate must fail sign-off.
+   ===  ========  ===============================  ===========================  ========================

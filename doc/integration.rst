@@ -503,10 +503,68 @@ revision, move each bit net that changes to its twin's pin, for revision
    metal_disconnect {u_regs.u_revision.g_bit\[1\].u_low} L
    metal_connect {u_regs.u_revision.g_bit\[1\].u_high} H {u_regs.revision\[1\]}
 
-Names keep the backslashes of the database. The stage routes each moved
-bit net again from the tie to the multiplexer, which in release 1.3 takes
-M1 to M6, so name those masks. ``make base-metal-revision2`` runs this
+Names keep the backslashes of the database. Without ``metal_keep_wires``
+the stage routes each moved bit net again from the tie to the multiplexer,
+which in release 1.3 takes M1 to M6, so name those masks; release 1.4 keeps
+the bit nets' wires and remakes only M1 to M4 (section Release 1.4). ``make base-metal-revision2`` runs this
 change (``tests/cases/metal_revision2.tcl``) and the four-state check of its
 netlist, which reads 0x48442104 and fails on the old value. Change
 ``REVISION`` in the RTL with it, so that equivalence and the expected
 ``ID`` follow.
+
+
+Release 1.4
+-----------
+
+Release 1.4 is revision 2 of the base (run record Release 1.4). It
+replaces release 1.3 in the same place with the same pins, pin order,
+outline, clocks, port budgets, latency and throughput, and remakes only the
+masks M1 to M4 and the vias V1 to V3. ``ID`` reads 0x48442104. After a
+compute reset the register file serves no request until its request
+synchronizer has delivered a low sample of ``reg_req`` taken after the
+reset ended, so a request that the bridge raised before it saw the reset,
+and answers with ERROR, is never served.
+
+Your reset sequencer must hold ``rst_n`` low for at least 10 ``clk``
+cycles (8.0 ns), also in test mode, against 13 cycles (10.4 ns) for
+releases 1.2 and 1.3. A shorter compute reset with a bus transfer in flight
+can leave ``ahb_hreadyout`` low until you assert ``ahb_hresetn``. The
+derivation from the crossing bounds is in the Rabaul-HDM Interface, section
+Metal revision 2 (release 1.4).
+
+.. table:: Release 1.4 beside release 1.3
+
+   ============================================  ==================================
+   Figure                                        Release 1.4 (run 52)
+   ============================================  ==================================
+   setup slack at SS, TT, FF                     +7.3, +56.0, +78.4 ps (1.3: +8.5,
+                                                 +55.9, +78.9)
+   hold slack at FF, SS                          +5.2, +21.9 ps, as release 1.3
+   mean clock insertion at SS/TT/FF              188.1/143.1/119.1 ps, as 1.3
+   clock skew, port skew                         22.6 ps, 11.2 ps, as 1.3
+   power on the workload at TT                   65.75 mW (estimate), as 1.3
+   static drop                                   0.71% VDD, 0.71% VSS (estimate)
+   scan chains                                   657 x 6 and 658 x 2
+   spares left                                   451 of 456, 75 of the 76 flops
+   masks remade                                  M1, V1, M2, V2, M3, V3, M4
+   ============================================  ==================================
+
+The change used the five spares of cluster ``bridge`` listed in the run
+record: a flop on ``clknet_leaf_69_clk``, which also clocks ``reg_ack``,
+and an inverter, NOR2, AOI22 and NAND2. The flop stands on chain 2 between
+``hold4596`` and ``overrun_count[5]``. Every other spare is as
+``flow/spares.tsv`` lists it, with its inputs on its cluster's tie net, so
+a later metal revision can use the other 37 clusters and the bridge
+cluster's second flop, XOR2, buffers and second inverter.
+
+A change that sets ``metal_keep_wires`` in its description keeps the wires
+of the nets it touches and routes only its new connections, and one that
+declares ``metal_cells`` and ``metal_nets`` and puts its edits in a
+``metal_change`` procedure has every name checked before the first edit, as
+``revision2/change.tcl`` does. ``make rev2-check-spares``, ``make
+rev2-clock-leaf`` and the floorplan and scan checks with the unused spares
+(``build/rev2/check/spares_unused.tsv``) check such a change.
+
+.. image:: images/rev2_change.png
+   :width: 880
+

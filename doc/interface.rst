@@ -465,11 +465,12 @@ compute domain itself clears in one edge of its synchronous reset.
    | ``rst_n``       | 11 ``clk``     | The bridge sees the compute reset        |
    |                 | cycles (10.4   | through its two-flop synchronizer and    |
    |                 | ns), 13 in     | withdraws a pending request. The         |
-   |                 | release 1.2    | withdrawal must reach the compute side   |
-   |                 |                | before that side leaves reset, or it     |
-   |                 |                | would serve the stale request. This      |
-   |                 |                | needs more than four ``ahb_hclk``        |
-   |                 |                | cycles (10 ns).                          |
+   |                 | releases 1.2   | withdrawal must reach the compute side   |
+   |                 | and 1.3, 10    | before that side leaves reset, or it     |
+   |                 | (8.0 ns) in    | would serve the stale request. This      |
+   |                 | release 1.4    | needs more than four ``ahb_hclk``        |
+   |                 |                | cycles (10 ns). Release 1.4 waits for    |
+   |                 |                | the withdrawal itself; see below.        |
    +-----------------+----------------+------------------------------------------+
    | ``ahb_hresetn`` | sampled low at | The request falls at the first edge of   |
    |                 | 3 rising edges | the reset. The compute side sees it fall |
@@ -481,8 +482,11 @@ compute domain itself clears in one edge of its synchronous reset.
    |                 |                | release sees no stale acknowledge.       |
    +-----------------+----------------+------------------------------------------+
    | ``rst_n`` in    | one ``clk``    | ``test_mode`` bypasses the synchronizer, |
-   | test mode       | edge           | so ``rst_n`` must then be driven         |
-   |                 |                | synchronously to ``clk``.                |
+   | test mode       | edge, 10       | so ``rst_n`` must then be driven         |
+   |                 | edges (8.0 ns) | synchronously to ``clk``. Release 1.4    |
+   |                 | in release 1.4 | needs the bridge to see the reset, which |
+   |                 |                | takes the same time as without the       |
+   |                 |                | bypass.                                  |
    +-----------------+----------------+------------------------------------------+
 
 .. table:: First edge after a reset
@@ -570,3 +574,71 @@ Release 1.3, the tape-out base of the grade, has the interface of release
 ``REVISION`` field reads 1. Each of its four bits is driven by a tie cell,
 so a metal-only revision of the chip can set a new value in ``ID`` and
 remake only masks from M1 up.
+
+Metal revision 2 (release 1.4)
+------------------------------
+
+Release 1.4 is revision 2 of the tape-out base, made by changing only masks
+M1 to M4 and the vias between them. It replaces release 1.3 in the same
+place, with the same ports, pins, clocks, port budgets, latency, throughput
+and first edges after a reset. It differs in ``ID`` and in what the register
+file does right after a compute reset.
+
+.. table:: Differences of revision 2
+
+   =========================  ==========================  ==========================
+   Behaviour                  Release 1.4                 Release 1.3
+   =========================  ==========================  ==========================
+   ``ID``                     0x48442104, ``REVISION``    0x48441104, ``REVISION``
+                              2                           1
+   a request still up when    not served until the        served
+   the compute reset ends     register file has seen
+                              ``reg_req`` low after the
+                              reset
+   minimum ``rst_n`` length   10 ``clk`` cycles (8.0      13 ``clk`` cycles (10.4
+                              ns)                         ns)
+   minimum ``rst_n`` in test  10 ``clk`` edges (8.0 ns)   one ``clk`` edge
+   mode
+   shorter compute reset      ``ahb_hreadyout`` can stay  the transfer is served
+   with a transfer in flight  low until ``ahb_hresetn``
+   =========================  ==========================  ==========================
+
+After a compute reset the register file serves no request until its request
+synchronizer has delivered a low sample of ``reg_req`` taken after the reset
+ended. The synchronizer's reset value does not count. A request that the
+bridge raised before it saw the reset, and that it answers with ERROR, is
+therefore never served, and a request raised after the bridge has seen the
+reset end is served as before.
+
+Both minima follow from the bounds that the constraints put on the two
+crossings: the compute reset reaches the bridge within 0.75 of a fabric
+period (1.875 ns), and ``reg_req`` reaches the register file within one
+compute period (0.8 ns). The bridge's synchronizer then needs up to two
+fabric edges (5.0 ns) to deliver the reset.
+
+.. table:: Minimum compute reset at 800 ps
+
+   =============  ==========================================  ===============  ===============
+   Release        Event that the reset must cover             Arrival          Minimum
+   =============  ==========================================  ===============  ===============
+   1.2 and 1.3    the withdrawal of a request, at the fabric  1.875 + 5.0 +    13 cycles
+                  edge after the bridge sees the reset        2.5 + 0.8 =      (10.4 ns)
+                                                              10.2 ns, about
+                                                              10.3 with clock
+                                                              to output
+   1.4            the last request that the bridge can raise  1.875 + 5.0 +    10 cycles
+                  before it acts on the reset                 0.8 = 7.7 ns,    (8.0 ns)
+                                                              about 7.8 with
+                                                              clock to output
+   =============  ==========================================  ===============  ===============
+
+The reset must last at least as long as the arrival, and not only until the
+first sample after it, because ``rst_n``'s own synchronizer can shorten the
+internal reset by a cycle when both edges of the pulse fall in its first
+flop's window. In test mode ``rst_n`` drives the reset directly, but the
+bridge still needs the same 8.0 ns to act on it. A compute reset shorter
+than that, with a transfer in flight, can pass unseen by the bridge: the
+transfer then keeps ``reg_req`` up, the register file waits for it to fall,
+and ``ahb_hreadyout`` stays low until ``ahb_hresetn`` is asserted. Release
+1.3 served such a transfer. With a reset of at least the minimum, the
+bridge always answers ERROR or OKAY as in release 1.3.

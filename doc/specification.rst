@@ -389,6 +389,19 @@ not load during a fabric reset, which keeps a write in flight whole. What each
 reset does, its minimum length and the first edge at which a sample or a
 transfer is taken are given in the Rabaul-HDM Interface, section Resets.
 
+In release 1.4 (revision 2) the register file also holds the handshake shut
+after a compute reset. A flop that the reset sets stays set until the
+request synchronizer delivers a low ``reg_req`` while the bus synchronizer
+shows the fabric out of reset, and while it is set the synchronized request
+is masked ahead of the service logic. The bus synchronizer keeps its reset
+value for exactly as long as the request synchronizer does, so the request
+synchronizer's reset value never clears the flop. The minimum ``rst_n`` is
+then 10 cycles (8.0 ns) at 800 ps, set by the last request that the bridge
+can raise before it acts on the reset, and the same 8.0 ns in test mode.
+Releases 1.2 and 1.3 need 13 cycles (10.4 ns). The derivation of both from
+the crossing bounds is in the Rabaul-HDM Interface, section Metal revision 2
+(release 1.4).
+
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
 ``test_mode`` are both 1. Every flop is a scan flop (SDFH) in one of eight
 chains of 650 or 651 flops from ``scan_in[7:0]`` to ``scan_out[7:0]``. The
@@ -696,3 +709,32 @@ drops 0.71% on each rail (estimates). SLVT makes up 23.1% of its 41,940
 cells. The split of the 3% with the chip, the spare table and the way a
 metal change sets the revision are in the Rabaul-HDM Integration Notes,
 section Release 1.3.
+
+
+Metal revision 2 (release 1.4)
+------------------------------
+
+Release 1.4 is revision 2 of the base, made on release 1.3's routed layout
+as built from its sources by a change of masks M1 to M4 and the vias V1 to
+V3 alone. Its RTL is release 1.3's with the handshake rule of section
+Clocks, resets and modes and ``REVISION`` 2, so ``ID`` reads 0x48442104.
+
+The change uses one cluster, the one beside the bridge and the register
+file's synchronizers: its flop holds the blocked state, and an inverter,
+NOR2, AOI22 and NAND2 make the flop's next state and mask the request. The
+flop is clocked from ``clknet_leaf_69_clk``, a leaf of the free-running
+compute tree that also clocks ``reg_ack``, takes the compute reset through
+the AOI22 as the register file's other flops do, and stands on a scan chain
+between ``hold4596`` and ``overrun_count[5]``, which grows to 658 flops.
+Revision bits 0 and 1 move to their twin tie cells. The centre-street and
+register-file clusters, which are SLVT, lie 50 um or more from the
+synchronizers, and two changes that used them missed setup at SS on the
+write strobe, by 33 and 96 ps in the extracted timing of the change, so the
+LVT bridge cluster, 7 um away, was used. 451 of the 456
+spares stay unused, among them 75 of the 76 flops.
+
+The metal-only stage keeps the wires of every net that the change touches
+and routes only the new connections, so no wire from V4 up moves and the
+revision bits keep their M5 and M6 runs to the read multiplexer. Sign-off's
+frozen check compares the layout with the base's on its cells, pins, pin
+order, outline and every mask from V4 up.

@@ -60,3 +60,8 @@ Runs 25 and 26 used the files of the grade as they stood before
    46, 37d0686, "make signoff-base, third clean checkout (release 1.3)", +8.5, 0, +5.2, --, 0, "5,874", Release 1.3
    47, 37d0686, "release 1.3 sign-off with --release, same build", +8.5, 0, +5.2, --, 0, "5,874", Release 1.3
    48, 37d0686, "make base-signoff-metal, same checkout (metal-only proof)", +8.5, 0, +5.2, --, 0, "5,874", Release 1.3
+   49, "before 6e3134b", "release 1.4 change on cluster centre_3 (request gated there), stage's extracted timing", -32.7, --, +21.8, --, 0, "5,874", Release 1.4
+   50, "before 6e3134b", "release 1.4 change on centre_3 and centre_2 through the OR inputs with slack, stage's extracted timing", -96.1, --, +21.8, --, 0, "5,874", Release 1.4
+   51, be7ca2a, "release 1.4 change on cluster bridge, whole kept wires as ports, make signoff-rev2 (fails the faults' builds and the record)", +7.3, 0, +5.2, --, 0, "5,874", Release 1.4
+   52, 9461dbc, "release 1.4 with ports near the new pins, make signoff-rev2 (fails only the record)", +7.3, 0, +5.2, --, 0, "5,874", Release 1.4
+   53, 9461dbc, "release 1.4 sign-off with --record, same build", +7.3, 0, +5.2, --, 0, "5,874", Release 1.4
