@@ -63,6 +63,22 @@ rabaul_hdm_1g25_metal,setup_slack_ns,0.008526
 rabaul_hdm_1g25_metal,synth_cells,37544
 rabaul_hdm_1g25_metal,timed_endpoints,23049
 rabaul_hdm_1g25_metal,wire_length_um,338392
+rabaul_hdm_1g25_rev2,bench_cycles,25819
+rabaul_hdm_1g25_rev2,bench_latency_cycles,8
+rabaul_hdm_1g25_rev2,bench_llrs_per_cycle,16
+rabaul_hdm_1g25_rev2,cell_area_um2,5873.84
+rabaul_hdm_1g25_rev2,core_area_um2,19791.7
+rabaul_hdm_1g25_rev2,die_area_um2,20407.9
+rabaul_hdm_1g25_rev2,excepted_endpoints,1083
+rabaul_hdm_1g25_rev2,exceptions,17
+rabaul_hdm_1g25_rev2,hold_slack_ns,0.005201
+rabaul_hdm_1g25_rev2,max_delays_ns,23.875
+rabaul_hdm_1g25_rev2,period_ns,0.8
+rabaul_hdm_1g25_rev2,power_mw,65.7485
+rabaul_hdm_1g25_rev2,setup_slack_ns,0.007299
+rabaul_hdm_1g25_rev2,synth_cells,37734
+rabaul_hdm_1g25_rev2,timed_endpoints,23053
+rabaul_hdm_1g25_rev2,wire_length_um,338438
 rabaul_hdm_eco,bench_cycles,25306
 rabaul_hdm_eco,bench_latency_cycles,8
 rabaul_hdm_eco,bench_llrs_per_cycle,16
