@@ -67,7 +67,7 @@ transfer that ended with ERROR was served after the reset or took effect,
 when one that ended OKAY was lost, or when ``ahb_hreadyout`` stays low over
 24 cycles.
 
-.. table:: Hazard runs (runs 52 and 55)
+.. table:: Hazard runs (runs 52 and 59)
 
    ============================================  =======  ======  ==================
    Run                                           Cases    Failed  Verdict
@@ -243,6 +243,17 @@ equivalence (356 registers' next states differ). Mutants are caught 29 of
 30 and 20 of 20 in control; the survivor, number 14, holds the input of the
 first stage of a synchronizer at 0, and no test that catches it was written.
 Coverage is 98.3% of lines and 97.0% of branches.
+
+Clean checkouts
+---------------
+
+A clean checkout of ``9461dbc`` on an empty build folder signed off
+releases 1.0 to 1.3 and the metal-only proof again with their recorded
+figures (runs 54 to 58), and one of ``696fe1d`` signed off release 1.4
+(run 59, ``SIGNOFF PASS rabaul_hdm_1g25_rev2: 31 passed``, the record
+compared) and passed ``--release`` on the same build (run 60). The verdict
+lines are in ``runs/signoff_excerpt_rev2.txt``. CI passed on a clean
+checkout of ``696fe1d`` with an empty home folder in 11.4 minutes.
 
 Open
 ----

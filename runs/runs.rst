@@ -65,3 +65,10 @@ Runs 25 and 26 used the files of the grade as they stood before
    51, be7ca2a, "release 1.4 change on cluster bridge, whole kept wires as ports, make signoff-rev2 (fails the faults' builds and the record)", +7.3, 0, +5.2, --, 0, "5,874", Release 1.4
    52, 9461dbc, "release 1.4 with ports near the new pins, make signoff-rev2 (fails only the record)", +7.3, 0, +5.2, --, 0, "5,874", Release 1.4
    53, 9461dbc, "release 1.4 sign-off with --record, same build", +7.3, 0, +5.2, --, 0, "5,874", Release 1.4
+   54, 9461dbc, "make signoff, clean checkout (release 1.0 again)", +33.5, 0, +9.4, 0, 0, "5,535", Release 1.4
+   55, 9461dbc, "make signoff-rev11, same checkout (release 1.1 again)", +33.3, 0, +5.7, 0, 0, "5,560", Release 1.4
+   56, 9461dbc, "make signoff-1g25, same checkout (release 1.2 again)", +3.6, 0, +6.0, --, 0, "5,830", Release 1.4
+   57, 9461dbc, "make signoff-base, second clean checkout (release 1.3 again)", +8.5, 0, +5.2, --, 0, "5,874", Release 1.4
+   58, 9461dbc, "make base-signoff-metal, same checkout (metal-only proof again)", +8.5, 0, +5.2, --, 0, "5,874", Release 1.4
+   59, 696fe1d, "make signoff-rev2, third clean checkout (release 1.4)", +7.3, 0, +5.2, --, 0, "5,874", Release 1.4
+   60, 696fe1d, "release 1.4 sign-off with --release, same build", +7.3, 0, +5.2, --, 0, "5,874", Release 1.4

@@ -3,7 +3,7 @@
 Rabaul-HDM is the 16-QAM demapper slice of a coherent optical DSP, hardened
 as one flat block, `rabaul_hdm`, in ASAP7 at a 1.0625 GHz compute clock,
 and as a speed grade at 1.25 GHz, built again as a tape-out base with
-spare cells and a stronger grid.
+spare cells and a stronger grid, and revised on metal alone as revision 2.
 Four lanes, two per polarization, each quantize an I/Q sample onto a 16 x 16
 bin grid, read a 128-bit word of 16 point likelihoods from their own SRAM
 table and reduce it to four bit LLRs with a shared network of 36 min*
@@ -21,12 +21,11 @@ routing. `make picture-final` draws both from the final DEF.
 
 ## Status
 
-Four releases are signed off. Clean checkouts of `0f2933a` (releases 1.0
-and 1.1, runs 43 and 44), `f8d3ccb` (release 1.2, run 45) and `37d0686`
-(release 1.3 and its metal-only proof, runs 46 to 48), each on an empty
-build folder, built and signed off all four with every figure as recorded.
-The three commits differ only in a CI target, the record row of the proof
-and documents. **Release 1.0** is the block built
+Five releases are signed off. Clean checkouts of `9461dbc` (releases 1.0
+to 1.3 and the metal-only proof, runs 54 to 58) and `696fe1d` (release 1.4,
+runs 59 and 60), each on an empty build folder, built and signed off all
+five with every figure as recorded; the two commits differ only in
+documents and the record row of release 1.4. **Release 1.0** is the block built
 from the RTL: `make signoff` ended with `SIGNOFF PASS rabaul_hdm: 29 passed`.
 **Release 1.1** carries the shift with each sample to its LLR stage and
 gives `ID` a revision field, made as a functional ECO on the routed
@@ -43,10 +42,18 @@ passed`, with setup slack +8.5 ps at SS and hold +5.2 ps at FF, and
 pair of one cluster inserted on a functional net with only the four touched
 nets routed again, ended with `SIGNOFF PASS rabaul_hdm_1g25_metal: 30
 passed` under its own configuration, whose frozen check keeps every cell
-and the masks from V4 up. `signoff/pending` is empty. The RTL of release 1.0
+and the masks from V4 up. **Release 1.4** is revision 2 of the base, made on its routed layout by
+a change of the masks M1 to M4 and the vias V1 to V3 on five spare cells:
+after a compute reset the register file serves no request until it has
+seen `reg_req` low, which takes the minimum `rst_n` from 13 to 10 cycles,
+and `ID` reads 0x48442104. `make signoff-rev2` ended with `SIGNOFF PASS
+rabaul_hdm_1g25_rev2: 31 passed` (run 59, and `--release` in run 60), setup +7.3 ps at SS and hold
++5.2 ps at FF, with every cell and every mask from V4 up as in the base.
+`signoff/pending` is empty. The RTL of release 1.0
 is frozen at commit `dcca3c4`; release 1.1 changes it only through
-`eco/rtl.patch`, release 1.2 through that and `grade/rtl.patch`, and
-release 1.3 through those and `revision/rtl.patch`.
+`eco/rtl.patch`, release 1.2 through that and `grade/rtl.patch`,
+release 1.3 through those and `revision/rtl.patch`, and release 1.4
+through those and `revision2/rtl.patch`.
 
 The table below gives the figures of release 1.0, from run 11 (record
 `runs/closure.rst`), which run 20 repeated. Release 1.1's figures follow it.
@@ -110,6 +117,22 @@ with one VDD strap moved 2 um passed it), so `scripts/check_supply_pins.py`
 compares them, and `make check-supply-pins-fails` shows it failing on a
 moved strap.
 
+Release 1.4 (run 59, record `runs/rev14.rst`) differs from release 1.3
+in the reset rule above, `ID`, a minimum `rst_n` of 10 cycles (8.0 ns, also
+in test mode), setup slack +7.3 ps at SS (the same sample-input path, whose
+port budget counts from a reference register that moved by 1.2 ps), 451
+unused spares and chain 2 of 658 flops. Hold, clock, power, drop, area and
+cells are release 1.3's; the frozen check finds 0 cells added, moved or
+resized and no change from V4 up. The hazard run shows release 1.3 serving
+a write that ended with ERROR at 11 cycles (58 of 696 cases) and passing at
+13, and revision 2 passing at 10 and 11 cycles and failing at 5. It is RTL
+only. The project's own checks passed in run 59: the hazard runs and
+their failing cases, the spare check (used and unused spares) and its
+failing case, the scan items and the scan flush with the used flop on its
+chain, the clock leaf trace and its failing gated leaf, the four-state
+check of `ID` and the SLVT count. Sign-off's faults, the flop on a gated
+leaf and the change without its gate, both fail equivalence.
+
 The project's own checks passed in run 11: the scan flush through all
 eight chains of the final netlist, the four-state check that no control
 output is unknown after reset, and the SLVT count. Utilization, keep-outs,
@@ -131,9 +154,13 @@ meetings of requests in the Rabaul-HDM Interface that need a bus write in
 one exact cycle have no test, and the interface says so row by row.
 The locked bench holds `rst_n` low for 11 cycles, 8.8 ns at 800 ps, which
 is shorter than the 13-cycle minimum of releases 1.2 and 1.3, and every run
-passes, so no run tests reset at the minimum length (review row K3). The
+passes, so no run tests reset at the minimum length (review row K3); for
+release 1.4 the 11 cycles lie above its 10-cycle minimum. The
 sign-off RTL comparison leaves 16 of 16,736 compare points of releases 1.2
-and 1.3 to random cycles.
+and 1.3 (16 of 16,739 of release 1.4) to random cycles. Release 1.4's
+hazard run is RTL only, and one of its 30 drawn mutants (number 14, a
+synchronizer's first-stage input held at 0) survives with no test written
+for it.
 
 ## Releases
 
@@ -142,6 +169,7 @@ and 1.3 to random cycles.
 | 1.0 | `9338043` (tag `v1.0`) | runs 13 and 14, record `runs/release.rst`; rebuilt in run 20 from `1dc40ad` and run 29 from `3e73cf7` | `make signoff`: SIGNOFF PASS rabaul_hdm: 29 passed. `--release`: SIGNOFF PASS rabaul_hdm: 29 passed | nothing in `signoff/pending`. Estimates on the typical-only SRAM view, six same-cycle meetings of requests without a test, eight uncovered branches of the -log unit |
 | 1.1 | `1dc40ad` (tag `v1.1`) | runs 21 and 22, record `runs/rev11.rst`; rebuilt in runs 30 and 31 from `3e73cf7` | `make signoff-rev11`: SIGNOFF PASS rabaul_hdm_eco: 31 passed. `--release`: SIGNOFF PASS rabaul_hdm_eco: 31 passed | nothing in `signoff/pending`. As release 1.0, and 23 compare points of the sign-off RTL comparison rest on random cycles |
 | 1.2 | `3e73cf7` (tag `v1.2`) | runs 32 and 33, record `runs/rev12.rst` | `make signoff-1g25`: SIGNOFF PASS rabaul_hdm_1g25: 30 passed. `--release`: SIGNOFF PASS rabaul_hdm_1g25: 30 passed | nothing in `signoff/pending`. As release 1.1; setup +3.6 ps and hold +6.0 ps leave little room; the block's drop leaves 0.29% of the 3% to the chip |
+| 1.4 | `696fe1d` (tag `v1.4`) | runs 59, record `runs/rev14.rst` | `make signoff-rev2`: SIGNOFF PASS rabaul_hdm_1g25_rev2: 31 passed. `--release`: SIGNOFF PASS rabaul_hdm_1g25_rev2: 31 passed | nothing in `signoff/pending`. As release 1.3; the hazard run is RTL only; mutant 14 survives; setup +7.3 ps |
 | 1.3 | `37d0686` (tag `v1.3`) | runs 46 to 48, record `runs/rev13.rst` | `make signoff-base`: SIGNOFF PASS rabaul_hdm_1g25_base: 30 passed. `--release`: SIGNOFF PASS rabaul_hdm_1g25_base: 30 passed. `make base-signoff-metal`: SIGNOFF PASS rabaul_hdm_1g25_metal: 30 passed | nothing in `signoff/pending`. As release 1.2 but for the drop; setup +8.5 ps and hold +5.2 ps; the bench never holds reset for the 13-cycle minimum (K3) |
 
 Each release is named by its commit; the tags `v1.0`, `v1.1`, `v1.2` and
@@ -170,10 +198,11 @@ with its revision field set by tie cells.
 | `flow/` | layout scripts (OpenROAD commands) by stage |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | floorplan check, pictures, flavour share, the ECO edit generator, the power split, the grade's design description, the spare table and check, the supply pin comparison, the metal-only splice |
-| `signoff/` | sign-off configurations of the four releases and of the metal-only proof, locked limits, the ECO's frozen table and pending items |
+| `signoff/` | sign-off configurations of the five releases and of the metal-only proof, locked limits, the ECO's frozen table and pending items |
 | `eco/` | the RTL and bench patches of release 1.1 |
 | `grade/` | the RTL patch of release 1.2, on top of `eco/` |
 | `revision/` | the RTL patch of release 1.3, the revision field's tie cells, on top of `grade/` |
+| `revision2/` | the RTL and bench patches of release 1.4 and its metal change description, on top of `revision/` |
 | `doc/` | specification, interface, review table, integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tests/` | test inputs written here (`cases/`) and from elsewhere (`fixtures/`) |
@@ -206,9 +235,10 @@ configuration on it, every bench run at 800 ps, and does the same for the
 base's copy under its configuration. It shows the supply pin comparison
 failing on a layout with a moved strap, and the scan items and the scan
 flush failing on a flop that is off every chain and not in a spare table
-and passing once a table lists it. CI took about 13 minutes on this
-machine (a clean checkout of `3132322` with an empty home folder; 16
-minutes on `f8d3ccb` beside a sign-off run).
+and passing once a table lists it. For release 1.4 it runs the lock,
+design and bench checks of the revision's configuration on its copy, and
+the hazard runs, with the two that must fail. CI took 11.4 minutes on this machine (a clean checkout of `696fe1d` with
+an empty home folder, beside two sign-off runs).
 
 `make signoff-rev11` builds release 1.1: release 1.0 to its final
 layout, the patched copy and its synthesis, the ECO stage, the views and
@@ -244,6 +274,17 @@ routed base, its failing splice case and the sign-off under
 `signoff/rabaul_hdm_1g25_metal.toml`. `make base-metal-revision2` sets
 revision 2 by a metal-only change and checks that `ID` reads 0x48442104.
 `make picture-base` and `make picture-drop-base` draw the base.
+
+`make signoff-rev2` builds release 1.4: release 1.0's final layout and
+the base as `make signoff-base` builds them, the revision's patched copy
+and its own synthesis, the metal change (`revision2/change.tcl`) on the
+routed base with its splice and GDS, per-corner timing, the hazard runs and
+their failing cases, the spare check with its failing case, the scan items
+and the scan flush with the unused spares left out, the clock leaf trace
+with its failing case, the four-state check of `ID` and the SLVT count, and
+the sign-off under `signoff/rabaul_hdm_1g25_rev2.toml`. `make rev2-leaf`
+times the clock leaf and the paths through the change beside the base, and
+`make picture-rev2` draws the change.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, reports
 timing per mode and corner, runs the project's checks on the final netlist
