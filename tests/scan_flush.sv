@@ -2,7 +2,9 @@
 
 `timescale 1ns/1ps
 
-module scan_flush_tb;
+module scan_flush_tb #(
+  parameter int LANES = 4
+);
 
   localparam int CHAINS = 8;
   localparam int MAX_CYCLES = 8192;
@@ -16,7 +18,7 @@ module scan_flush_tb;
   logic [7:0]  scan_in = '0;
   logic [7:0]  scan_out;
   logic        llr_valid;
-  logic [95:0] llr_data;
+  logic [24*LANES-1:0] llr_data;
   logic        ahb_hreadyout;
   logic [31:0] ahb_hrdata;
   logic        ahb_hresp;
@@ -29,8 +31,8 @@ module scan_flush_tb;
     .scan_in       (scan_in),
     .scan_out      (scan_out),
     .smp_valid     (1'b0),
-    .smp_data      (64'b0),
-    .smp_dec       (16'b0),
+    .smp_data      ('0),
+    .smp_dec       ('0),
     .llr_valid     (llr_valid),
     .llr_data      (llr_data),
     .ahb_hclk      (ahb_hclk),

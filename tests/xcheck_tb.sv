@@ -2,7 +2,9 @@
 
 `timescale 1ns/1ps
 
-module xcheck_tb;
+module xcheck_tb #(
+  parameter int LANES = 4
+);
 
   localparam real CLK_PERIOD = 0.941;
   localparam real HCLK_PERIOD = 2.5;
@@ -33,10 +35,10 @@ module xcheck_tb;
   logic [7:0]  scan_in = '0;
   wire  [7:0]  scan_out;
   logic        smp_valid = 1'b0;
-  logic [63:0] smp_data = '0;
-  logic [15:0] smp_dec = '0;
+  logic [16*LANES-1:0] smp_data = '0;
+  logic [4*LANES-1:0] smp_dec = '0;
   wire         llr_valid;
-  wire  [95:0] llr_data;
+  wire  [24*LANES-1:0] llr_data;
   logic        ahb_hsel = 1'b0;
   logic [11:0] ahb_haddr = '0;
   logic [1:0]  ahb_htrans = 2'b00;
@@ -252,7 +254,7 @@ module xcheck_tb;
       @(posedge clk);
       #0.1;
       smp_valid = (cycle % 4 != 3);
-      smp_data = {$urandom, $urandom};
+      for (int word = LANES / 2 - 1; word >= 0; word--) smp_data[32*word +: 32] = $urandom;
       smp_dec = $urandom;
     end
     @(posedge clk);
