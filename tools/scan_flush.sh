@@ -52,12 +52,17 @@ fi
 python3 scripts/scan_chains.py "$netlist" --models "$work/cells.sv" --models tests/models/fakeram_256x128.v \
     --plusargs "$work/chains.f" "${spares[@]}" "${damage[@]}"
 
+# Size the testbench to the lanes of the netlist's sample port
+width=$(grep -m 1 -oE 'input \[[0-9]+:0\] smp_data;' "$netlist" | grep -oE '[0-9]+' | head -n 1 || true)
+[ -n "$width" ] || { echo "scan_flush: no smp_data port in $netlist" >&2; exit 2; }
+lanes=$(( (width + 1) / 16 ))
+
 # Shift through every chain
 echo "scan_flush: simulating $(basename "$simulated") in four states"
 cd "$work"
 set +e
 poppy sim "$work/cells.sv" "$root/tests/models/fakeram_256x128.v" "$simulated" "$root/tests/scan_flush.sv" \
-    --top scan_flush_tb -nospecify --seed 1 --threads 3 --build-threads 3 -f "$work/chains.f" 2>&1 \
+    --top scan_flush_tb -G LANES=$lanes -nospecify --seed 1 --threads 3 --build-threads 3 -f "$work/chains.f" 2>&1 \
     | tee "$work/sim.log" | grep --line-buffered -E '^(scan_flush|ERROR)'
 status=${PIPESTATUS[0]}
 set -e

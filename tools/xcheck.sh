@@ -43,6 +43,15 @@ else
     options=(-nospecify)
 fi
 
+# Size the testbench to the lanes of the netlist's sample port
+lanes=4
+if [ -n "$netlist" ]; then
+    width=$(grep -m 1 -oE 'input \[[0-9]+:0\] smp_data;' "$netlist" | grep -oE '[0-9]+' | head -n 1 || true)
+    [ -n "$width" ] || { echo "xcheck: no smp_data port in $netlist" >&2; exit 2; }
+    lanes=$(( (width + 1) / 16 ))
+    echo "xcheck: $lanes lanes"
+fi
+
 # Watch every kind of clock gate, beyond the one that the testbench binds
 gates=$(grep -ohE '^\s*ICG\w+' $(cat "$work/design.f") | sort -u | tr -d ' ' || true)
 for gate in $gates; do
@@ -56,7 +65,7 @@ echo "xcheck: simulating in four states${plusargs:+ with ${plusargs[*]}}"
 cd "$work"
 set +e
 poppy sim -f "$work/models.f" "$root/tests/models/fakeram_256x128.v" -f "$work/design.f" \
-    "$root/tests/xcheck_tb.sv" "$work/binds.sv" --top xcheck_tb "${options[@]}" --seed 1 \
+    "$root/tests/xcheck_tb.sv" "$work/binds.sv" --top xcheck_tb -G LANES=$lanes "${options[@]}" --seed 1 \
     --threads 3 --build-threads 3 "${plusargs[@]}" 2>&1 \
     | tee "$work/sim.log" | grep --line-buffered -E '^(xcheck|ERROR)'
 status=${PIPESTATUS[0]}
