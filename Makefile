@@ -496,7 +496,7 @@ $(REV2_SRC)/design.json: $(REV2_SRC)/inputs.sha256
 # Compute reset hazard of the register handshake, at RTL with both crossings
 # at their constraint bounds. Release 1.3 runs its own RTL with the hazard
 # testbench of revision 2.
-.PHONY: rev2-hazard rev2-hazard-fails
+.PHONY: rev2-hazard rev2-hazard-fails rev2-mutant-fails
 HAZARD_LOGS := $(REV2)/hazard
 
 rev2-hazard: base-source rev2-source
@@ -525,6 +525,24 @@ endef
 rev2-hazard-fails: base-source rev2-source
 	$(call hazard_fails,base_11,$(BASE_SRC) --bench $(REV2_SRC)/tb +reset_cycles=11,release 1.3 at 11 cycles)
 	$(call hazard_fails,rev2_5,$(REV2_SRC) +reset_cycles=5,revision 2 at 5 cycles)
+
+# Mutant 14 of revision 2's draw leaves the compute reset out of the first
+# flop of the register file's bus reset synchronizer, which lets a request
+# raised before the reset be served. The bench has no crossing delay and sees
+# it only below the minimum rst_n, so the hazard run at 10 cycles must catch
+# it. The sweep is named to keep its work folder apart from revision 2's own.
+REV2_MUTANT := $(REV2)/mutant14
+
+$(REV2_MUTANT)/design.json: $(REV2_SRC)/design.json tests/cases/rev2_mutant14.patch
+	@rm -rf $(REV2_MUTANT)
+	@mkdir -p $(REV2_MUTANT)
+	@cp -r $(REV2_SRC)/rtl $(REV2_SRC)/tb $(REV2_MUTANT)/
+	@patch -s -p1 -d $(REV2_MUTANT) < tests/cases/rev2_mutant14.patch
+	@sed 's#"$(REV2_SRC)/#"$(REV2_MUTANT)/#' $(REV2_SRC)/design.json > $@
+	@echo "rev2: mutant 14 sources in $(REV2_MUTANT)"
+
+rev2-mutant-fails: rev2-source $(REV2_MUTANT)/design.json
+	$(call hazard_fails,mutant14_10,$(REV2_MUTANT) +test=sweep +reset_cycles=10,mutant 14 at 10 cycles)
 
 # A fresh synthesis of the revision's sources, the reference of equivalence
 # for the hand-wired layout
@@ -721,7 +739,7 @@ bench-check-rev2: $(REV2_SRC)/design.json
 
 # Release 1.4 from the sources: the base, the change, the project's checks
 # and the sign-off under the revision's configuration
-signoff-rev2: base-gds rev2-synth rev2-metal rev2-timing rev2-hazard rev2-hazard-fails rev2-check-spares \
+signoff-rev2: base-gds rev2-synth rev2-metal rev2-timing rev2-hazard rev2-hazard-fails rev2-mutant-fails rev2-check-spares \
     rev2-check-spares-fails check-scan-rev2 rev2-clock-leaf rev2-clock-leaf-fails rev2-xcheck
 	$(SCAN_FLUSH) $(REV2)/final/$(DESIGN).v --spares $(REV2_UNUSED)
 	$(PYTHON) scripts/slvt_share.py $(REV2)/final/$(DESIGN).def
@@ -1045,7 +1063,7 @@ equivalence-placed: $(BUILD)/repair/$(DESIGN).odb
 	$(EQUIVALENCE_PLACED) $(BUILD)/repair/$(DESIGN).v placed scan
 
 # Continuous integration
-ci: model-test xcheck xcheck-fails bench-check bench-check-rev11 bench-check-1g25 bench-check-base bench-check-rev2 rev2-hazard rev2-hazard-fails rev11-config-check-fails repair check check-supply-pins-fails scan-flush scan-flush-fails spare-flop-checks xcheck-netlist equivalence-placed early
+ci: model-test xcheck xcheck-fails bench-check bench-check-rev11 bench-check-1g25 bench-check-base bench-check-rev2 rev2-hazard rev2-hazard-fails rev2-mutant-fails rev11-config-check-fails repair check check-supply-pins-fails scan-flush scan-flush-fails spare-flop-checks xcheck-netlist equivalence-placed early
 
 # Constraints and taps before routing
 early: $(BUILD)/repair/$(DESIGN).odb

@@ -1,7 +1,11 @@
 # Rabaul-HDM release 1.4 sign-off configuration, metal revision 2 of the tape-out base of the 1.25 GHz grade
 include = "signoff/rabaul_hdm_1g25_rev2.limits.toml"
-design = "build/rev2/src/design.json"
+design = "build/rev2/$source/design.json"
 patience = 3
+
+# The patched sources of release 1.4; "mutant14" is that copy with the case rev2_mutant14
+[vars]
+source = "src"
 
 [files]
 synth = "build/rev2/synth/rabaul_hdm.v"
