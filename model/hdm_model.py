@@ -19,6 +19,13 @@ TAKE_WINDOW_BASE = 8
 REVISION = 1
 ID_BASE = 0x48440100
 
+# Six-lane derivative, built on the sources of revision 2
+L6_LANES = 6
+L6_REVISION = 2
+
+# Memory command targets above the lane tables
+TARGET_HISTOGRAM = (8, 9)
+
 
 def id_value(revision=REVISION, lanes=LANES):
     return ID_BASE | (revision << 12) | lanes
@@ -50,6 +57,21 @@ def pack_sample(samples):
 
 def polarization(lane, lanes=LANES):
     return 0 if lane < lanes // 2 else 1
+
+
+def polarization_lanes(pol, lanes=LANES):
+    half = lanes // 2
+    return list(range(pol * half, (pol + 1) * half))
+
+
+def memory_target(target, lanes=LANES):
+    # Return ("lane", lane), ("histogram", pol) or None for a code that is refused.
+    assert 0 <= target <= 15
+    if target < lanes:
+        return ("lane", target)
+    if target in TARGET_HISTOGRAM:
+        return ("histogram", TARGET_HISTOGRAM.index(target))
+    return None
 
 
 # Quantizer and address
@@ -340,6 +362,12 @@ class DataPath:
     def write_table(self, lane, address, word):
         assert not self.bins[0], "table write on a busy SRAM edge"
         self.tables[lane][address] = word
+
+    def write_built_word(self, pol, address, word):
+        # A builder writes every lane table of its polarization in the same idle cycle.
+        assert not self.bins[0], "builder write on a busy SRAM edge"
+        for lane in polarization_lanes(pol, self.lanes):
+            self.tables[lane][address] = word
 
     def step(self, smp_valid, smp_data=0, smp_dec=0):
         # Sample the outputs at this edge, then clock every stage.

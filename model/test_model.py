@@ -496,6 +496,154 @@ class RevisionTest(unittest.TestCase):
         self.assertEqual(outcomes[0][44:50], ["mixed"] * (model.LLR_EDGE - 1))
 
 
+class SixLaneTest(unittest.TestCase):
+    LANES = model.L6_LANES
+
+    def setUp(self):
+        rng = random.Random(11)
+        self.tables = [[rng.getrandbits(128) for _ in range(256)] for _ in range(self.LANES)]
+        self.rng = rng
+
+    def random_cycle(self, valid):
+        fields = [(self.rng.randrange(-128, 128), self.rng.randrange(-128, 128), self.rng.randrange(16))
+                  for _ in range(self.LANES)]
+        return (valid,) + model.pack_sample(fields)
+
+    def test_polarization(self):
+        self.assertEqual([model.polarization(lane, self.LANES) for lane in range(6)], [0, 0, 0, 1, 1, 1])
+        self.assertEqual(model.polarization_lanes(0, self.LANES), [0, 1, 2])
+        self.assertEqual(model.polarization_lanes(1, self.LANES), [3, 4, 5])
+        self.assertEqual(model.polarization_lanes(1), [2, 3])
+
+    def test_sample_fields(self):
+        fields = [(lane + 1, -lane - 1, lane + 10) for lane in range(6)]
+        smp_data, smp_dec = model.pack_sample(fields)
+        self.assertLess(smp_data, 1 << 96)
+        self.assertEqual(smp_dec, 0xFEDCBA)
+        self.assertEqual(smp_data >> 80, 0xFA06)
+        for lane in range(6):
+            self.assertEqual(model.unpack_sample(smp_data, smp_dec, lane), fields[lane])
+
+    def test_packing(self):
+        llrs = [[lane, -lane, 31 - lane, lane - 31] for lane in range(6)]
+        data = model.pack_llr_data(llrs)
+        self.assertLessEqual(data.bit_length(), 144)
+        self.assertEqual((data >> 120) & 0x3F, 5)
+        self.assertEqual((data >> 126) & 0x3F, 0x3B)
+        self.assertEqual((data >> 132) & 0x3F, 26)
+        self.assertEqual(data >> 138, 0x26)
+        self.assertEqual(model.unpack_llr_data(data, self.LANES), llrs)
+        self.assertEqual(model.unpack_llr_data(data)[:4], llrs[:4])
+
+    def test_turn_order(self):
+        # Takes fall on even edges, so every lane of a polarization is taken once in six cycles
+        histogram = model.Histogram(self.LANES // 2)
+        taken = [histogram.offer(edge, 1, [10, 20, 30], [1, 2, 3]) for edge in range(12)]
+        self.assertEqual(taken, [0, None, 1, None, 2, None] * 2)
+        counts = histogram.counts()
+        self.assertEqual([counts[address][point] for address, point in ((10, 1), (20, 2), (30, 3))], [2, 2, 2])
+
+    def test_turn_skips_nothing(self):
+        # A refused offer leaves the turn where it was
+        histogram = model.Histogram(self.LANES // 2)
+        self.assertEqual(histogram.offer(0, 1, [1, 2, 3], [0, 0, 0]), 0)
+        self.assertIsNone(histogram.offer(2, 0, [1, 2, 3], [0, 0, 0]))
+        self.assertIsNone(histogram.offer(4, 1, [1, 2, 3], [0, 0, 0], count_enable=False))
+        self.assertEqual(histogram.offer(6, 1, [1, 2, 3], [0, 0, 0]), 1)
+        self.assertEqual(histogram.offer(8, 1, [1, 2, 3], [0, 0, 0]), 2)
+        self.assertEqual(histogram.offer(10, 1, [1, 2, 3], [0, 0, 0]), 0)
+
+    def test_polarizations_take_their_lanes(self):
+        pols = [model.Polarization(self.LANES // 2) for _ in range(2)]
+        for pol in pols:
+            pol.count_enable = True
+        seen = [[], []]
+        for edge in range(60):
+            addresses = [self.rng.randrange(256) for _ in range(6)]
+            decisions = [self.rng.randrange(16) for _ in range(6)]
+            for index, pol in enumerate(pols):
+                lanes = model.polarization_lanes(index, self.LANES)
+                lane = pol.offer(edge, 1, [addresses[k] for k in lanes], [decisions[k] for k in lanes])
+                if lane is not None:
+                    seen[index].append((lanes[lane], addresses[lanes[lane]], decisions[lanes[lane]]))
+        self.assertEqual([lane for lane, _, _ in seen[0]], [0, 1, 2] * 10)
+        self.assertEqual([lane for lane, _, _ in seen[1]], [3, 4, 5] * 10)
+        for index, pol in enumerate(pols):
+            self.assertEqual(pol.take_count, 30)
+            self.assertEqual([take[2:] for take in pol.histogram.takes], [entry[1:] for entry in seen[index]])
+
+    def test_id(self):
+        self.assertEqual(model.id_value(model.L6_REVISION, model.L6_LANES), 0x48442106)
+        self.assertEqual(model.id_value(2), 0x48442104)
+        self.assertEqual(model.id_value(), 0x48441104)
+
+    def test_targets(self):
+        six = [model.memory_target(target, self.LANES) for target in range(16)]
+        self.assertEqual(six[:6], [("lane", lane) for lane in range(6)])
+        self.assertEqual(six[6:8], [None, None])
+        self.assertEqual(six[8:10], [("histogram", 0), ("histogram", 1)])
+        self.assertEqual(six[10:], [None] * 6)
+        four = [model.memory_target(target) for target in range(16)]
+        self.assertEqual(four[:4], [("lane", lane) for lane in range(4)])
+        self.assertEqual(four[4:8], [None] * 4)
+        self.assertEqual(four[8:10], six[8:10])
+        for target in range(6):
+            self.assertEqual(model.polarization(six[target][1], self.LANES), target // 3)
+
+    def test_builder_writes_three_tables(self):
+        path = model.DataPath(self.tables, lanes=self.LANES, revision=model.L6_REVISION)
+        word = model.make_word([0] + [255] * 15)
+        before = [table[17] for table in path.tables]
+        path.write_built_word(1, 17, word)
+        self.assertEqual([table[17] for table in path.tables], before[:3] + [word] * 3)
+        path.write_built_word(0, 17, word)
+        self.assertEqual([table[17] for table in path.tables], [word] * 6)
+        path.step(1, 0, 0)
+        path.step(0)
+        self.assertFalse(path.idle())
+        with self.assertRaises(AssertionError):
+            path.write_built_word(0, 18, word)
+
+    def test_stream(self):
+        writes = {30: (0, 0x50, 2), 31: (1, 0x11, 3), 150: (1, 0x90, 1)}
+        cycles = [self.random_cycle(self.rng.random() < 0.8) for _ in range(250)]
+        seen = model.run_config_stream(cycles, self.tables, writes, gains=(0x30, 0x28), shifts=(1, 0),
+                                       revision=model.L6_REVISION, lanes=self.LANES)
+        self.assertEqual([valid for valid, _ in seen[:model.LATENCY]], [0] * model.LATENCY)
+        for edge, (valid, smp_data, smp_dec) in enumerate(cycles):
+            out_valid, out_data = seen[edge + model.LATENCY]
+            self.assertEqual(out_valid, valid, edge)
+            if valid:
+                gains, shifts = model.sample_settings(edge, writes, (0x30, 0x28), (1, 0), model.L6_REVISION)
+                expected = model.sample_llr_data(smp_data, smp_dec, self.tables, (1, 1), gains, shifts,
+                                                 self.LANES)
+                self.assertEqual(out_data, expected, edge)
+
+    def test_table_valid_by_polarization(self):
+        cycle = self.random_cycle(1)
+        seen = model.run_data_path([cycle], self.tables, (1, 0), lanes=self.LANES)
+        llrs = model.unpack_llr_data(seen[model.LATENCY][1], self.LANES)
+        reference = model.unpack_llr_data(model.sample_llr_data(cycle[1], cycle[2], self.tables, (1, 1),
+                                                                (0x20, 0x20), (0, 0), self.LANES), self.LANES)
+        self.assertEqual(llrs[:3], reference[:3])
+        self.assertEqual(llrs[3:], [[0] * 4] * 3)
+
+    def test_vectors(self):
+        text, tables, blocks, coverage = make_vectors.generate(self.LANES)
+        self.assertTrue(all(coverage.get(name) for name in make_vectors.required_coverage()))
+        self.assertIn("--lanes 6", text.splitlines()[0])
+        lines = [line.split() for line in text.splitlines() if not line.startswith("//")]
+        self.assertEqual(int(lines[1536][0]), len(blocks))
+        self.assertEqual([len(field) for field in lines[1538]], [24, 6, 36])
+        self.assertEqual([int(lines[lane * 256 + 5][0], 16) for lane in range(6)],
+                         [tables[lane][5] for lane in range(6)])
+        gain_x, shift_x, gain_y, shift_y = (int(field, 16) for field in lines[1537][:4])
+        samples = lines[1538:1538 + 40]
+        cycles = [(1, int(smp_data, 16), int(smp_dec, 16)) for smp_data, smp_dec, _ in samples]
+        seen = model.run_data_path(cycles, tables, (1, 1), (gain_x, gain_y), (shift_x, shift_y), self.LANES)
+        self.assertEqual([data for valid, data in seen if valid], [int(llr, 16) for _, _, llr in samples])
+
+
 class ProofTest(unittest.TestCase):
     def test_rtl_fraction_exact(self):
         reachable, brackets = reachable_set()
