@@ -20,6 +20,16 @@ RTL_SOURCES = $(sort $(wildcard build/base/src/rtl/*.sv))
 SYNTH_FLAVOURS := LVT SLVT
 FLOW_GRADE := flow/base_1g25.tcl
 FLOW_PIN_REFERENCE := build/floorplan/$(DESIGN).def
+else ifeq ($(GRADE),l6)
+BUILD := build/l6
+SDC := constraints/func_l6.sdc
+RTL_SOURCES = $(sort $(wildcard build/l6/src/rtl/*.sv))
+SYNTH_FLAVOURS := LVT SLVT
+FLOW_GRADE := flow/lanes6.tcl
+FLOW_PIN_REFERENCE :=
+export SYNTH_PARAMETERS := LANES=6
+# Die of the specification's outline for the derivative, which the floorplan check holds
+export CHECK_OUTLINE := 211.950x123.660
 else ifeq ($(GRADE),)
 BUILD := build
 SDC := constraints/func.sdc
@@ -71,7 +81,8 @@ endef
 
 MODES := func shift
 
-LIBRARY := flow/settings.tcl flow/setup.tcl flow/query.tcl $(SDC) tools/flow.mk $(FLOW_GRADE) $(if $(filter base,$(GRADE)),flow/grade_1g25.tcl)
+LIBRARY := flow/settings.tcl flow/setup.tcl flow/query.tcl $(SDC) tools/flow.mk $(FLOW_GRADE) \
+    $(if $(filter base l6,$(GRADE)),flow/grade_1g25.tcl) $(if $(filter l6,$(GRADE)),flow/base_1g25.tcl)
 
 # Synthesis
 synth: $(NETLIST)
@@ -97,7 +108,7 @@ $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha256
 # Global placement and scan stitching, and the spare cells of the base
 place: $(BUILD)/place/$(DESIGN).odb
 
-PLACE_SPARES := $(if $(filter base,$(GRADE)),flow/spares.tcl flow/spares.tsv)
+PLACE_SPARES := $(if $(filter base,$(GRADE)),flow/spares.tcl flow/spares.tsv)$(if $(filter l6,$(GRADE)),flow/spares.tcl flow/spares_l6.tsv)
 
 $(BUILD)/place/inputs.sha256: $(BUILD)/floorplan/$(DESIGN).odb $(LIBRARY) flow/place.tcl flow/scan_stitch.tcl $(PLACE_SPARES) FORCE
 	$(checksum)
@@ -991,18 +1002,20 @@ spare-flop-checks: $(BUILD)/repair/$(DESIGN).odb
 
 # Spare cells of the base: the table, placed on the base's floorplan from
 # the cluster description, and the check of the final layout against it
-SPARE_TABLE := flow/spares.tsv
-spare_grade = @test "$(GRADE)" = base || { echo "spares: the spare cells are the base's, run make GRADE=base $@"; exit 1; }
+SPARE_TABLE := $(if $(filter l6,$(GRADE)),flow/spares_l6.tsv,flow/spares.tsv)
+SPARE_CLUSTERS := $(if $(filter l6,$(GRADE)),flow/spare_clusters_l6.toml,flow/spare_clusters.toml)
+spare_grade = @test "$(GRADE)" = base -o "$(GRADE)" = l6 \
+    || { echo "spares: the base and the derivative have spare cells, run make GRADE=base $@ or GRADE=l6"; exit 1; }
 
 spare-table: $(BUILD)/floorplan/$(DESIGN).odb
 	$(spare_grade)
-	$(PYTHON) scripts/spare_table.py $(BUILD)/floorplan/$(DESIGN).def flow/spare_clusters.toml $(SPARE_TABLE)
+	$(PYTHON) scripts/spare_table.py $(BUILD)/floorplan/$(DESIGN).def $(SPARE_CLUSTERS) $(SPARE_TABLE)
 
 # The committed table must equal the generator's output
 check-spare-table: $(BUILD)/floorplan/$(DESIGN).odb
 	$(spare_grade)
 	@mkdir -p $(BUILD)/check
-	$(PYTHON) scripts/spare_table.py $(BUILD)/floorplan/$(DESIGN).def flow/spare_clusters.toml $(BUILD)/check/spares.tsv
+	$(PYTHON) scripts/spare_table.py $(BUILD)/floorplan/$(DESIGN).def $(SPARE_CLUSTERS) $(BUILD)/check/spares.tsv
 	@cmp -s $(SPARE_TABLE) $(BUILD)/check/spares.tsv \
 	    || { diff $(SPARE_TABLE) $(BUILD)/check/spares.tsv | head -n 20; echo "spare_table: $(SPARE_TABLE) is not the generator's output"; exit 1; }
 	@echo "spare_table: $(SPARE_TABLE) equals the generator's output"
@@ -1062,8 +1075,132 @@ bench-check-rev11: $(REV11_SRC)/design.json
 equivalence-placed: $(BUILD)/repair/$(DESIGN).odb
 	$(EQUIVALENCE_PLACED) $(BUILD)/repair/$(DESIGN).v placed scan
 
+# Release 2.0: the six-lane derivative, built from the sources of release 1.4
+# with its own patches, at the block's 941 ps clock
+L6 := build/l6
+L6_SRC := $(L6)/src
+L6_PATCHES := $(REV2_PATCHES) $(wildcard lanes6/rtl.patch lanes6/bench.patch)
+L6_PERIOD_NS := 0.941
+
+.PHONY: l6-source
+l6-source: $(L6_SRC)/design.json
+	@:
+
+$(L6_SRC)/inputs.sha256: $(sort $(wildcard rtl/*.sv tb/*.sv)) design.json $(L6_PATCHES) scripts/grade_design.py FORCE
+	$(checksum)
+
+$(L6_SRC)/design.json: $(L6_SRC)/inputs.sha256
+	@rm -rf $(L6_SRC)/rtl $(L6_SRC)/tb
+	@cp -r rtl tb $(L6_SRC)/
+	@for patch in $(L6_PATCHES); do patch -s -p1 -d $(L6_SRC) < $$patch || exit 1; done
+	@$(PYTHON) scripts/grade_design.py design.json $@ --source $(L6_SRC) --period-ns $(L6_PERIOD_NS) \
+	    --sdc constraints/func_l6.sdc
+
+# The bench of the derivative under its own configuration
+.PHONY: bench-check-l6 l6-config-check-fails l6-hazard l6-hazard-fails
+bench-check-l6: $(L6_SRC)/design.json
+	signoff run signoff/$(DESIGN)_l6.toml --only lock,design,bench --out build/signoff-bench-l6
+
+# The bench must fail a copy whose lane 5 takes its shift at edge 7, on a
+# mixed sample of that lane in the vectors run's CFG_Y write
+L6_FAULT := $(L6)/fault_shift
+L6_FAULT_OUT := $(BUILD)/signoff-l6-fault-shift
+
+l6-config-check-fails: $(L6_SRC)/design.json
+	@rm -rf $(L6_FAULT) $(L6_FAULT_OUT)
+	@mkdir -p $(L6_FAULT)
+	@cp -r $(L6_SRC)/rtl $(L6_SRC)/tb $(L6_FAULT)/
+	@patch -s -p1 -d $(L6_FAULT) < tests/cases/l6_lane5_shift.patch
+	@sed 's#"$(L6_SRC)/#"$(L6_FAULT)/#' $(L6_SRC)/design.json > $(L6_FAULT)/design.json
+	@if signoff run signoff/$(DESIGN)_l6.toml -j $(FLOW_THREADS) --only bench -D source=fault_shift --out $(L6_FAULT_OUT) \
+	    > $(L6_FAULT)/signoff.log 2>&1; then \
+	    tail -n 20 $(L6_FAULT)/signoff.log; echo "l6: the bench passed lane 5 with its shift taken at edge 7"; exit 1; \
+	fi
+	@grep '^SIGNOFF' $(L6_FAULT)/signoff.log
+	@grep -m 1 'CFG_Y write during the stream: mixed sample taken at edge [0-9]* on lane 5,' \
+	    '$(L6_FAULT_OUT)/bench/run.test=vectors,period_ns=$(L6_PERIOD_NS).log' \
+	    || { tail -n 20 $(L6_FAULT)/signoff.log; echo "l6: the bench failed lane 5's shift without a mixed sample on it"; exit 1; }
+	@echo "l6: the CFG check failed lane 5 on a mixed sample, as it must"
+
+# Compute reset hazard of the derivative at its own clock, at RTL with both
+# crossings at their constraint bounds
+l6-hazard: $(L6_SRC)/design.json
+	$(HAZARD) $(L6_SRC) +reset_cycles=9 +period_ns=$(L6_PERIOD_NS)
+	$(HAZARD) $(L6_SRC) +reset_cycles=11 +period_ns=$(L6_PERIOD_NS)
+	$(HAZARD) $(L6_SRC) +test=test_mode +reset_cycles=9 +period_ns=$(L6_PERIOD_NS)
+	$(HAZARD) $(L6_SRC) +test=one_edge +period_ns=$(L6_PERIOD_NS)
+
+# A reset below the minimum must fail, and so must the release 1.3 rule
+# (no block after the reset) at the minimum. The copy without the block sits
+# one folder down, so that its hazard runs get folders of their own.
+L6_NO_BLOCK := $(L6)/no_block/src
+
+l6-hazard-fails: HAZARD_LOGS := $(L6)/hazard
+l6-hazard-fails: $(L6_SRC)/design.json
+	$(call hazard_fails,l6_5,$(L6_SRC) +reset_cycles=5 +period_ns=$(L6_PERIOD_NS),release 2.0 at 5 cycles)
+	@rm -rf $(L6_NO_BLOCK)
+	@mkdir -p $(L6_NO_BLOCK)
+	@cp -r $(L6_SRC)/rtl $(L6_SRC)/tb $(L6_NO_BLOCK)/
+	@patch -s -p1 -d $(L6_NO_BLOCK) < tests/cases/l6_no_block.patch
+	@sed 's#"$(L6_SRC)/#"$(L6_NO_BLOCK)/#' $(L6_SRC)/design.json > $(L6_NO_BLOCK)/design.json
+	$(call hazard_fails,l6_no_block_9,$(L6_NO_BLOCK) +reset_cycles=9 +period_ns=$(L6_PERIOD_NS),release 2.0 without the block at 9 cycles)
+
+# Any target of the flow for the derivative: make l6-synth, l6-place and so on
+l6-%: $(L6_SRC)/design.json
+	@$(MAKE) --no-print-directory GRADE=l6 $*
+
+# Release 2.0 from the sources: the layout to GDS with its views and
+# extracted timing, the project's own checks, and the sign-off under the
+# derivative's configuration
+.PHONY: signoff-l6 check-scan-l6 l6-outline-fails l6-clock-figures l6-clock-figures-fails picture-l6 picture-drop-l6
+
+signoff-l6: l6-gds l6-views l6-timing l6-check-floorplan l6-check-floorplan-fails l6-outline-fails \
+    l6-check-spare-table l6-check-spares l6-check-spares-fails check-scan-l6 l6-clock-figures l6-clock-figures-fails \
+    l6-hazard l6-hazard-fails l6-config-check-fails
+	$(SCAN_FLUSH) $(L6)/final/$(DESIGN).v --spares flow/spares_l6.tsv
+	$(XCHECK) $(L6)/final/$(DESIGN).v +identity=48442106
+	$(PYTHON) scripts/slvt_share.py $(L6)/final/$(DESIGN).def
+	signoff run signoff/$(DESIGN)_l6.toml
+
+check-scan-l6: export CHECK_SPARES = flow/spares_l6.tsv
+check-scan-l6: l6-gds
+	@mkdir -p $(L6)/check
+	$(call check_scan,$(L6)/final/$(DESIGN).def,$(L6)/check/check_floorplan.log)
+
+# The floorplan check must fail a copy of the derivative's placement whose
+# die takes the four-lane block's 5:4 ratio at the same area
+l6-outline-fails: l6-repair
+	@mkdir -p $(L6)/check
+	@awk '/^DIEAREA/ { $$0 = "DIEAREA ( 0 0 ) ( 181090 144730 ) ;" } { print }' $(L6)/repair/$(DESIGN).def \
+	    > $(L6)/check/outline_5to4.def
+	@if CHECK_DEF=$(L6)/check/outline_5to4.def FLOW_GRADE=flow/lanes6.tcl openroad -exit -no_splash -no_init \
+	    scripts/check_floorplan.tcl > $(L6)/check/outline_5to4.log 2>&1; then \
+	    echo "check_floorplan: passed a 5:4 die"; exit 1; \
+	fi
+	@grep 'FAIL outline' $(L6)/check/outline_5to4.log \
+	    || { tail -n 5 $(L6)/check/outline_5to4.log; echo "check_floorplan: failed the 5:4 die without naming the outline"; exit 1; }
+	@echo "check_floorplan: failed the 5:4 die as it should"
+
+# Constraints and taps of the derivative's floorplan, before placement
+.PHONY: early-l6
+early-l6: l6-floorplan
+	signoff run signoff/$(DESIGN)_l6.toml --early $(L6)/floorplan/$(DESIGN).def --out build/signoff-early-l6
+
+# Spread of the port registers about the mean arrival and clock pin slew,
+# within the bounds of the specification's clock section, at every corner
+l6-clock-figures: l6-timing scripts/clock_figures.py
+	$(PYTHON) scripts/clock_figures.py $(foreach corner,$(CORNERS),$(L6)/timing/func_$(corner).log) \
+	    --port-spread 30 --slew 60
+
+# The figures check must fail a log whose port registers spread 41.6 ps
+l6-clock-figures-fails: scripts/clock_figures.py
+	@if $(PYTHON) scripts/clock_figures.py tests/cases/clock_skewed.log --port-spread 30 --slew 60; then \
+	    echo "clock_figures: passed a port spread of 41.6 ps"; exit 1; \
+	fi
+	@echo "clock_figures: failed the skewed log as it should"
+
 # Continuous integration
-ci: model-test xcheck xcheck-fails bench-check bench-check-rev11 bench-check-1g25 bench-check-base bench-check-rev2 rev2-hazard rev2-hazard-fails rev2-mutant-fails rev11-config-check-fails repair check check-supply-pins-fails scan-flush scan-flush-fails spare-flop-checks xcheck-netlist equivalence-placed early
+ci: model-test xcheck xcheck-fails bench-check bench-check-rev11 bench-check-1g25 bench-check-base bench-check-rev2 rev2-hazard rev2-hazard-fails rev2-mutant-fails bench-check-l6 l6-config-check-fails l6-hazard l6-hazard-fails l6-clock-figures-fails early-l6 rev11-config-check-fails repair check check-supply-pins-fails scan-flush scan-flush-fails spare-flop-checks xcheck-netlist equivalence-placed early
 
 # Constraints and taps before routing
 early: $(BUILD)/repair/$(DESIGN).odb

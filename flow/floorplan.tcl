@@ -92,25 +92,23 @@ foreach inst $srams {
     }
     set sram($slot) $inst
 }
-if {[array size sram] != 6} {
-    error "floorplan: expected six SRAMs by unit, found [lsort [array names sram]]"
+set sram_count [expr {[llength $sram_columns] / 2}]
+if {[array size sram] != $sram_count} {
+    error "floorplan: expected $sram_count SRAMs by unit, found [lsort [array names sram]]"
 }
 
 # Place the SRAMs in one row, backs abutting in pairs and pins facing the streets
 set sram_width [expr {[$sram_lef getWidth] / double($dbu)}]
 set sram_height [expr {[$sram_lef getHeight] / double($dbu)}]
-set street [expr {($core_width - 6 * $sram_width) / 3.0}]
+set street [expr {($core_width - $sram_count * $sram_width) / ($sram_count / 2.0)}]
 set sram_bottom [expr {$core_bottom + $row_height * round(($core_height - $sram_height) / (2 * $row_height))}]
 set sram_top [expr {$sram_bottom + $sram_height}]
-set x $core_left
 set index 0
 foreach {slot orientation} $sram_columns {
+    set x [expr {$core_left + $index * $sram_width + (($index + 1) / 2) * $street}]
+    set x [expr {floor($x * $dbu + 1e-6) / double($dbu)}]
     place_macro -macro_name [$sram($slot) getName] -location [list $x $sram_bottom] -orientation $orientation -exact
     $sram($slot) setPlacementStatus FIRM
-    set x [expr {$x + $sram_width}]
-    if {$index % 2 == 0} {
-        set x [expr {$x + $street}]
-    }
     incr index
 }
 
@@ -234,6 +232,9 @@ if {[llength $revision_ties] > 0} {
     }
     set core [$block getCoreArea]
     set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
+    if {[info exists revision_tie_x]} {
+        set middle_x [expr {[$core xMin] + round($revision_tie_x * $dbu)}]
+    }
     set quarter_y [expr {round(($sram_bottom + $sram_height / 4) * $dbu)}]
     set tie_row ""
     foreach row [$block getRows] {
@@ -341,7 +342,11 @@ set bus_ports {}
 foreach port [get_ports ahb_*] {
     lappend bus_ports [get_full_name $port]
 }
-lappend port_groups top:* $bus_ports bottom:* {clk rst_n scan_en test_mode}
+set south_ports {clk rst_n scan_en test_mode}
+if {[info exists clock_pin_x]} {
+    set south_ports [lrange $south_ports 1 end]
+}
+lappend port_groups top:* $bus_ports bottom:* $south_ports
 
 # Check that every port has a group
 set grouped {}
@@ -350,7 +355,8 @@ foreach {region names} $port_groups {
 }
 foreach port [get_ports *] {
     set name [get_full_name $port]
-    if {[lsearch -exact $grouped $name] < 0 && ![string match scan_in* $name] && ![string match scan_out* $name]} {
+    if {[lsearch -exact $grouped $name] < 0 && ![string match scan_in* $name] && ![string match scan_out* $name]
+        && !($name eq "clk" && [info exists clock_pin_x])} {
         error "floorplan: port $name has no edge"
     }
 }
@@ -395,6 +401,12 @@ if {[info exists pin_reference]} {
             -location [list [expr {$left + 0.3 * $chain_width}] 0]
         place_pin -pin_name "scan_out\[$chain\]" -layer M5 -force_to_die_boundary \
             -location [list [expr {$left + 0.7 * $chain_width}] 0]
+    }
+
+    # Put the compute clock where a setting asks for it
+    if {[info exists clock_pin_x]} {
+        place_pin -pin_name clk -layer M5 -force_to_die_boundary -location [list $clock_pin_x 0]
+        puts [format "floorplan: clk on the south edge at x %.2f um" $clock_pin_x]
     }
 
     # Place the other ports

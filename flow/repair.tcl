@@ -2,6 +2,20 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
+# Keep the scan enable tree as the stitch built it, where a setting asks for
+# it. Setup repair otherwise rebuffers its leaves with pairs of inverters,
+# which the scan checks refuse.
+if {[info exists scan_enable_kept] && $scan_enable_kept} {
+    set kept 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[string match scan_enable_* [$net getName]]} {
+            $net setDoNotTouch 1
+            incr kept
+        }
+    }
+    puts "repair: $kept scan enable nets kept from repair"
+}
+
 # Fix slew, capacitance and fanout on placement wires
 estimate_parasitics -placement
 repair_design

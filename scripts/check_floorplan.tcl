@@ -57,9 +57,17 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
-result outline [expr {abs($core_width / $core_height - $aspect_ratio) < 0.01}] \
-    [format "die %.3f x %.3f um, core %.3f x %.3f um, ratio %.3f" [um [$die dx]] [um [$die dy]] \
+set outline_text [format "die %.3f x %.3f um, core %.3f x %.3f um, ratio %.3f" [um [$die dx]] [um [$die dy]] \
     $core_width $core_height [expr {$core_width / $core_height}]]
+if {[info exists ::env(CHECK_OUTLINE)] && $::env(CHECK_OUTLINE) ne ""} {
+
+    # Hold the die to the figures that the caller takes from the specification
+    lassign [split $::env(CHECK_OUTLINE) x] wanted_width wanted_height
+    result outline [expr {abs([um [$die dx]] - $wanted_width) < 0.001 && abs([um [$die dy]] - $wanted_height) < 0.001}] \
+        "$outline_text, against a die of $wanted_width x $wanted_height um"
+} else {
+    result outline [expr {abs($core_width / $core_height - $aspect_ratio) < 0.01}] $outline_text
+}
 
 # Utilization of the cells outside the macros, taps and fill left out
 set cell_area 0.0
@@ -97,13 +105,16 @@ foreach column [lsort -integer -index 0 $found] {
 }
 result sram_order [expr {$order eq $sram_columns}] "west to east $order"
 set abut 1
-foreach {west east} {lane1 hist_x hist_y lane2} {
+set inner [lrange [lmap {slot orientation} $sram_columns {set slot}] 1 end-1]
+foreach {west east} $inner {
     if {![info exists sram($west)] || ![info exists sram($east)] || [[$sram($west) getBBox] xMax] != [[$sram($east) getBBox] xMin]} {
         set abut 0
     }
 }
-if {[info exists sram(lane0)] && [info exists sram(lane3)]} {
-    set abut [expr {$abut && [[$sram(lane0) getBBox] xMin] == [$core xMin] && [[$sram(lane3) getBBox] xMax] == [$core xMax]}]
+set westmost [lindex $sram_columns 0]
+set eastmost [lindex $sram_columns end-1]
+if {[info exists sram($westmost)] && [info exists sram($eastmost)]} {
+    set abut [expr {$abut && [[$sram($westmost) getBBox] xMin] == [$core xMin] && [[$sram($eastmost) getBBox] xMax] == [$core xMax]}]
 }
 result sram_backs $abut "backs abut in pairs, outer SRAMs on the core edges"
 foreach {slot orientation} $sram_columns {
@@ -145,7 +156,8 @@ proc inside {box x y} {
     return [expr {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]}]
 }
 set regions [$block getRegions]
-result lane_regions [expr {[llength $regions] == 4}] "[llength $regions] regions: [lmap region $regions {$region getName}]"
+set lane_count [llength [lsearch -all [lmap {slot orientation} $sram_columns {set slot}] lane*]]
+result lane_regions [expr {[llength $regions] == $lane_count}] "[llength $regions] regions: [lmap region $regions {$region getName}]"
 foreach region $regions {
     set boxes [$region getBoundaries]
     set region_area 0.0

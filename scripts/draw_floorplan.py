@@ -14,6 +14,8 @@ parser.add_argument("def_file")
 parser.add_argument("png_file")
 parser.add_argument("--scale", type=float, default=4.0, help="pixels per micron")
 parser.add_argument("--spares", help="spare cell table; its cells are drawn in yellow with a box round each cluster")
+parser.add_argument("--density", type=float, metavar="UM",
+                    help="draw the cell density in squares of this size instead of the units' colours")
 args = parser.parse_args()
 
 platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
@@ -31,6 +33,8 @@ units = [
     ("g_lane[1].", (60, 150, 230), "lane 1"),
     ("g_lane[2].", (230, 200, 50), "lane 2"),
     ("g_lane[3].", (230, 120, 40), "lane 3"),
+    ("g_lane[4].", (150, 230, 190), "lane 4"),
+    ("g_lane[5].", (240, 150, 200), "lane 5"),
     ("g_pol[0].u_builder", (200, 60, 200), "builder X"),
     ("g_pol[1].u_builder", (130, 70, 220), "builder Y"),
     ("g_pol[0].u_histogram", (60, 210, 210), "hist X"),
@@ -40,8 +44,8 @@ units = [
     ("u_bridge", (250, 160, 160), "bridge"),
 ]
 other = (90, 90, 90)
-sram_names = {"g_lane[0]": "table 0", "g_lane[1]": "table 1", "g_lane[2]": "table 2", "g_lane[3]": "table 3",
-              "g_pol[0]": "histogram X", "g_pol[1]": "histogram Y"}
+sram_names = {f"g_lane[{lane}]": f"table {lane}" for lane in range(6)}
+sram_names.update({"g_pol[0]": "histogram X", "g_pol[1]": "histogram Y"})
 
 # Read the cell sizes
 sizes = {}
@@ -141,8 +145,32 @@ for name, master, x, y, orient in cells:
     for row in range(max(0, top), min(height, bottom + 1)):
         start = (row * width + x0) * 3
         pixels[start:start + (min(width, x1) - x0) * 3] = bytes(colour) * (min(width, x1) - x0)
-if len(srams) != 6:
-    fail(f"found {len(srams)} SRAMs, expected 6")
+# Paint the density of cell area over the rows in place of the units
+if args.density:
+    area = {}
+    for name, master, x, y, orient in cells:
+        if master.startswith(("FILLER", "TAPCELL", "DECAP", "fakeram")):
+            continue
+        cell_width, cell_height = sizes[master]
+        key = (int((x + cell_width / 2) / args.density), int((y + cell_height / 2) / args.density))
+        area[key] = area.get(key, 0.0) + cell_width * cell_height
+    peak = max(area.values()) / args.density ** 2
+    print(f"draw_floorplan: densest {args.density:g} um square holds {100 * peak:.0f}% cells")
+    pixels[:] = bytearray(b"\x10\x10\x18") * (width * height)
+    for (column, row), used in area.items():
+        fraction = min(1.0, used / args.density ** 2)
+        colour = (int(255 * min(1.0, 2 * fraction)), int(255 * min(1.0, 2 * (1 - fraction))), 40)
+        x0, x1 = int(column * args.density * scale), min(width, int((column + 1) * args.density * scale))
+        top = max(0, height - int((row + 1) * args.density * scale))
+        bottom = min(height, height - int(row * args.density * scale))
+        for line in range(top, bottom):
+            start = (line * width + x0) * 3
+            pixels[start:start + (x1 - x0) * 3] = bytes(colour) * (x1 - x0)
+
+if len(srams) not in (6, 8):
+    fail(f"found {len(srams)} SRAMs, expected 6 or 8")
+lanes = len(srams) - 2
+units = [unit for unit in units if not unit[0].startswith("g_lane[") or int(unit[0][7]) < lanes]
 
 # Draw the SRAM outlines in white, two pixels wide
 for _, left, bottom, right, top in srams:

@@ -41,8 +41,8 @@ with open(args.def_file) as handle:
                 srams.append((match.group(1).replace("\\", ""), float(match.group(2)), float(match.group(3))))
 if units is None or die is None:
     fail(f"no UNITS or DIEAREA in {args.def_file}")
-if len(srams) != 6:
-    fail(f"found {len(srams)} SRAMs in {args.def_file}, expected 6")
+if len(srams) not in (6, 8):
+    fail(f"found {len(srams)} SRAMs in {args.def_file}, expected 6 or 8")
 die_width = die[2] / units
 die_height = die[3] / units
 sram_width = 16.72

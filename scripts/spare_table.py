@@ -111,15 +111,16 @@ for left, right in columns:
         merged[-1] = (merged[-1][0], max(merged[-1][1], right))
     else:
         merged.append((left, right))
-if len(merged) != 4:
-    fail(f"expected four SRAM columns among the blockages, found {len(merged)}")
+street_names = description.get("streets", ["west", "centre", "east"])
+if len(merged) != len(street_names) + 1:
+    fail(f"expected {len(street_names) + 1} SRAM columns among the blockages, found {len(merged)}")
 sram_low = min(box[1] for box in blockages)
 sram_high = max(box[3] for box in blockages)
 core_left = min(row[1] for row in rows)
 core_right = max(row[2] for row in rows)
 core_low = min(row[0] for row in rows)
 core_high = max(row[0] for row in rows) + row_height
-streets = [(merged[index][1], merged[index + 1][0]) for index in range(3)]
+streets = [(merged[index][1], merged[index + 1][0]) for index in range(len(street_names))]
 south = (core_low + sram_low) / 2
 north = (sram_high + core_high) / 2
 
@@ -131,7 +132,7 @@ for band, y in (("south", south), ("north", north)):
         x = core_left + (core_right - core_left) * (column + 0.5) / band_columns
         targets.append((f"{band}_{column}", x, y))
 street_rows = description["street_rows"]
-for street, (left, right) in zip(("west", "centre", "east"), streets):
+for street, (left, right) in zip(street_names, streets):
     for row in range(street_rows):
         y = south + (north - south) * (row + 1) / (street_rows + 1)
         targets.append((f"{street}_{row}", (left + right) / 2, y))
@@ -240,8 +241,8 @@ for name, target_x, target_y in targets:
 count = sum(len(cells) for _, _, cells, _ in clusters)
 slvt = sum(len(cells) for _, flavour, cells, _ in clusters if flavour == "SL")
 with open(args.table, "w") as handle:
-    handle.write("# Spare cells of the tape-out base, written by scripts/spare_table.py\n")
-    handle.write("# from flow/spare_clusters.toml and the rows, taps, keep-outs and lane regions of the floorplan\n")
+    handle.write(f"# Spare cells of {description.get('design', 'the tape-out base')}, written by scripts/spare_table.py\n")
+    handle.write(f"# from {args.clusters} and the rows, taps, keep-outs and lane regions of the floorplan\n")
     handle.write("name\tcell\tflavour\tx_um\ty_um\torientation\tcluster\tinputs\n")
     for cluster, flavour, cells, orientations in clusters:
         for (name, master, tie, box), orientation in zip(cells, orientations):
