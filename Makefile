@@ -6,6 +6,11 @@ DESIGN := rabaul_hdm
 # sources and constraints in a folder of its own (make GRADE=1g25 ...), and
 # so does release 1.3, its tape-out base (make GRADE=base ...)
 GRADE :=
+
+# Die of the six-lane derivative's outline in the specification, which its
+# floorplan check holds
+L6_DIE := 211.950x123.660
+
 ifeq ($(GRADE),1g25)
 BUILD := build/1g25
 SDC := constraints/func_1g25.sdc
@@ -28,8 +33,7 @@ SYNTH_FLAVOURS := LVT SLVT
 FLOW_GRADE := flow/lanes6.tcl
 FLOW_PIN_REFERENCE :=
 export SYNTH_PARAMETERS := LANES=6
-# Die of the specification's outline for the derivative, which the floorplan check holds
-export CHECK_OUTLINE := 211.950x123.660
+export CHECK_OUTLINE := $(L6_DIE)
 else ifeq ($(GRADE),)
 BUILD := build
 SDC := constraints/func.sdc
@@ -1173,7 +1177,7 @@ l6-outline-fails: l6-repair
 	@mkdir -p $(L6)/check
 	@awk '/^DIEAREA/ { $$0 = "DIEAREA ( 0 0 ) ( 181090 144730 ) ;" } { print }' $(L6)/repair/$(DESIGN).def \
 	    > $(L6)/check/outline_5to4.def
-	@if CHECK_DEF=$(L6)/check/outline_5to4.def FLOW_GRADE=flow/lanes6.tcl openroad -exit -no_splash -no_init \
+	@if CHECK_DEF=$(L6)/check/outline_5to4.def FLOW_GRADE=flow/lanes6.tcl CHECK_OUTLINE=$(L6_DIE) openroad -exit -no_splash -no_init \
 	    scripts/check_floorplan.tcl > $(L6)/check/outline_5to4.log 2>&1; then \
 	    echo "check_floorplan: passed a 5:4 die"; exit 1; \
 	fi

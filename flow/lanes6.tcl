@@ -18,9 +18,6 @@ set revision_tie_x 131.1
 # Spare cells from the derivative's own table
 set spare_table [file join [file dirname [file normalize [info script]]] spares_l6.tsv]
 
-# Scan enable tree kept from repair
-set scan_enable_kept 1
-
 # Pins of its own, since the derivative goes into another chip
 if {[info exists pin_reference]} {
     unset pin_reference

@@ -221,21 +221,26 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 global_connect
 
-# Undo the placer's buffering of scan_en, a chain of wide nets
+# Undo the placer's buffering of scan_en, a chain of wide nets, with the
+# inverter pairs that it also puts in
 set scan_enable [[$block findBTerm scan_en] getNet]
-set nets [list $scan_enable]
+set nets [list [list $scan_enable 0]]
 set buffers {}
 set moved {}
 while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
+    lassign [lindex $nets 0] net inverted
     set nets [lrange $nets 1 end]
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} { continue }
         set inst [$iterm getInst]
-        if {[string match BUF* [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master] || [string match INV* $master]} {
             lappend buffers $inst
-            lappend nets [[$inst findITerm Y] getNet]
+            lappend nets [list [[$inst findITerm Y] getNet] [expr {$inverted ^ [string match INV* $master]}]]
         } elseif {$net ne $scan_enable} {
+            if {$inverted} {
+                error "scan_stitch: [$inst getName] takes scan_en through an odd number of inverters"
+            }
             lappend moved $iterm
         }
     }
