@@ -1165,6 +1165,21 @@ signoff-l6: l6-gds l6-views l6-timing l6-check-floorplan l6-check-floorplan-fail
 	$(XCHECK) $(L6)/final/$(DESIGN).v +identity=48442106
 	$(PYTHON) scripts/slvt_share.py $(L6)/final/$(DESIGN).def
 	signoff run signoff/$(DESIGN)_l6.toml
+	$(MAKE) --no-print-directory l6-drop-share l6-drop-share-fails
+
+# The block's share of the drop on each rail, its static drop with the drop
+# along its most loaded M9 pin between chip feeds 12 um apart, within the
+# 1.40% that the specification leaves it (section Six-lane derivative), and
+# the check failing on a drop of 1.40% before that pin's share
+.PHONY: l6-drop-share l6-drop-share-fails
+l6-drop-share: scripts/drop_share.py
+	$(PYTHON) scripts/drop_share.py $(BUILD)/signoff/$(DESIGN)_l6/ir $(L6)/final/$(DESIGN).def --bound 1.40
+
+l6-drop-share-fails: scripts/drop_share.py
+	@if $(PYTHON) scripts/drop_share.py tests/cases/drop_high $(L6)/final/$(DESIGN).def --bound 1.40; then \
+	    echo "drop_share: passed a VDD share of 1.64%"; exit 1; \
+	fi
+	@echo "drop_share: failed the high drop as it should"
 
 check-scan-l6: export CHECK_SPARES = flow/spares_l6.tsv
 check-scan-l6: l6-gds
@@ -1184,6 +1199,24 @@ l6-outline-fails: l6-repair
 	@grep 'FAIL outline' $(L6)/check/outline_5to4.log \
 	    || { tail -n 5 $(L6)/check/outline_5to4.log; echo "check_floorplan: failed the 5:4 die without naming the outline"; exit 1; }
 	@echo "check_floorplan: failed the 5:4 die as it should"
+
+# Pictures of the derivative: the placement by unit beside its density map,
+# the floorplan beside the routing, and the drop map
+picture-l6: l6-gds scripts/draw_layout.py scripts/draw_floorplan.py
+	@mkdir -p $(L6)/pictures
+	$(PYTHON) scripts/draw_floorplan.py $(L6)/repair/$(DESIGN).def $(L6)/pictures/units.png
+	$(PYTHON) scripts/draw_floorplan.py $(L6)/repair/$(DESIGN).def $(L6)/pictures/density.png --density 4
+	convert $(L6)/pictures/units.png $(L6)/pictures/density.png -background white -splice 8x0 +append +repage \
+	    -resize 880x -colors 96 PNG8:doc/images/placement_l6.png
+	$(PYTHON) scripts/draw_layout.py $(L6)/final/$(DESIGN).def $(L6)/pictures/routed.png --width 640
+	$(PYTHON) scripts/draw_floorplan.py $(L6)/final/$(DESIGN).def $(L6)/pictures/floorplan.png --spares flow/spares_l6.tsv
+	convert $(L6)/pictures/floorplan.png \( $(L6)/pictures/routed.png -resize x370 \) -background white \
+	    -splice 8x0 +append +repage -resize 880x -colors 96 PNG8:doc/images/layout_l6.png
+
+picture-drop-l6: scripts/drop_map.py
+	@mkdir -p $(L6)/pictures
+	$(PYTHON) scripts/drop_map.py $(BUILD)/signoff/$(DESIGN)_l6/ir $(L6)/final/$(DESIGN).def --png $(L6)/pictures/ir_drop.png
+	convert $(L6)/pictures/ir_drop.png -resize 800x -colors 64 PNG8:doc/images/ir_drop_l6.png
 
 # Constraints and taps of the derivative's floorplan, before placement
 .PHONY: early-l6
