@@ -13,7 +13,10 @@ review of the plan of its ECO. The third table holds those of release 1.2,
 the speed grade: G1 to G5 from the review of its plan and W1 from the
 review of release 1.1. The fourth holds those of release 1.3, the tape-out
 base: H1 to H4 from the review of its plan and K1 to K3 from the review of
-release 1.2.
+release 1.2. The fifth holds those of release 1.4, revision 2: N1 and N2
+and P1 to P5. The sixth holds Q1 and Q2 from the review of release 1.4,
+which release 1.4.1 answers, and D1 to D4 from the review of the plan of
+the six-lane derivative, release 2.0.
 
 The testbench has twelve runs: ``workload``, ``directed``, ``vectors``,
 ``first_build``, ``idle_phase``, ``histogram``, ``reset_access``,
@@ -434,9 +437,69 @@ frozen, equivalence and fault results.
                                                    stages; it is RTL only.
    P5   minor     With the layout's own netlist    The configuration's          Equivalence of
                   as reference, equivalence        synthesis netlist is a       rabaul_hdm_1g25_rev2, and
-                  compares the layout with         fresh synthesis of the       its faults rev2_gated_
-                  itself.                          revision's sources. Faults   leaf and rev2_no_gate.
-                                                   that clock the flop from a
+                  compares the layout with         fresh synthesis of the       its faults
+                  itself.                          revision's sources. Faults   ``rev2_gated_leaf`` and
+                                                   that clock the flop from a   ``rev2_no_gate``.
                                                    gated leaf or leave out its
                                                    gate must fail sign-off.
    ===  ========  ===============================  ===========================  ========================
+
+Release 1.4 was reviewed as landed and accepted with two findings, and the
+plan of the six-lane derivative was reviewed by one independent reader
+against the statement of work, the released sources and records and the
+macro's size. Runs 59 to 66 cover them.
+
+.. table:: Findings of release 1.4.1 and release 2.0
+
+   ===  ========  ===============================  ===========================  ========================
+   ID   Severity  Failing case                     Fix, or reason for none      Test or run
+   ===  ========  ===============================  ===========================  ========================
+   Q1   serious   Mutant 14 of revision 2's draw   The bench cannot see it:     make rev2-mutant-fails:
+                  leaves the compute reset out of  with its crossings free of   the hazard run at 10
+                  the first flop of the bus reset  delay, the stale request is  cycles fails 130 of 680
+                  synchronizer, and every bench    gone before the first        cases on the mutant's
+                  run passes on it (29 of 30       sample after any rst_n of    sources and passes on
+                  caught).                         10 cycles or more, and a     revision 2. Sign-off's
+                                                   lockstep run of 365,821      mutants check still
+                                                   resets found no difference.  counts 29 of 30, within
+                                                   The hazard run, with the     its bar; the run record
+                                                   crossings at their bounds,   Release 1.4.1 says why.
+                                                   catches it, and the
+                                                   mutant's sources are kept
+                                                   as a case that must fail.
+   Q2   minor     The README listed release 1.4    The Releases table lists     Reading of the README.
+                  before 1.3, named only run 59    every release in order,
+                  for it, and named the tags and   with both runs of each and
+                  make targets of releases 1.0 to  a row for 1.4.1, and the
+                  1.3 only.                        paragraph under it names
+                                                   every tag and target.
+   D1   serious   A chip planned on 3.2 GBd a      The specification and the    Specification, section
+                  polarization overruns every      interface state 3 x 1.0625   Six-lane derivative; the
+                  build slot: three lanes at       x 63 / 64 = 3.14 GBd as the  workload run at the
+                  1.0625 GHz with one idle cycle   most that the derivative     minimum idle rate, 24
+                  in 64 carry 3.14 GBd at most.    serves.                      LLRs per valid cycle.
+   D2   serious   At six lanes a 5:4 core at 46%   The four-lane block keeps    Sign-off goals on die
+                  is 176.5 x 141.2 um, while the   5:4; the derivative keeps    width (locked) and die
+                  SRAM row needs 209.76 um, and    46% and takes its width      area (26,209.7 um2), and
+                  the floorplan check compared     from the SRAM row. The       make l6-outline-fails,
+                  the core only with the flow's    floorplan check holds the    where the check fails a
+                  own aspect setting.              die to the specification's   5:4 die of the same
+                                                   211.95 x 123.66 um.          area; run 63.
+   D3   minor     Release 1.4's hazard cases are   The derivative's minimum     make l6-hazard: 9 and 11
+                  for 800 ps; at 941 ps the rule   is 9 cycles (8.47 ns), the   cycles and test mode at
+                  without the block passes at 11   same in test mode.           9 pass (695, 733, 656
+                  cycles.                                                       cases); make
+                                                                                l6-hazard-fails: 5
+                                                                                cycles (44 of 620) and
+                                                                                the rule without the
+                                                                                block at 9 (90 of 695)
+                                                                                fail.
+   D4   minor     The derivative's bench, built    The bench is built from the  make l6-config-check-
+                  from the locked bench and its    chain of patches of its      fails: the case with
+                  own patch alone, would lack the  RTL, those of releases 1.1   lane 5's shift taken at
+                  check that the configuration is  and 1.4 included, and its    edge 7 fails the vectors
+                  carried with each sample.        CFG check switches CFG_Y as  run on six mixed samples
+                                                   well as CFG_X and judges     of lane 5.
+                                                   each lane.
+   ===  ========  ===============================  ===========================  ========================
+

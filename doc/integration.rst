@@ -568,3 +568,107 @@ rev2-clock-leaf`` and the floorplan and scan checks with the unused spares
 .. image:: images/rev2_change.png
    :width: 880
 
+
+Release 2.0
+-----------
+
+Release 2.0 is the six-lane derivative, ``rabaul_hdm_l6``, a block of its
+own with its own outline, pins and views. ``make signoff-l6`` builds it, and
+its views land in ``build/l6/views`` under the same names as the four-lane
+block's. Its function and its ports are release 1.4's but for the widths,
+``ID`` and the minimum reset that the Rabaul-HDM Interface, section
+Six-lane derivative (release 2.0), lists.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 211.95 x 123.66 um. Each signal pin is 1.08 um from the core on
+its edge, on M4 and M6 on the east and west edges and on M5 and M7 on the
+north and south edges.
+
+.. table:: Pins of the derivative
+
+   ======  ======  =====================================================  ==============
+   Edge    Pins    Ports                                                  Layers
+   ======  ======  =====================================================  ==============
+   west    121     ``smp_valid``, ``smp_data[95:0]``, ``smp_dec[23:0]``,  M4, M6
+                   each lane's pins in the band of its address end
+                   (lanes 0, 2 and 4 south, 1, 3 and 5 north)
+   east    145     ``llr_valid``, ``llr_data[143:0]``, each lane's pins   M4, M6
+                   in the band of its read end (lanes 0, 2 and 4
+                   north, 1, 3 and 5 south)
+   north   88      the bus, ``ahb_*``                                     M5, M7
+   south   20      ``clk`` at x = 106.0 um, the centre, then ``rst_n``,   M5
+                   ``scan_en``, ``test_mode``, ``scan_in[7:0]`` and
+                   ``scan_out[7:0]``
+   ======  ======  =====================================================  ==============
+
+The supply pins are twelve M9 straps of each net, a third and two thirds
+across every SRAM column and street, 0.456 um wide, over the full core
+height. The block uses M8 and M9 for its grid only.
+
+Clocks and scan
+~~~~~~~~~~~~~~~
+
+.. table:: Clock insertion of the derivative (make l6-timing, run 63)
+
+   ============  ======  =========  ===============  =========  ====================
+   Clock         Corner  Registers  Insertion (ps)   Mean (ps)  Port registers from
+                                                                the mean
+   ============  ======  =========  ===============  =========  ====================
+   ``clk``       SS      6,240      185.8 to 208.9   195.9      8.9 ps
+   ``clk``       TT      6,240      139.5 to 161.9   149.1      7.7 ps
+   ``clk``       FF      6,240      114.6 to 137.2   124.1      8.6 ps
+   ``ahb_hclk``  SS      85         58.9 to 60.5     59.8       0.9 ps
+   ``ahb_hclk``  TT      85         43.2 to 45.7     44.6       1.4 ps
+   ``ahb_hclk``  FF      85         33.9 to 38.0     36.3       2.4 ps
+   ============  ======  =========  ===============  =========  ====================
+
+Sign-off measures a skew of 23.9 ps, a port skew of 9.9 ps and a clock slew
+of 23.8 ps. The eight scan chains hold 790 and 791 flops, chain 3 with the
+lockup latch where it passes from the fabric segment to the compute one. The
+100 spare flops stand on no chain.
+
+Power and supply split
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. table:: Power and current of the derivative, run 63 (estimates)
+
+   ============================================  ==================================
+   Figure                                        Value
+   ============================================  ==================================
+   power on the workload at TT                   73.5 mW
+   logic                                         16.7 mW dynamic, 0.10 mW leakage
+   eight SRAMs by their model                    23.7 mW dynamic, 1.03 mW leakage
+   SRAM allowance of the limits                  32.0 mW (4 mW each)
+   current per rail                              105.0 mA
+   current per M9 pin                            2.6 to 12.4 mA VDD, 2.7 to 13.1
+                                                 mA VSS, the least over streets
+                                                 B and C
+   block drop, pins fed over their length        0.70% VDD (4.91 mV), 0.75% VSS
+                                                 (5.23 mV)
+   drop along a pin between feeds 12 um apart    at most 1.62 mV VDD, 1.70 mV VSS
+   block share                                   0.93% VDD, 0.99% VSS (6.9 mV)
+   drop of a release 1.1 chip grid at 105.0 mA   1.60% (11.2 mV)
+   total with such a grid                        2.53% VDD, 2.59% VSS, within 3%
+   ============================================  ==================================
+
+A chip grid built for release 1.1 drops 8.3 mV at 78.3 mA, which scales
+with the current to 11.2 mV (1.60%), so the block may take 1.40% on each
+rail. Its share is its static drop plus the drop along its most loaded M9
+pin, that pin's current spread evenly over its 121.5 um on 0.88 ohm/um,
+between feeds 12 um apart. ``make l6-drop-share`` computes it from sign-off's
+drop analysis and fails above 1.40%.
+
+Spare cells and revision field
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative holds 600 spare cells in 50 clusters of the base's twelve
+cells, named ``spare_CLUSTER_CELL`` and listed in ``flow/spares_l6.tsv``.
+The clusters stand on 11 columns along each band and 4 rows up each of the
+four streets (``south_0`` to ``south_10``, ``north_0`` to ``north_10``,
+``a_0`` to ``d_3``), with 12 more: ``ingress_south``, ``ingress_north``,
+``llr_0`` to ``llr_5``, ``registers``, ``bridge``, ``builder_south`` and
+``builder_north``. 444 of the cells are SLVT, those in the streets, at the
+ingress and at the LLR stages. The revision field's tie cells stand in one
+row of street C, and a metal change sets a bit as in release 1.3.

@@ -642,3 +642,63 @@ transfer then keeps ``reg_req`` up, the register file waits for it to fall,
 and ``ahb_hreadyout`` stays low until ``ahb_hresetn`` is asserted. Release
 1.3 served such a transfer. With a reset of at least the minimum, the
 bridge always answers ERROR or OKAY as in release 1.3.
+
+Six-lane derivative (release 2.0)
+---------------------------------
+
+Release 2.0 is a block of its own, ``rabaul_hdm_l6``, for a chip that carries
+fewer, faster demapper instances. It has six lanes, three for each
+polarization, and otherwise the function of release 1.4: the configuration
+carried with each sample, the reset rule of revision 2, the number formats,
+the bus, the 941 ps compute clock, the port budgets and the scan ports. It
+has pins and an outline of its own.
+
+.. table:: Differences of the derivative
+
+   =========================  ==============================  ==========================
+   Item                       Release 2.0                     Release 1.4
+   =========================  ==============================  ==========================
+   lanes                      6: lanes 0 to 2 polarization    4: lanes 0 and 1 X, 2 and
+                              X, 3 to 5 Y                     3 Y
+   sample port                ``smp_data[95:0]``,             ``smp_data[63:0]``,
+                              ``smp_dec[23:0]``,              ``smp_dec[15:0]``,
+                              ``smp_valid`` (121 pins, west)  ``smp_valid``
+   LLR port                   ``llr_data[143:0]``,            ``llr_data[95:0]``,
+                              ``llr_valid`` (145 pins, east)  ``llr_valid``
+   throughput                 24 LLRs per valid cycle         16
+   capacity per polarization  at most 3 x 1.0625 x 63 / 64    2 lanes a polarization
+                              = 3.14 GBd at the minimum idle  at the block's clock
+                              rate; plan on about 3.1 GBd
+   compute clock              941 ps                          800 ps
+   ``ID``                     0x48442106 (``REVISION`` 2,     0x48442104
+                              lane field 6)
+   ``TARGET`` of a memory     0 to 5 lane tables, 8 and 9     0 to 3 lane tables, 8
+   command                    histograms X and Y; 6, 7 and    and 9 histograms; 4 to 7
+                              10 to 15 refused                and 10 to 15 refused
+   histogram takes            each histogram takes its three  its two lanes in turn
+                              lanes in turn, one every other
+                              cycle, so each lane once in
+                              six cycles
+   table writes of a build    one finished word into the      into both tables of the
+                              three tables of the             polarization
+                              polarization in one idle cycle
+   minimum ``rst_n`` length   9 ``clk`` cycles (8.47 ns)      10 ``clk`` cycles (8.0
+                                                              ns)
+   minimum ``rst_n`` in test  8.47 ns                         8.0 ns
+   mode
+   latency                    8 cycles, fixed                 8 cycles, fixed
+   =========================  ==============================  ==========================
+
+The capacity rests on the stream's promise of an idle cycle in every 64
+(section Builds), which the builders need for their table writes. A chip
+that plans on more than 3.14 GBd a polarization on one instance overruns
+every build slot.
+
+The minimum ``rst_n`` follows release 1.4's derivation at 941 ps: the last
+request that the bridge can raise before it acts on the reset arrives 1.875
++ 5.0 + 0.941 ns after the reset rises, about 7.9 ns with clock to output, so
+the reset must last 9 cycles (8.47 ns). The hazard runs of the derivative at
+941 ps pass at 9 and 11 cycles and in test mode at 9 cycles, and fail at 5
+cycles and on the handshake without revision 2's block at 9 cycles (make
+l6-hazard and l6-hazard-fails). Without that block the derivative would need
+11 cycles.

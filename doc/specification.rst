@@ -28,7 +28,12 @@ built again from synthesis; section Speed grade 1.25 GHz gives how it
 differs, and its figures are in the run record Release 1.2. Release 1.3 is
 that grade built again as the tape-out base, with a stronger grid, spare
 cells and a revision field set by tie cells; section Tape-out base (release
-1.3) gives how, and its figures are in the run record Release 1.3.
+1.3) gives how, and its figures are in the run record Release 1.3. Release
+1.4 is revision 2 of that base, made on its metal alone (section Metal
+revision 2). Release 2.0 is a six-lane derivative of release 1.4, a block
+of its own with the width that its SRAM row sets; section Six-lane
+derivative (release 2.0) gives its size and outline, and its figures are in
+the run record Release 2.0.
 
 Sizing
 ------
@@ -45,8 +50,10 @@ standard cells, 2,670 taps and the 6 SRAMs. A trial synthesis at six lanes
 gave 46,692 cells and would come nearer the estimate of 48,000 placed cells.
 Eight SRAM columns and four streets of at least 14 um need a core 190 um
 wide, however, while 46% utilization at 5:4 gives about 177 um. LANES
-therefore stays at 4, and the planned size is corrected to about 37,500
-placed cells. The counts per unit are given in the run records Trial size
+therefore stays at 4 in this block, which keeps its 5:4 outline, and the
+planned size is corrected to about 37,500 placed cells. The six-lane
+derivative takes its width from the SRAM row instead (section Six-lane
+derivative). The counts per unit are given in the run records Trial size
 and lane count and Trial placement. Every width below is given for 4 lanes.
 
 .. table:: Units
@@ -738,3 +745,148 @@ and routes only the new connections, so no wire from V4 up moves and the
 revision bits keep their M5 and M6 runs to the read multiplexer. Sign-off's
 frozen check compares the layout with the base's on its cells, pins, pin
 order, outline and every mask from V4 up.
+
+
+Six-lane derivative (release 2.0)
+---------------------------------
+
+Release 2.0 is a block of its own, ``rabaul_hdm_l6``, for a chip that
+carries fewer, faster demapper instances. It has six lanes, three for each
+polarization, at the block's 941 ps clock, and takes 6 samples and gives 24
+LLRs on every valid cycle. With one idle cycle in 64 that is at most 3 x
+1.0625 x 63 / 64 = 3.14 GBd a polarization, so a chip plans on about 3.1
+GBd. The function is release 1.4's. Its sources are release 1.0's RTL with
+the RTL patches of releases 1.1 to 1.4 and ``lanes6/rtl.patch``, which sets
+``LANES`` to 6. Nothing else needs to change, because every unit of the
+release 1.4 RTL already follows the parameter: the ingress and the top split
+the lanes by ``LANES/2``, each histogram turns over its ``LANES/2`` lanes,
+each lane takes its builder's write enable by polarization, so one builder
+write reaches three tables, and the register file treats a ``TARGET`` below
+``LANES`` as a lane table, 8 and 9 as the histograms and every other code
+as refused. ``ID`` reads 0x48442106, and ``REVISION`` still comes from tie
+cells.
+
+Size
+~~~~
+
+The first synthesis at six lanes gave 45,007 cells and 6,325 flops, against
+46,692 cells in the plan. The scan netlist measures 6,462 um2 of standard
+cells, against the planned 6,300, and the 50 spare clusters add 77 um2. The
+lanes came out larger than planned (497 um2 each in the scan netlist, against
+the 425 um2 that the plan added for each new lane) and the register file
+smaller (13 um2 more than the four-lane base, against 40). The planned size
+is therefore corrected to 6,540 um2 of scan-netlist cells with the spares,
+about 47,700 placed cells after repair and about 50,500 in the final layout.
+
+.. table:: Scan netlist by unit, derivative beside the four-lane base
+
+   ==============================  ==============  =================
+   Unit                            Release 2.0     Release 1.3
+   ==============================  ==============  =================
+   lanes                           6 x 497 um2     4 x 501 um2
+   table builders                  2,294 um2       2,309 um2
+   histogram units                 508 um2         509 um2
+   ingress                         264 um2         183 um2
+   register file                   311 um2         298 um2
+   bridge, top and reset           104 um2         132 um2
+   scan netlist                    6,462 um2       5,433 um2
+   spares                          77 um2 (600     57 um2 (456 cells)
+                                   cells)
+   ==============================  ==============  =================
+
+Outline
+~~~~~~~
+
+The four-lane block keeps its 5:4 outline. The derivative cannot: a 5:4
+core at 46% would be about 176.5 x 141.2 um, while eight SRAM columns with
+four streets whose rows get taps need about 210 um. The network is limited
+by routing, so the derivative keeps 46% and takes its width from the SRAM
+row, and its height follows.
+
+.. table:: Outline of the derivative
+
+   =====================  ====================================================
+   Quantity               Value
+   =====================  ====================================================
+   SRAMs                  8 x 16.72 um x 84.0 um = 11,236 um2
+   core width             8 x 16.72 + 4 x 19.0 = 209.76 um, 209.79 um on
+                          whole sites
+   core area at 46%       11,236 + (6,462 + 77) / 0.46 = 25,452 um2
+   core height            25,452 / 209.79 = 121.3 um, 121.5 um on whole rows
+   die                    211.95 x 123.66 um (26,209.7 um2), 1.08 um margins,
+                          an aspect of about 7:4
+   utilization            45.9% at the floorplan with the spares, 47.5% after
+                          repair
+   four streets           (209.79 - 8 x 16.72) / 4 = 19.01 um, rows of
+                          14.63 um after the keep-outs
+   two bands              18.63 um (south) and 18.87 um (north)
+   =====================  ====================================================
+
+The outline was fixed at the RTL freeze, which was declared after the first
+placement of the six-lane netlist, since that placement met timing and
+needed no RTL change. The floorplan check holds the die to these figures,
+not to a ratio of the flow's settings, and fails a 5:4 die of the same area.
+A core under about 112 um tall would leave a band under 14 um, which gets no
+taps, so the height would stay at 112 um with a lower utilization. The
+measured netlist gives 121.5 um.
+
+Columns
+~~~~~~~
+
+The SRAMs stand in one row, backs abutting in pairs, pins facing the four
+streets.
+
+.. table:: Columns of the derivative
+
+   ==================  ================================================  ===========
+   x (um)              Column                                            Orientation
+   ==================  ================================================  ===========
+   0.00 to 16.72       lane 0 SRAM, pins east, read data at the top      R180
+   16.72 to 35.73      street A, first levels of lanes 0 and 1
+   35.73 to 52.45      lane 1 SRAM, pins west, read data at the bottom   R0
+   52.45 to 69.17      lane 2 SRAM                                       R180
+   69.17 to 88.18      street B, first level of lane 2, histogram X
+   88.18 to 104.90     histogram X SRAM                                  R0
+   104.90 to 121.62    histogram Y SRAM                                  R180
+   121.62 to 140.62    street C, histogram Y, first level of lane 3
+   140.62 to 157.34    lane 3 SRAM                                       R0
+   157.34 to 174.06    lane 4 SRAM                                       R180
+   174.06 to 193.07    street D, first levels of lanes 4 and 5
+   193.07 to 209.79    lane 5 SRAM                                       R0
+   ==================  ================================================  ===========
+
+Each lane keeps its placement region of the four-lane block: the read half
+of its street and part of the band beyond its read end, found by the lane's
+name. Lanes 0, 2 and 4 extend into the north band and lanes 1, 3 and 5 into
+the south band. The trial placement, with no other region, put builder X in
+the south band from the ingress to street B and in the lower half of street
+B, builder Y in the north band from street C to street D and in the upper
+half of street C, the register file in the north band over the histogram
+SRAMs under the bus pins, and the bridge at the north edge above it. Its
+densest 4 um square held 84% cells, and the worst placed path kept 68.8 ps
+at SS, so these places were kept and no other region was written. The map
+is in the run record Release 2.0.
+
+The compute clock enters at the centre of the south edge. The revision tie
+cells stand in one row of street C, a quarter of the way up the SRAMs. The
+sample pins of each lane lie on the west edge in the band of its address
+end, and its LLR pins on the east edge in the band of its read end.
+
+Grid, spares and drop
+~~~~~~~~~~~~~~~~~~~~~
+
+The grid is the base's: an M9 pin of each net a third and two thirds across
+every column and street, twelve of each net, narrow M8 straps on rails of
+their own net and one-track M7 straps at most 6 um apart down to every rail.
+The 600 spare cells stand in 50 clusters, 11 columns along each band, 4 rows
+up each of the four streets, and 12 more at the ingress, the six LLR stages,
+the register file, the bridge and the builders; no row lies more than 13.4
+um from a cluster centre. The clusters of the streets, the ingress and the
+LLR stages are SLVT, 444 of the 600 cells.
+
+A chip grid built as for release 1.1 keeps 1.19% at 78.3 mA a rail, so at
+the derivative's current I it keeps 1.19% x I / 78.3. At the planned 105 mA
+that is 1.60%, which leaves the block about 1.40% of the 3% on each rail,
+counted as its static drop plus the drop along an M9 pin between chip feeds
+12 um apart. The Rabaul-HDM Integration Notes, section Release 2.0, give the
+measured split.

@@ -1,0 +1,231 @@
+Release 2.0
+===========
+
+Release 2.0 is the six-lane derivative, a block of its own,
+``rabaul_hdm_l6``, with three lanes a polarization at the 941 ps compute
+clock: 6 samples in and 24 LLRs out on every valid cycle, eight
+``fakeram_256x128``. Its function is release 1.4's. It is built from
+synthesis in an outline of its own, and ``make signoff-l6`` builds it from
+its sources to GDS with its views and checks and signs it off under
+``signoff/rabaul_hdm_l6.toml``.
+
+How the derivative is built
+---------------------------
+
+* ``make l6-source`` applies the patches of releases 1.1 to 1.4 and
+  ``lanes6/rtl.patch`` and ``lanes6/bench.patch`` to a copy of ``rtl/`` and
+  ``tb/`` in ``build/l6/src``, and writes its design description with every
+  bench run at 941 ps.
+* The RTL patch sets ``LANES`` to 6 and nothing else. Every unit of release
+  1.4 already follows the parameter (three lanes a polarization, a histogram
+  turn over three lanes, one builder write into three tables, ``TARGET`` 6
+  and 7 refused, ``ID`` 0x48442106). Synthesis takes ``LANES=6`` as well,
+  because the synthesis script sets the top's parameter.
+* ``make GRADE=l6 STAGE`` (``make l6-STAGE``) runs the flow in ``build/l6``
+  with ``constraints/func_l6.sdc`` (the grade's constraints at 941 ps) and
+  ``flow/lanes6.tcl``. That file sources the base's settings (mesh, sample
+  input hold settings, SLVT clock buffers, input registers at their pins)
+  and sets the outline, the eight columns, its own pins, the clock pin, the
+  revision ties' street and the spare table ``flow/spares_l6.tsv``, which
+  ``scripts/spare_table.py`` writes from the floorplan and
+  ``flow/spare_clusters_l6.toml``.
+* The flow's scripts serve both block sizes: the floorplan places any even
+  number of SRAMs in pairs with a street between pairs, and the floorplan
+  check, the spare table, the pictures and the drop map take eight SRAMs.
+  Release 1.3's floorplan and placement rebuild byte-identical with them.
+
+Trial size
+----------
+
+The first synthesis of the six-lane sources gave 45,007 cells and 6,325
+flops (17,008 um2 with the SRAMs). The floorplan measures the scan netlist,
+with every flop as its scan twin, at 6,462 um2.
+
+.. table:: Scan netlist by unit (floorplan of the derivative, and release 1.3's)
+
+   ==============================  ============  ============  ==============
+   Unit                            Cells         um2           Release 1.3
+   ==============================  ============  ============  ==============
+   six lanes                       21,294        2,981.6       2,002.2 (4)
+   two table builders              15,454        2,293.5       2,309.4
+   two histogram units             3,541         508.1         508.8
+   ingress                         1,785         263.7         183.2
+   register file                   1,750         310.6         297.6
+   bridge                          213           41.8          41.7
+   top and reset synchronizer      962           62.7          90.6
+   total                           44,999        6,462.0       5,433.4
+   ==============================  ============  ============  ==============
+
+The plan estimated about 6,300 um2: release 1.4 at 5,240, 425 um2 for each
+added lane, 90 for the ingress, 40 for the register file and 65 for the
+spares. A lane measures 497 um2, so the two added lanes take 979 um2 where
+the plan gave 850, and the register file grows by 13 um2, not 40. With the
+77 um2 of the 600 spares the netlist is 6,539 um2, 3.8% over the estimate.
+The specification gives the corrected size. Neither the design nor its
+outline was padded or cut.
+
+Outline
+-------
+
+The SRAM row sets the width: 8 x 16.72 + 4 x 19.0 = 209.76 um, 209.79 um
+on whole sites (3,885 sites of 0.054 um). The height is that of 46%
+starting utilization of the scan netlist and its spares: (11,235.8 +
+6,539.3 / 0.46) / 209.79 = 121.32 um, 121.5 um on 450 rows. The die is
+211.95 x 123.66 um (26,209.7 um2, aspect 1.71), with release 1.0's 1.08 um
+margins. The bands are 18.63 um (south) and 18.87 um (north), above the
+14 um under which rows get no taps, and the streets 19.01 um with rows of
+14.63 um after the keep-outs.
+
+The RTL freeze was declared after the first placement of the six-lane
+netlist (run 61), because that placement met timing with 54 to 69 ps to
+spare and asked for no RTL change. ``flow/lanes6.tcl`` then fixed the
+outline, and ``signoff/rabaul_hdm_l6.toml`` gained a goal on
+``die_area_um2`` (26,209.0 to 26,210.5). The floorplan check holds the die
+to 211.950 x 123.660 um, the specification's figures that the Makefile
+passes it (``L6_DIE``), and ``make l6-outline-fails`` shows it failing a
+5:4 die of the same area:
+
+.. code-block:: text
+
+   check_floorplan: FAIL outline: die 181.090 x 144.730 um, core 209.790 x 121.500 um,
+   ratio 1.727, against a die of 211.950 x 123.660 um
+   check_floorplan: failed the 5:4 die as it should
+
+Trial placement and regions
+---------------------------
+
+Run 61 placed the six-lane netlist in a scratch folder with only the lane
+regions of the four-lane flow (the read half of each lane's street and the
+band beyond its read end) and no spares. It gave 47,337 cells after repair
+and a worst path of +68.8 ps at SS, with ideal clocks, scan flops, clock
+gates, OCV and uncertainty in. The map below comes from the same placement
+in the derivative's own build with the spares in (run 62, ``make
+picture-l6``): units on the left, cell density in 4 um squares on the
+right, green empty to red full.
+
+.. image:: ../doc/images/placement_l6.png
+
+The placer put builder X along the south band from the ingress to street
+B and up the lower half of street B, and builder Y along the north band from
+street C to street D and down the upper half of street C. Each takes both
+bands of its half only where its lanes leave room, as the plan foresaw. The
+register file sits in the north band over the two histogram SRAMs under the
+bus pins, and the bridge at the north edge above it. The lanes' later
+levels and LLR stages lie in the bands beyond their read ends, north for
+lanes 0, 2 and 4 and south for lanes 1, 3 and 5, inside their regions. The
+densest square holds 84% cells, at the mouth of street B, and timing met by
+54 ps, so these places were kept: no region beyond the lanes' was written,
+and the spare clusters of the register file, the bridge and the builders
+were put where the trial placed those units.
+
+Timing by stage
+---------------
+
+.. table:: Worst setup at SS and hold at FF by stage (run 63)
+
+   ==========================  ==============  ============  ===============================================
+   Stage                       Setup at SS     Hold at FF    Worst setup path
+   ==========================  ==============  ============  ===============================================
+   placement with repair       +54.0 ps        not timed     builder Y's -log unit, operand to low carry
+   trees, before repair        +30.8 ps        -46.6 ps
+   trees, repaired             +17.1 ps        +5.3 ps       lane 2, min* level 1 to level 2
+   global routes               +16.1 ps        -2.9 ps
+   global routes, repaired     +16.1 ps        +6.4 ps       lane 2, min* level 1 to level 2
+   routed, functional ECO      +19.6 ps        +6.3 ps       no violation, layout kept
+   routed, shift-mode ECO      +19.6 ps        +6.3 ps       hold -7.0 ps in shift mode before, 12 nets
+                                                             touched, 2 routed again
+   extracted, own timing       +19.6 ps        +6.2 ps
+   sign-off                    +25.5 ps        +4.2 ps       lane 2, min* level 1 to level 2
+   ==========================  ==============  ============  ===============================================
+
+The trees cost about 37 ps against the placement. The compute clock reaches
+its 6,240 registers 185.8 to 208.9 ps after the port at SS (mean 195.9 ps),
+against 175.0 to 197.9 ps (mean 187.4 ps) in release 1.3, whose die is 52
+um narrower. The worst path is an operator of lane 2's first min* level in
+street B, which the lane shares with histogram X's unit. At FF the SRAMs are
+clocked 20.3 ps (lane 5) to 46.3 ps (lane 4) ahead of their drivers, the
+histograms 28.5 and 29.2 ps; lane 5's SRAM sits farthest from the clock pin,
+and its inputs still meet hold. No long path needed an RTL change, and the
+ninth cycle of latency was not spent: the latency is 8 cycles in every run.
+
+Classes of violation
+--------------------
+
+.. table:: Violations met on the way to sign-off
+
+   ===========================  =================================================  ==========================================
+   Class                        Cause                                              Fix
+   ===========================  =================================================  ==========================================
+   SRAM placement (floorplan)   x of each SRAM summed in floating point put the    x from the column index, on whole
+                                eighth SRAM 1 nm past the core edge                database units
+   scan enable (scan flush,     timing-driven placement put inverter pairs and a   the stitch undoes inverter pairs as well
+   run 62)                      BUFx12f on 21 scan enables of builder Y; the       as buffers, and stops on an odd count;
+                                stitch undid only buffers, so the scan check       release 1.3's placement is unchanged
+                                found scan enables not driven from scan_en
+   hold after the trees         -46.6 ps at FF before repair                       the flow's hold repair (5 ps, sample
+                                                                                   inputs 1 ps), as in release 1.3
+   hold on global routes        -2.9 ps                                            the same repair on global routes
+   hold in shift mode           -7.0 ps on the routed layout                       shift-mode ECO, 12 nets
+   ===========================  =================================================  ==========================================
+
+Sign-off
+--------
+
+Run 63 (``make signoff-l6``) ended with ``SIGNOFF FAIL rabaul_hdm_l6: 28
+passed; failed: record``, since the configuration had no recorded figures
+yet.
+
+.. table:: Figures against the targets (run 63)
+
+   =============================  ==================================  ==========================================
+   Target                         Required                            Measured
+   =============================  ==================================  ==========================================
+   compute clock at SS            941 ps                              setup +25.5 ps (func), TT +159.2, FF +194.6
+   hold                           met at every corner                 +4.2 ps at FF (``ahb_haddr[11]`` to the
+                                                                      bridge's address register), TT +13.3, SS
+                                                                      +23.8; the same in shift mode
+   scan shift                     10 ns                               setup +4,849.3 ps at SS
+   throughput                     at least 24 LLRs per valid cycle    24
+   latency                        at most 9 cycles, fixed             8 in every run
+   cells                          at most 98,000                      50,388 placed, 44,999 at synthesis
+   die width                      211.5 to 212.5 um                   211.95 um
+   die area                       26,209.0 to 26,210.5 um2            26,209.7 um2
+   static drop                    at most 3% a rail (4 mW a SRAM)     0.70% VDD (4.91 mV), 0.75% VSS (5.23 mV),
+                                                                      estimate
+   block share of the drop        about 1.40% a rail                  0.93% VDD, 0.99% VSS
+   SLVT                           at most 35% of cells                7.6% (3,850 of 50,388)
+   clock                          port registers within 30 ps, slew   port skew 9.9 ps, skew 23.9 ps, slew 23.8 ps
+                                  within 60 ps
+   layers                         signal up to M7                     M2 to M7, 466 mm of wire, 0 router
+                                                                      violations
+   DRC, LVS                       clean                               0 judged markers; LVS by trace
+   coverage                       90% of lines and branches           98.8% of lines, 97.3% of branches
+   mutants                        26 of 30, 14 of 20 in control       28 of 30, 20 of 20
+   power                          estimate                            73.5 mW on the workload at TT
+   =============================  ==================================  ==========================================
+
+The power is 16.8 mW of logic and 56.7 mW of the eight SRAMs with the
+limits' allowance. Each rail carries 105.0 mA through its twelve M9 pins,
+2.6 to 13.1 mA a pin, the least on the pins over streets B and C.
+
+The project's own checks passed in run 63: floorplan check (outline,
+utilization 47.5% after repair, columns, keep-outs, rows of 14.63 um, six
+lane regions, taps, pins, grid), its failing cases, the spare table and the
+spare check with its failing cases, the scan items and the scan flush
+through the eight chains of 790 and 791 flops with the 100 spare flops left
+out, the clock figures and their failing case, the four-state check reading
+``ID`` 48442106, the SLVT count, the hazard runs at 941 ps and their failing
+cases, the planted fault on lane 5's shift, and the drop share and its
+failing case.
+
+.. image:: ../doc/images/layout_l6.png
+
+Open
+----
+
+* Hold at FF keeps +4.2 ps on the bus inputs, set by the 1 ns bus budget.
+* Paths at the SRAMs, power and drop rest on the SRAM's typical-only view.
+* The sign-off RTL comparison leaves 35 of 20,251 compare points to random
+  cycles.
+* Mutant 14 of the derivative's draw survives the bench, as in release 1.4;
+  the hazard run catches it.
