@@ -1101,7 +1101,7 @@ $(L6_SRC)/design.json: $(L6_SRC)/inputs.sha256
 	    --sdc constraints/func_l6.sdc
 
 # The bench of the derivative under its own configuration
-.PHONY: bench-check-l6 l6-config-check-fails l6-hazard l6-hazard-fails
+.PHONY: bench-check-l6 l6-config-check-fails l6-hazard l6-hazard-fails l6-mutant-fails
 bench-check-l6: $(L6_SRC)/design.json
 	signoff run signoff/$(DESIGN)_l6.toml --only lock,design,bench --out build/signoff-bench-l6
 
@@ -1149,6 +1149,25 @@ l6-hazard-fails: $(L6_SRC)/design.json
 	@sed 's#"$(L6_SRC)/#"$(L6_NO_BLOCK)/#' $(L6_SRC)/design.json > $(L6_NO_BLOCK)/design.json
 	$(call hazard_fails,l6_no_block_9,$(L6_NO_BLOCK) +reset_cycles=9 +period_ns=$(L6_PERIOD_NS),release 2.0 without the block at 9 cycles)
 
+# Mutant 14 of the derivative's draw is release 1.4's survivor, the compute
+# reset left out of the first flop of the register file's bus reset
+# synchronizer. The bench has no crossing delay and cannot see it at a legal
+# rst_n, so the hazard run at 9 cycles must catch it. The copy sits one
+# folder down, so that its hazard run gets a folder of its own.
+L6_MUTANT := $(L6)/mutant14/src
+
+$(L6_MUTANT)/design.json: $(L6_SRC)/design.json tests/cases/rev2_mutant14.patch
+	@rm -rf $(L6_MUTANT)
+	@mkdir -p $(L6_MUTANT)
+	@cp -r $(L6_SRC)/rtl $(L6_SRC)/tb $(L6_MUTANT)/
+	@patch -s -p1 -d $(L6_MUTANT) < tests/cases/rev2_mutant14.patch
+	@sed 's#"$(L6_SRC)/#"$(L6_MUTANT)/#' $(L6_SRC)/design.json > $@
+	@echo "l6: mutant 14 sources in $(L6_MUTANT)"
+
+l6-mutant-fails: HAZARD_LOGS := $(L6)/hazard
+l6-mutant-fails: $(L6_MUTANT)/design.json
+	$(call hazard_fails,l6_mutant14_9,$(L6_MUTANT) +reset_cycles=9 +period_ns=$(L6_PERIOD_NS),release 2.0 mutant 14 at 9 cycles)
+
 # Any target of the flow for the derivative: make l6-synth, l6-place and so on
 l6-%: $(L6_SRC)/design.json
 	@$(MAKE) --no-print-directory GRADE=l6 $*
@@ -1160,7 +1179,7 @@ l6-%: $(L6_SRC)/design.json
 
 signoff-l6: l6-gds l6-views l6-timing l6-check-floorplan l6-check-floorplan-fails l6-outline-fails \
     l6-check-spare-table l6-check-spares l6-check-spares-fails check-scan-l6 l6-clock-figures l6-clock-figures-fails \
-    l6-hazard l6-hazard-fails l6-config-check-fails
+    l6-hazard l6-hazard-fails l6-mutant-fails l6-config-check-fails
 	$(SCAN_FLUSH) $(L6)/final/$(DESIGN).v --spares flow/spares_l6.tsv
 	$(XCHECK) $(L6)/final/$(DESIGN).v +identity=48442106
 	$(PYTHON) scripts/slvt_share.py $(L6)/final/$(DESIGN).def
@@ -1237,7 +1256,7 @@ l6-clock-figures-fails: scripts/clock_figures.py
 	@echo "clock_figures: failed the skewed log as it should"
 
 # Continuous integration
-ci: model-test xcheck xcheck-fails bench-check bench-check-rev11 bench-check-1g25 bench-check-base bench-check-rev2 rev2-hazard rev2-hazard-fails rev2-mutant-fails bench-check-l6 l6-config-check-fails l6-hazard l6-hazard-fails l6-clock-figures-fails early-l6 rev11-config-check-fails repair check check-supply-pins-fails scan-flush scan-flush-fails spare-flop-checks xcheck-netlist equivalence-placed early
+ci: model-test xcheck xcheck-fails bench-check bench-check-rev11 bench-check-1g25 bench-check-base bench-check-rev2 rev2-hazard rev2-hazard-fails rev2-mutant-fails bench-check-l6 l6-config-check-fails l6-hazard l6-hazard-fails l6-mutant-fails l6-clock-figures-fails early-l6 rev11-config-check-fails repair check check-supply-pins-fails scan-flush scan-flush-fails spare-flop-checks xcheck-netlist equivalence-placed early
 
 # Constraints and taps before routing
 early: $(BUILD)/repair/$(DESIGN).odb
