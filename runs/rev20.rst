@@ -168,14 +168,99 @@ Classes of violation
    hold in shift mode           -7.0 ps on the routed layout                       shift-mode ECO, 12 nets
    ===========================  =================================================  ==========================================
 
+Surviving mutants
+-----------------
+
+Run 63's sign-off caught 28 of its 30 drawn mutants and 20 of 20 in control
+logic. Two survived, numbers 14 and 19. The design is unchanged: the bench
+gains one build in the ``histogram`` run, and the Makefile gains ``make
+l6-mutant-fails``. Sign-off's mutants check on the changed bench caught 29
+of 30, 19 by the ``histogram`` run, and 20 of 20.
+
+Mutant 14
+~~~~~~~~~
+
+.. code-block:: text
+
+   14,all,survived,,"hdm_sync.sv:19: u_bridge.u_reset_sync.d stuck at 0 in 'stage[0] <= d',
+   in the logic of u_regs.u_bus_reset_sync.stage"
+
+This is the survivor of release 1.4, and the reasoning of release 1.4.1
+holds at the derivative's clock. Without crossing delay the bridge withdraws
+a stale request at most 7.5 ns after the internal reset rises, while the
+first sample after a 9-cycle reset at 0.941 ns is taken at 9.41 ns. No run
+of the bench can therefore show the mutant at the minimum ``rst_n`` of
+release 2.0, and no bench check was added for it.
+
+``make l6-mutant-fails`` copies ``build/l6/src`` to
+``build/l6/mutant14/src``, applies ``tests/cases/rev2_mutant14.patch``,
+which applies to the derivative's sources without offset, and runs the
+hazard testbench at 9 cycles with ``+period_ns=0.941``. The run must fail
+with a read and a write that ended with ERROR and were served after the
+reset. It fails 90 of 695 cases, all at phases 1200 to 2000 ps.
+
+.. code-block:: text
+
+   ERROR 31895.000 ns reset 9 cycles, phase 1200 ps, edge 0, read: ended with ERROR but was served
+   after the reset (from the reset rise: request raised at -3.139 ns, withdrawn at 9.361 ns, ...)
+   ERROR 33075.000 ns reset 9 cycles, phase 1200 ps, edge -1, write: ended with ERROR but was served
+   after the reset and took effect (... CFG_X 0x000002de)
+   hazard: 695 cases covered, 90 failed
+   hazard: release 2.0 mutant 14 at 9 cycles failed as it should
+
+The target also runs in ``make signoff-l6``.
+
+Mutant 19
+~~~~~~~~~
+
+.. code-block:: text
+
+   19,all,survived,,"bit 0 of 'total_high[p] + {7'd0, total_carry[p]}' stuck at 0 in 'memwr_v2',
+   in the logic of g_pol[1].u_builder.total_high"
+
+The mutant holds bit 0 of the high byte of point 9's total in the builder of
+polarization Y, so that total loses 4096 at every carry out of its low 12
+bits. A total of 4095 or less is unchanged, and the mutant only shows in a
+build of table Y in which point 9's total passes 4095.
+
+Release 1.4's ``directed`` run caught it during its build from large
+counts. That build leaves one point of each histogram empty, drawn at
+random, and the six-lane bench draws more random numbers before it because
+it loads and reads back six lanes. In release 2.0 the draw empties point 5
+of X and point 9 of Y. The ``histogram`` run's loaded histograms take 22 of
+the 32 point totals past 4095, and point 9 of Y is one of the two points of
+Y that they leave empty. No run therefore built table Y with point 9's
+total past 4095.
+
+The ``histogram`` run now ends with one more build of both tables. Bin
+(7,7) of each histogram is loaded with 255 for every point and bin (7,8)
+with 1 + 16p, which puts the total of point p at 4096 + 256p in both
+builders. The run counts the totals past 4095 in the model and fails below
+32. It then reads back the twelve words around the two bins and word 0 on
+every lane and compares them with the model's table. On the derivative's RTL
+the run passes, and under the mutant it fails on lanes 3 to 5.
+
+.. code-block:: text
+
+   histogram: 32 of 32 point totals above 4095
+   ERROR 370227.667 ns table built from totals past 4095: lane 3 word 102 read
+   0x0e0e0d0d0d0d090d0d0c0c0c0c0c0b0b, expected 0x0e0e0d0d0d0d0d0d0d0c0c0c0c0c0b0b
+
+Point 9's entry in word 102 reads 9 where the model gives 13, because the
+mutant's total is 2304 instead of 6400.
+
 Sign-off
 --------
 
 Run 63 (``make signoff-l6``) ended with ``SIGNOFF FAIL rabaul_hdm_l6: 28
 passed; failed: record``, since the configuration had no recorded figures
-yet.
+yet. Run 64 took the same layout with the bench's carry build (section
+Surviving mutants), ran the project's checks again and signed off with
+``--record``: ``SIGNOFF PASS rabaul_hdm_l6: 28 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults, record``. Every figure but the
+mutants equals run 63's.
 
-.. table:: Figures against the targets (run 63)
+.. table:: Figures against the targets (runs 63 and 64)
 
    =============================  ==================================  ==========================================
    Target                         Required                            Measured
@@ -200,15 +285,19 @@ yet.
                                                                       violations
    DRC, LVS                       clean                               0 judged markers; LVS by trace
    coverage                       90% of lines and branches           98.8% of lines, 97.3% of branches
-   mutants                        26 of 30, 14 of 20 in control       28 of 30, 20 of 20
+   mutants                        26 of 30, 14 of 20 in control       29 of 30, 20 of 20 (run 64; 28 of 30
+                                                                      in run 63)
    power                          estimate                            73.5 mW on the workload at TT
    =============================  ==================================  ==========================================
+
+Global routing left 65 gcell edges over their adjusted capacity, each with
+free tracks, and detailed routing ended with no violation.
 
 The power is 16.8 mW of logic and 56.7 mW of the eight SRAMs with the
 limits' allowance. Each rail carries 105.0 mA through its twelve M9 pins,
 2.6 to 13.1 mA a pin, the least on the pins over streets B and C.
 
-The project's own checks passed in run 63: floorplan check (outline,
+The project's own checks passed in runs 63 and 64: floorplan check (outline,
 utilization 47.5% after repair, columns, keep-outs, rows of 14.63 um, six
 lane regions, taps, pins, grid), its failing cases, the spare table and the
 spare check with its failing cases, the scan items and the scan flush

@@ -95,3 +95,19 @@ rabaul_hdm_eco,setup_slack_ns,0.033311
 rabaul_hdm_eco,synth_cells,35931
 rabaul_hdm_eco,timed_endpoints,23043
 rabaul_hdm_eco,wire_length_um,320502
+rabaul_hdm_l6,bench_cycles,27245
+rabaul_hdm_l6,bench_latency_cycles,8
+rabaul_hdm_l6,bench_llrs_per_cycle,24
+rabaul_hdm_l6,cell_area_um2,7009.87
+rabaul_hdm_l6,core_area_um2,25489.5
+rabaul_hdm_l6,die_area_um2,26209.7
+rabaul_hdm_l6,excepted_endpoints,1083
+rabaul_hdm_l6,exceptions,17
+rabaul_hdm_l6,hold_slack_ns,0.004234
+rabaul_hdm_l6,max_delays_ns,24.2275
+rabaul_hdm_l6,period_ns,0.941
+rabaul_hdm_l6,power_mw,73.4994
+rabaul_hdm_l6,setup_slack_ns,0.025535
+rabaul_hdm_l6,synth_cells,44999
+rabaul_hdm_l6,timed_endpoints,27989
+rabaul_hdm_l6,wire_length_um,466184
