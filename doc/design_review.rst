@@ -447,7 +447,7 @@ frozen, equivalence and fault results.
 Release 1.4 was reviewed as landed and accepted with two findings, and the
 plan of the six-lane derivative was reviewed by one independent reader
 against the statement of work, the released sources and records and the
-macro's size. Runs 59 to 66 cover them.
+macro's size. Runs 59 to 73 cover them.
 
 .. table:: Findings of release 1.4.1 and release 2.0
 

@@ -815,7 +815,7 @@ row, and its height follows.
    core height            25,452 / 209.79 = 121.3 um, 121.5 um on whole rows
    die                    211.95 x 123.66 um (26,209.7 um2), 1.08 um margins,
                           an aspect of about 7:4
-   utilization            45.9% at the floorplan with the spares, 47.5% after
+   utilization            45.9% at the floorplan with the spares, 47.4% after
                           repair
    four streets           (209.79 - 8 x 16.72) / 4 = 19.01 um, rows of
                           14.63 um after the keep-outs

@@ -135,6 +135,28 @@ the revision.
 ``build/rev2/$source`` with ``source = "src"``, so you can run its bench on
 the mutant with ``-D source=mutant14``.
 
+Sign-off of release 1.4.1
+-------------------------
+
+Release 1.4.1 is commit ``a7369e6``. A clean checkout of it on an empty
+build folder ran ``make signoff-rev2``, which now also runs ``make
+rev2-mutant-fails``, and then ``--release`` on the same build.
+
+.. code-block:: text
+
+   hazard: 680 cases covered, 130 failed
+   hazard: mutant 14 at 10 cycles failed as it should
+   SIGNOFF PASS rabaul_hdm_1g25_rev2: 31 passed; not applicable: antenna, rebuilt, levels   (run 70)
+   SIGNOFF PASS rabaul_hdm_1g25_rev2: 31 passed; not applicable: antenna, rebuilt, levels   (run 71, --release)
+
+Every figure equals release 1.4's: setup +7.3 ps at SS, hold +5.2 ps at
+FF, 41,940 placed cells, and the frozen check against the base with 0 cells
+added, moved or resized and no change from V4 up. Sign-off's mutants check
+reads 29 of 30 and 20 of 20, not the 30 of 30 that the release aimed for,
+because the survivor is caught only by the hazard run. The same checkout
+signed off releases 1.0 to 1.3 and the metal-only proof again with their
+recorded figures (runs 65 to 69).
+
 Releases 1.0 to 1.3
 -------------------
 
@@ -168,4 +190,5 @@ Open
 * Sign-off's mutants check still counts 14 as a survivor, within the bar of
   26 of 30. The bench cannot reach the synchronizers, and only the hazard
   runs, which force them, give the crossings their delay.
-* Gate-level runs were not repeated, because the bench is unchanged.
+* Gate-level runs were repeated only as part of runs 70 and 71, with the
+  unchanged bench.

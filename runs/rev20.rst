@@ -297,8 +297,15 @@ The power is 16.8 mW of logic and 56.7 mW of the eight SRAMs with the
 limits' allowance. Each rail carries 105.0 mA through its twelve M9 pins,
 2.6 to 13.1 mA a pin, the least on the pins over streets B and C.
 
-The project's own checks passed in runs 63 and 64: floorplan check (outline,
-utilization 47.5% after repair, columns, keep-outs, rows of 14.63 um, six
+A clean checkout of ``076d75e``, the release commit with run 64's record,
+built the derivative from its sources on an empty build folder in 19.3
+minutes beside CI and signed it off with every figure as recorded: ``SIGNOFF
+PASS rabaul_hdm_l6: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults`` (run 72), and ``--release`` on the same build gave the
+same (run 73). ``runs/signoff_excerpt_l6.txt`` holds the check lines.
+
+The project's own checks passed in runs 63, 64 and 72: floorplan check (outline,
+utilization 47.4% after repair, columns, keep-outs, rows of 14.63 um, six
 lane regions, taps, pins, grid), its failing cases, the spare table and the
 spare check with its failing cases, the scan items and the scan flush
 through the eight chains of 790 and 791 flops with the 100 spare flops left

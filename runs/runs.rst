@@ -72,3 +72,16 @@ Runs 25 and 26 used the files of the grade as they stood before
    58, 9461dbc, "make base-signoff-metal, same checkout (metal-only proof again)", +8.5, 0, +5.2, --, 0, "5,874", Release 1.4
    59, 696fe1d, "make signoff-rev2, third clean checkout (release 1.4)", +7.3, 0, +5.2, --, 0, "5,874", Release 1.4
    60, 696fe1d, "release 1.4 sign-off with --release, same build", +7.3, 0, +5.2, --, 0, "5,874", Release 1.4
+   61, "before 12c36d6", "release 2.0 trial placement, scratch folder, no spares", +68.8, 0, --, --, --, "6,462 (scan netlist)", Release 2.0
+   62, "12c36d6", "release 2.0 first full pass, make signoff-l6 (stopped at the scan flush: 21 scan enables behind inverter pairs)", +17.8, 0, +5.3, "65 edges, adjusted capacity only", 0, --, Release 2.0
+   63, a7369e6, "release 2.0, make signoff-l6 (fails only the record)", +25.5, 0, +4.2, "65 edges, adjusted capacity only", 0, "7,010", Release 2.0
+   64, 501a3bf, "release 2.0 with the histogram run's carry build, sign-off with --record, same layout", +25.5, 0, +4.2, --, 0, "7,010", Release 2.0
+   65, a7369e6, "make signoff, clean checkout (release 1.0 again)", +33.5, 0, +9.4, 0, 0, "5,535", Release 2.0
+   66, a7369e6, "make signoff-rev11, same checkout (release 1.1 again)", +33.3, 0, +5.7, 0, 0, "5,560", Release 2.0
+   67, a7369e6, "make signoff-1g25, same checkout (release 1.2 again)", +3.6, 0, +6.0, --, 0, "5,830", Release 2.0
+   68, a7369e6, "make signoff-base, second clean checkout (release 1.3 again)", +8.5, 0, +5.2, --, 0, "5,874", Release 2.0
+   69, a7369e6, "make base-signoff-metal, same checkout (metal-only proof again)", +8.5, 0, +5.2, --, 0, "5,874", Release 2.0
+   70, a7369e6, "make signoff-rev2, same checkout (release 1.4.1)", +7.3, 0, +5.2, --, 0, "5,874", Release 1.4.1
+   71, a7369e6, "release 1.4.1 sign-off with --release, same build", +7.3, 0, +5.2, --, 0, "5,874", Release 1.4.1
+   72, 076d75e, "make signoff-l6, third clean checkout (release 2.0)", +25.5, 0, +4.2, --, 0, "7,010", Release 2.0
+   73, 076d75e, "release 2.0 sign-off with --release, same build", +25.5, 0, +4.2, --, 0, "7,010", Release 2.0

@@ -4,7 +4,8 @@ Rabaul-HDM is the 16-QAM demapper slice of a coherent optical DSP, hardened
 as one flat block, `rabaul_hdm`, in ASAP7 at a 1.0625 GHz compute clock,
 and as a speed grade at 1.25 GHz, built again as a tape-out base with
 spare cells and a stronger grid, and revised on metal alone as revision 2.
-Four lanes, two per polarization, each quantize an I/Q sample onto a 16 x 16
+A six-lane derivative, `rabaul_hdm_l6`, is a block of its own at 1.0625
+GHz. Four lanes, two per polarization, each quantize an I/Q sample onto a 16 x 16
 bin grid, read a 128-bit word of 16 point likelihoods from their own SRAM
 table and reduce it to four bit LLRs with a shared network of 36 min*
 operators. Each polarization counts carrier-recovery decisions in a
@@ -19,13 +20,19 @@ um): on the left the six SRAM outlines in one row with the three streets
 between their pin edges and the units in their colours, and on the right the
 routing. `make picture-final` draws both from the final DEF.
 
+![Six-lane derivative: floorplan with spare clusters beside the routed layout](doc/images/layout_l6.png)
+
+The six-lane derivative (die 211.95 x 123.66 um) has eight SRAM columns and
+four streets; `make picture-l6` draws it.
+
 ## Status
 
-Five releases are signed off. Clean checkouts of `9461dbc` (releases 1.0
-to 1.3 and the metal-only proof, runs 54 to 58) and `696fe1d` (release 1.4,
-runs 59 and 60), each on an empty build folder, built and signed off all
-five with every figure as recorded; the two commits differ only in
-documents and the record row of release 1.4. **Release 1.0** is the block built
+Seven releases are signed off. Two clean checkouts of `a7369e6` on empty
+build folders built and signed off releases 1.0 to 1.3, the metal-only proof
+and release 1.4.1 again with every figure as recorded (runs 65 to 71), and a
+clean checkout of `076d75e` built and signed off release 2.0 (runs 72
+and 73); the commits between them change only the derivative's bench, its
+Makefile targets, records and documents. **Release 1.0** is the block built
 from the RTL: `make signoff` ended with `SIGNOFF PASS rabaul_hdm: 29 passed`.
 **Release 1.1** carries the shift with each sample to its LLR stage and
 gives `ID` a revision field, made as a functional ECO on the routed
@@ -37,23 +44,32 @@ release 1.1, built again from synthesis inside the same outline and pins:
 below the M9 pins that brings the static drop from 2.64% to 0.71%, 456
 spare cells in 38 clusters and a revision field driven by tie cells:
 `make signoff-base` ended with `SIGNOFF PASS rabaul_hdm_1g25_base: 30
-passed`, with setup slack +8.5 ps at SS and hold +5.2 ps at FF, and
-`--release` passed on the same build. Its metal-only proof, an inverter
-pair of one cluster inserted on a functional net with only the four touched
-nets routed again, ended with `SIGNOFF PASS rabaul_hdm_1g25_metal: 30
+passed`, with setup slack +8.5 ps at SS and hold +5.2 ps at FF. Its
+metal-only proof ended with `SIGNOFF PASS rabaul_hdm_1g25_metal: 30
 passed` under its own configuration, whose frozen check keeps every cell
 and the masks from V4 up. **Release 1.4** is revision 2 of the base, made on its routed layout by
 a change of the masks M1 to M4 and the vias V1 to V3 on five spare cells:
 after a compute reset the register file serves no request until it has
 seen `reg_req` low, which takes the minimum `rst_n` from 13 to 10 cycles,
-and `ID` reads 0x48442104. `make signoff-rev2` ended with `SIGNOFF PASS
-rabaul_hdm_1g25_rev2: 31 passed` (run 59, and `--release` in run 60), setup +7.3 ps at SS and hold
-+5.2 ps at FF, with every cell and every mask from V4 up as in the base.
-`signoff/pending` is empty. The RTL of release 1.0
+and `ID` reads 0x48442104, setup +7.3 ps at SS and hold +5.2 ps at FF.
+**Release 1.4.1** is release 1.4 with the case of its surviving mutant:
+mutant 14 of its draw, which leaves the compute reset out of the first flop
+of the bus reset synchronizer, changes no output that the bench can see at
+any legal `rst_n` (its crossings have no delay), and the hazard run with the
+crossings at their bounds catches it (`make rev2-mutant-fails`, 130 of 680
+cases fail). Layout, bench and figures are release 1.4's: `make
+signoff-rev2` ended with `SIGNOFF PASS rabaul_hdm_1g25_rev2: 31 passed`
+(run 70, and `--release` in run 71). **Release 2.0** is the six-lane
+derivative, three lanes a polarization at the block's 941 ps clock, 24 LLRs
+per valid cycle, eight SRAMs, built from synthesis in an outline of its own
+whose width the SRAM row sets: `make signoff-l6` ended with `SIGNOFF PASS
+rabaul_hdm_l6: 29 passed` (run 72, and `--release` in run 73), with setup
++25.5 ps at SS and hold +4.2 ps at FF. `signoff/pending` is empty. The RTL of release 1.0
 is frozen at commit `dcca3c4`; release 1.1 changes it only through
 `eco/rtl.patch`, release 1.2 through that and `grade/rtl.patch`,
-release 1.3 through those and `revision/rtl.patch`, and release 1.4
-through those and `revision2/rtl.patch`.
+release 1.3 through those and `revision/rtl.patch`, release 1.4
+through those and `revision2/rtl.patch`, and release 2.0 through those and
+`lanes6/rtl.patch`, which sets `LANES` to 6.
 
 The table below gives the figures of release 1.0, from run 11 (record
 `runs/closure.rst`), which run 20 repeated. Release 1.1's figures follow it.
@@ -133,6 +149,37 @@ chain, the clock leaf trace and its failing gated leaf, the four-state
 check of `ID` and the SLVT count. Sign-off's faults, the flop on a gated
 leaf and the change without its gate, both fail equivalence.
 
+Release 2.0 (run 64, record `runs/rev20.rst`) is a block of its own and
+has these figures against its own limits (`signoff/rabaul_hdm_l6.limits.toml`).
+
+| Target | Required | Measured | Source |
+|---|---|---|---|
+| Compute clock at SS 0.63 V 100 C | 941 ps | setup slack +25.5 ps (func), +159.2 at TT, +194.6 at FF | sign-off slack |
+| Hold | met | +4.2 ps at FF (bus inputs), +13.3 at TT, +23.8 at SS, both modes | sign-off slack |
+| Throughput | at least 24 LLRs per valid cycle | 24; at most 3.14 GBd a polarization with one idle cycle in 64 | workload run |
+| Latency | at most 9 cycles, fixed | 8 in every run | bench |
+| Outline | width from the SRAM row, 46% starting utilization | 211.95 x 123.66 um die (26,209.7 um2), 45.9% at the floorplan with the spares | sign-off goals, floorplan check |
+| Cells | at most 98,000 | 50,388 placed (600 spares), 44,999 at synthesis | sign-off size, placement |
+| SLVT share | at most 35% of cells | 7.6% | SLVT count on the final DEF |
+| Static IR drop | within 3% per rail | 0.70% VDD, 0.75% VSS (estimate); block share with the drop along its pins 0.93% and 0.99% of the 1.40% left to it | sign-off ir, drop share |
+| Clock | port registers within 30 ps, slew within 60 ps | skew 23.9 ps, port skew 9.9 ps, slew 23.8 ps | sign-off clocks, clock figures |
+| Layers | signal up to M7 | M2 to M7, 0 router violations | sign-off routing |
+| DRC, LVS | clean | 0 judged markers; LVS by trace | sign-off drc, lvs |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 20 of 20 caught; number 14 is release 1.4's survivor, caught by `make l6-mutant-fails` | sign-off mutants |
+| Coverage | 90% of lines and branches | 98.8% of lines, 97.3% of branches | sign-off coverage |
+| Power | estimate | 73.5 mW on the workload at TT | sign-off power |
+
+The derivative's scan netlist measures 6,462 um2 against the planned 6,300,
+and the specification corrects its planned size. Its eight chains hold 790
+and 791 flops, its minimum `rst_n` is 9 cycles (8.47 ns), and `ID` reads
+0x48442106. The project's own checks passed in run 72 (`runs/signoff_excerpt_l6.txt`): the floorplan check
+against the specification's die and its failing cases (a 5:4 die among
+them), the spare table and spare check, the scan items and the scan flush,
+the clock figures, the four-state check of `ID`, the SLVT count, the
+hazard runs at 941 ps and their failing cases, the mutant 14 case, the
+planted fault on lane 5's shift and the drop share, each with its failing
+case.
+
 The project's own checks passed in run 11: the scan flush through all
 eight chains of the final netlist, the four-state check that no control
 output is unknown after reset, and the SLVT count. Utilization, keep-outs,
@@ -158,34 +205,41 @@ passes, so no run tests reset at the minimum length (review row K3); for
 release 1.4 the 11 cycles lie above its 10-cycle minimum. The
 sign-off RTL comparison leaves 16 of 16,736 compare points of releases 1.2
 and 1.3 (16 of 16,739 of release 1.4) to random cycles. Release 1.4's
-hazard run is RTL only, and one of its 30 drawn mutants (number 14, a
-synchronizer's first-stage input held at 0) survives with no test written
-for it.
+hazard run is RTL only. Mutant 14 of the draws of releases 1.4 and 2.0
+survives the bench, which cannot see it at a legal reset, and is caught only
+by the hazard run (runs/rev141.rst). Release 2.0 keeps +4.2 ps of hold on
+the bus inputs, and the sign-off RTL comparison leaves 35 of its 20,251
+compare points to random cycles.
 
 ## Releases
 
-| Version | Commit | Run | Verdicts | Open |
+| Version | Commit | Runs | Verdicts | Open |
 |---|---|---|---|---|
-| 1.0 | `9338043` (tag `v1.0`) | runs 13 and 14, record `runs/release.rst`; rebuilt in run 20 from `1dc40ad` and run 29 from `3e73cf7` | `make signoff`: SIGNOFF PASS rabaul_hdm: 29 passed. `--release`: SIGNOFF PASS rabaul_hdm: 29 passed | nothing in `signoff/pending`. Estimates on the typical-only SRAM view, six same-cycle meetings of requests without a test, eight uncovered branches of the -log unit |
-| 1.1 | `1dc40ad` (tag `v1.1`) | runs 21 and 22, record `runs/rev11.rst`; rebuilt in runs 30 and 31 from `3e73cf7` | `make signoff-rev11`: SIGNOFF PASS rabaul_hdm_eco: 31 passed. `--release`: SIGNOFF PASS rabaul_hdm_eco: 31 passed | nothing in `signoff/pending`. As release 1.0, and 23 compare points of the sign-off RTL comparison rest on random cycles |
-| 1.2 | `3e73cf7` (tag `v1.2`) | runs 32 and 33, record `runs/rev12.rst` | `make signoff-1g25`: SIGNOFF PASS rabaul_hdm_1g25: 30 passed. `--release`: SIGNOFF PASS rabaul_hdm_1g25: 30 passed | nothing in `signoff/pending`. As release 1.1; setup +3.6 ps and hold +6.0 ps leave little room; the block's drop leaves 0.29% of the 3% to the chip |
-| 1.4 | `696fe1d` (tag `v1.4`) | runs 59, record `runs/rev14.rst` | `make signoff-rev2`: SIGNOFF PASS rabaul_hdm_1g25_rev2: 31 passed. `--release`: SIGNOFF PASS rabaul_hdm_1g25_rev2: 31 passed | nothing in `signoff/pending`. As release 1.3; the hazard run is RTL only; mutant 14 survives; setup +7.3 ps |
-| 1.3 | `37d0686` (tag `v1.3`) | runs 46 to 48, record `runs/rev13.rst` | `make signoff-base`: SIGNOFF PASS rabaul_hdm_1g25_base: 30 passed. `--release`: SIGNOFF PASS rabaul_hdm_1g25_base: 30 passed. `make base-signoff-metal`: SIGNOFF PASS rabaul_hdm_1g25_metal: 30 passed | nothing in `signoff/pending`. As release 1.2 but for the drop; setup +8.5 ps and hold +5.2 ps; the bench never holds reset for the 13-cycle minimum (K3) |
+| 1.0 | `9338043` (tag `v1.0`) | runs 13 and 14, record `runs/release.rst`; rebuilt in runs 20, 29, 43, 54 and 65 | `make signoff`: SIGNOFF PASS rabaul_hdm: 29 passed. `--release`: SIGNOFF PASS rabaul_hdm: 29 passed | nothing in `signoff/pending`. Estimates on the typical-only SRAM view, six same-cycle meetings of requests without a test, eight uncovered branches of the -log unit |
+| 1.1 | `1dc40ad` (tag `v1.1`) | runs 21 and 22, record `runs/rev11.rst`; rebuilt in runs 30, 31, 44, 55 and 66 | `make signoff-rev11`: SIGNOFF PASS rabaul_hdm_eco: 31 passed. `--release`: SIGNOFF PASS rabaul_hdm_eco: 31 passed | nothing in `signoff/pending`. As release 1.0, and 23 compare points of the sign-off RTL comparison rest on random cycles |
+| 1.2 | `3e73cf7` (tag `v1.2`) | runs 32 and 33, record `runs/rev12.rst`; rebuilt in runs 45, 56 and 67 | `make signoff-1g25`: SIGNOFF PASS rabaul_hdm_1g25: 30 passed. `--release`: SIGNOFF PASS rabaul_hdm_1g25: 30 passed | nothing in `signoff/pending`. As release 1.1; setup +3.6 ps and hold +6.0 ps leave little room; the block's drop leaves 0.29% of the 3% to the chip |
+| 1.3 | `37d0686` (tag `v1.3`) | runs 46 to 48, record `runs/rev13.rst`; rebuilt in runs 57, 58, 68 and 69 | `make signoff-base`: SIGNOFF PASS rabaul_hdm_1g25_base: 30 passed. `--release`: SIGNOFF PASS rabaul_hdm_1g25_base: 30 passed. `make base-signoff-metal`: SIGNOFF PASS rabaul_hdm_1g25_metal: 30 passed | nothing in `signoff/pending`. As release 1.2 but for the drop; setup +8.5 ps and hold +5.2 ps; the bench never holds reset for the 13-cycle minimum (K3) |
+| 1.4 | `696fe1d` (tag `v1.4`) | runs 59 and 60, record `runs/rev14.rst` | `make signoff-rev2`: SIGNOFF PASS rabaul_hdm_1g25_rev2: 31 passed. `--release`: SIGNOFF PASS rabaul_hdm_1g25_rev2: 31 passed | nothing in `signoff/pending`. As release 1.3; the hazard run is RTL only; setup +7.3 ps |
+| 1.4.1 | `a7369e6` (tag `v1.4.1`) | runs 70 and 71, record `runs/rev141.rst` | `make signoff-rev2`: SIGNOFF PASS rabaul_hdm_1g25_rev2: 31 passed. `--release`: SIGNOFF PASS rabaul_hdm_1g25_rev2: 31 passed | nothing in `signoff/pending`. The layout, the bench and every figure of release 1.4; mutant 14 is caught by the hazard run alone, so sign-off's mutants check counts 29 of 30 |
+| 2.0 | `076d75e` (tag `v2.0`) | runs 72 and 73, record `runs/rev20.rst`; runs 61 to 64 built it | `make signoff-l6`: SIGNOFF PASS rabaul_hdm_l6: 29 passed. `--release`: SIGNOFF PASS rabaul_hdm_l6: 29 passed | nothing in `signoff/pending`. Hold +4.2 ps on the bus inputs; estimates on the typical-only SRAM view; mutant 14 caught by the hazard run alone |
 
-Each release is named by its commit; the tags `v1.0`, `v1.1`, `v1.2` and
-`v1.3` are set on those commits in this repository. A checkout of
-`37d0686` or later builds and signs off all four: `make signoff` gives
-release 1.0, `make signoff-rev11` release 1.1, `make signoff-1g25` release
-1.2 and `make signoff-base` release 1.3, with `make base-signoff-metal` for
-its metal-only proof (`make rev11-views`, `make grade-views` and `make
-base-views` build the views). The figures of the Status table belong to
-release 1.0; those of the paragraphs after it, of the run records
-`runs/rev11.rst`, `runs/rev12.rst` and `runs/rev13.rst` and of the
-integration notes' tables that name a release belong to that release. The
-specification and the interface describe the function of release 1.1, list
-release 1.0 as a difference between revisions, release 1.2 as a speed
-grade with its own period and minimum reset, and release 1.3 as that grade
-with its revision field set by tie cells.
+Each release is named by its commit, and the tags `v1.0`, `v1.1`, `v1.2`,
+`v1.3`, `v1.4`, `v1.4.1` and `v2.0` are set on those commits in this
+repository. A checkout of `a7369e6` or later builds and signs off releases
+1.0 to 1.4.1: `make signoff` gives release 1.0, `make signoff-rev11`
+release 1.1, `make signoff-1g25` release 1.2, `make signoff-base` release
+1.3 with `make base-signoff-metal` for its metal-only proof, and `make
+signoff-rev2` releases 1.4 and 1.4.1, whose layouts are the same. A
+checkout of `076d75e` or later also gives release 2.0 with `make
+signoff-l6` (`make rev11-views`, `make grade-views`, `make base-views` and
+`make l6-views` build the views). The figures of the Status table belong to
+release 1.0; those of the paragraphs after it, of the run records and of
+the integration notes' tables that name a release belong to that release.
+The specification and the interface describe the function of release 1.1,
+list release 1.0 as a difference between revisions, release 1.2 as a speed
+grade with its own period and minimum reset, release 1.3 as that grade with
+its revision field set by tie cells, release 1.4 as its revision 2 and
+release 2.0 as the six-lane derivative of release 1.4.
 
 ## Layout of the repository
 
@@ -194,15 +248,16 @@ with its revision field set by tie cells.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | self-checking testbench and its run list |
 | `model/` | reference model, the exhaustive proof of the table-entry method, their tests |
-| `constraints/` | SDC for the functional and scan-shift modes, and the functional SDC of the 1.25 GHz grade |
+| `constraints/` | SDC for the functional and scan-shift modes, and the functional SDC of the 1.25 GHz grade and of the six-lane derivative |
 | `flow/` | layout scripts (OpenROAD commands) by stage |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | floorplan check, pictures, flavour share, the ECO edit generator, the power split, the grade's design description, the spare table and check, the supply pin comparison, the metal-only splice |
-| `signoff/` | sign-off configurations of the five releases and of the metal-only proof, locked limits, the ECO's frozen table and pending items |
+| `signoff/` | sign-off configurations of the releases, of the metal-only proof and of the six-lane derivative, locked limits, the ECO's frozen table and pending items |
 | `eco/` | the RTL and bench patches of release 1.1 |
 | `grade/` | the RTL patch of release 1.2, on top of `eco/` |
 | `revision/` | the RTL patch of release 1.3, the revision field's tie cells, on top of `grade/` |
 | `revision2/` | the RTL and bench patches of release 1.4 and its metal change description, on top of `revision/` |
+| `lanes6/` | the RTL and bench patches of the six-lane derivative, release 2.0, on top of `revision2/` |
 | `doc/` | specification, interface, review table, integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tests/` | test inputs written here (`cases/`) and from elsewhere (`fixtures/`) |
@@ -237,8 +292,15 @@ failing on a layout with a moved strap, and the scan items and the scan
 flush failing on a flop that is off every chain and not in a spare table
 and passing once a table lists it. For release 1.4 it runs the lock,
 design and bench checks of the revision's configuration on its copy, and
-the hazard runs, with the two that must fail. CI took 11.4 minutes on this machine (a clean checkout of `696fe1d` with
-an empty home folder, beside two sign-off runs).
+the hazard runs, with the two that must fail, and the hazard run on the
+sources of mutant 14, which must fail. For release 2.0 it runs the lock,
+design and bench checks of the derivative's configuration on its copy, its
+hazard runs at 941 ps with the three that must fail, the planted fault on
+lane 5's shift, which the bench must fail, the clock figures check on a
+skewed log, which must fail, and the early sign-off checks on its
+synthesized and floorplanned netlist. `.ci/run` runs it with three jobs in
+parallel. CI took 7.7 minutes on this machine (a clean checkout of `076d75e`
+with an empty home folder, beside a sign-off run).
 
 `make signoff-rev11` builds release 1.1: release 1.0 to its final
 layout, the patched copy and its synthesis, the ECO stage, the views and
@@ -285,6 +347,22 @@ with its failing case, the four-state check of `ID` and the SLVT count, and
 the sign-off under `signoff/rabaul_hdm_1g25_rev2.toml`. `make rev2-leaf`
 times the clock leaf and the paths through the change beside the base, and
 `make picture-rev2` draws the change.
+
+`make signoff-l6` builds release 2.0: the derivative's patched copy
+(`lanes6/` on top of the patches of release 1.4), and the flow with
+`GRADE=l6` in `build/l6` from synthesis at six lanes to GDS with its
+constraints (`constraints/func_l6.sdc`) and settings (`flow/lanes6.tcl`:
+the outline fixed at the RTL freeze, eight columns, its own pins, the
+clock pin at the centre of the south edge, the base's grid and 50 spare
+clusters from `flow/spares_l6.tsv`), then the views, per-corner timing, the
+floorplan check against the specification's die with its failing cases, the
+spare table and spare check, the scan items and the scan flush, the clock
+figures, the hazard runs, the mutant 14 case and the planted fault, the
+four-state check of `ID`, the SLVT count, the sign-off under
+`signoff/rabaul_hdm_l6.toml` and, on its drop analysis, the drop share and
+its failing case. It took 19.3 minutes on a clean checkout of `076d75e`, beside CI. Any
+stage runs alone as `make l6-STAGE`, and `make picture-l6` and `make
+picture-drop-l6` draw it.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, reports
 timing per mode and corner, runs the project's checks on the final netlist
