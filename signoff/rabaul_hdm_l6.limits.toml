@@ -89,9 +89,15 @@ figure = "bench_max_latency_cycles"
 max = 9
 
 # Outline width set by the SRAM row: eight 16.72 um columns and four 19.0 um
-# streets on whole sites (209.79 um of core), with 1.08 um margins. The height
-# follows from 46% starting utilization and is added at RTL freeze.
+# streets on whole sites (209.79 um of core), with 1.08 um margins
 [[goal]]
 figure = "die_width_um"
 min = 211.5
 max = 212.5
+
+# Die of the outline fixed at the RTL freeze: 211.95 x 123.66 um, the height
+# from 46% starting utilization of the scan netlist with its spares
+[[goal]]
+figure = "die_area_um2"
+min = 26209.0
+max = 26210.5
