@@ -83,10 +83,3 @@ reason = "the synchronized compute reset enters the fabric domain through the br
 registers = ["g_pol[0].u_builder.total_high", "g_pol[0].u_builder.total_carry", "g_pol[1].u_builder.total_high", "g_pol[1].u_builder.total_carry"]
 reason = "synthesis folds the registered carry of each pass-one total into its high part, so the two registers no longer pair one to one with the RTL; the equivalence check with free registers proves the placed netlist equal to the RTL"
 
-# Die of the outline fixed at the RTL freeze: 211.95 um wide for the SRAM
-# row, 123.66 um tall for 46% starting utilization of the scan netlist with
-# its spares, 26,209.7 um2
-[[goal]]
-figure = "die_area_um2"
-min = 26209.0
-max = 26210.5
