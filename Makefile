@@ -1101,7 +1101,7 @@ $(L6_SRC)/design.json: $(L6_SRC)/inputs.sha256
 	    --sdc constraints/func_l6.sdc
 
 # The bench of the derivative under its own configuration
-.PHONY: bench-check-l6 l6-config-check-fails l6-hazard l6-hazard-fails l6-mutant-fails
+.PHONY: bench-check-l6 l6-config-check-fails l6-carry-guard-fails l6-hazard l6-hazard-fails l6-mutant-fails
 bench-check-l6: $(L6_SRC)/design.json
 	signoff run signoff/$(DESIGN)_l6.toml --only lock,design,bench --out build/signoff-bench-l6
 
@@ -1125,6 +1125,33 @@ l6-config-check-fails: $(L6_SRC)/design.json
 	    '$(L6_FAULT_OUT)/bench/run.test=vectors,period_ns=$(L6_PERIOD_NS).log' \
 	    || { tail -n 20 $(L6_FAULT)/signoff.log; echo "l6: the bench failed lane 5's shift without a mixed sample on it"; exit 1; }
 	@echo "l6: the CFG check failed lane 5 on a mixed sample, as it must"
+
+# The histogram run must fail its carry build's guard on a copy whose carry
+# build leaves point 0 at 4080 in both builders, and on nothing else
+L6_CARRY := $(L6)/carry_short
+L6_CARRY_OUT := $(BUILD)/signoff-l6-carry-short
+L6_CARRY_RUN := $(L6_CARRY_OUT)/bench/run.test=histogram,period_ns=$(L6_PERIOD_NS).log
+
+l6-carry-guard-fails: $(L6_SRC)/design.json
+	@rm -rf $(L6_CARRY) $(L6_CARRY_OUT)
+	@mkdir -p $(L6_CARRY)
+	@cp -r $(L6_SRC)/rtl $(L6_SRC)/tb $(L6_CARRY)/
+	@patch -s -p1 -d $(L6_CARRY) < tests/cases/l6_carry_short.patch
+	@sed 's#"$(L6_SRC)/#"$(L6_CARRY)/#' $(L6_SRC)/design.json > $(L6_CARRY)/design.json
+	@echo "l6: bench on the copy in $(L6_CARRY)"
+	@if signoff run signoff/$(DESIGN)_l6.toml -j 4 --only bench -D source=carry_short --out $(L6_CARRY_OUT) \
+	    > $(L6_CARRY)/signoff.log 2>&1; then \
+	    tail -n 20 $(L6_CARRY)/signoff.log; echo "l6: the bench passed a carry build with point 0 at 4080"; exit 1; \
+	fi
+	@grep '^SIGNOFF' $(L6_CARRY)/signoff.log
+	@test "$$(grep -c '^ *fail ' $(L6_CARRY)/signoff.log)" = 1 \
+	    && grep '^ *fail run/test=histogram,' $(L6_CARRY)/signoff.log \
+	    || { tail -n 20 $(L6_CARRY)/signoff.log; echo "l6: the bench failed more than the histogram run"; exit 1; }
+	@grep -m 1 '^ERROR' '$(L6_CARRY_RUN)' \
+	    | grep -E 'bench: only ([0-9]|[12][0-9]|3[01]) of 32 point totals above 4095 for the carry build$$' \
+	    && grep -qx '1 errors' '$(L6_CARRY_RUN)' \
+	    || { tail -n 20 '$(L6_CARRY_RUN)'; echo "l6: the histogram run failed without the carry build's guard alone"; exit 1; }
+	@echo "l6: the carry build's guard failed the histogram run, as it must"
 
 # Compute reset hazard of the derivative at its own clock, at RTL with both
 # crossings at their constraint bounds
@@ -1179,7 +1206,7 @@ l6-%: $(L6_SRC)/design.json
 
 signoff-l6: l6-gds l6-views l6-timing l6-check-floorplan l6-check-floorplan-fails l6-outline-fails \
     l6-check-spare-table l6-check-spares l6-check-spares-fails check-scan-l6 l6-clock-figures l6-clock-figures-fails \
-    l6-hazard l6-hazard-fails l6-mutant-fails l6-config-check-fails
+    l6-hazard l6-hazard-fails l6-mutant-fails l6-config-check-fails l6-carry-guard-fails
 	$(SCAN_FLUSH) $(L6)/final/$(DESIGN).v --spares flow/spares_l6.tsv
 	$(XCHECK) $(L6)/final/$(DESIGN).v +identity=48442106
 	$(PYTHON) scripts/slvt_share.py $(L6)/final/$(DESIGN).def
@@ -1256,7 +1283,7 @@ l6-clock-figures-fails: scripts/clock_figures.py
 	@echo "clock_figures: failed the skewed log as it should"
 
 # Continuous integration
-ci: model-test xcheck xcheck-fails bench-check bench-check-rev11 bench-check-1g25 bench-check-base bench-check-rev2 rev2-hazard rev2-hazard-fails rev2-mutant-fails bench-check-l6 l6-config-check-fails l6-hazard l6-hazard-fails l6-mutant-fails l6-clock-figures-fails early-l6 rev11-config-check-fails repair check check-supply-pins-fails scan-flush scan-flush-fails spare-flop-checks xcheck-netlist equivalence-placed early
+ci: model-test xcheck xcheck-fails bench-check bench-check-rev11 bench-check-1g25 bench-check-base bench-check-rev2 rev2-hazard rev2-hazard-fails rev2-mutant-fails bench-check-l6 l6-config-check-fails l6-carry-guard-fails l6-hazard l6-hazard-fails l6-mutant-fails l6-clock-figures-fails early-l6 rev11-config-check-fails repair check check-supply-pins-fails scan-flush scan-flush-fails spare-flop-checks xcheck-netlist equivalence-placed early
 
 # Constraints and taps before routing
 early: $(BUILD)/repair/$(DESIGN).odb
