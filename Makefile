@@ -1282,8 +1282,29 @@ l6-clock-figures-fails: scripts/clock_figures.py
 	fi
 	@echo "clock_figures: failed the skewed log as it should"
 
+# Release 2.1 must keep the mean insertion of both clocks within 5 ps of
+# release 2.0's at every corner, because the chip balances its trees to
+# release 2.0's. Set LP=build/l6 to hold release 2.0 to its own means.
+.PHONY: lp-clock-figures l6-insertion-fails
+LP ?= build/lp
+
+lp-clock-figures: scripts/clock_figures.py flow/insertion_l6.toml
+	$(PYTHON) scripts/clock_figures.py $(foreach corner,$(CORNERS),$(LP)/timing/func_$(corner).log) \
+	    --port-spread 30 --slew 60 --insertion flow/insertion_l6.toml --insertion-tolerance 5
+
+# The insertion check must fail release 2.0's logs with clk 10 ps later
+l6-insertion-fails: scripts/clock_figures.py flow/insertion_l6.toml tests/cases/clock_late.log
+	@if output=$$($(PYTHON) scripts/clock_figures.py tests/cases/clock_late.log --port-spread 30 --slew 60 \
+	    --insertion flow/insertion_l6.toml --insertion-tolerance 5 2>&1); then \
+	    echo "$$output"; echo "clock_figures: passed a clk 10 ps late"; exit 1; \
+	fi; \
+	echo "$$output"; \
+	echo "$$output" | grep -q 'FAIL clk at slow: mean 205.9 ps, reference 195.9 ps, 10.0 ps apart' \
+	    || { echo "clock_figures: failed the late log without naming clk at slow"; exit 1; }
+	@echo "clock_figures: failed the late log as it should"
+
 # Continuous integration
-ci: model-test xcheck xcheck-fails bench-check bench-check-rev11 bench-check-1g25 bench-check-base bench-check-rev2 rev2-hazard rev2-hazard-fails rev2-mutant-fails bench-check-l6 l6-config-check-fails l6-carry-guard-fails l6-hazard l6-hazard-fails l6-mutant-fails l6-clock-figures-fails early-l6 rev11-config-check-fails repair check check-supply-pins-fails scan-flush scan-flush-fails spare-flop-checks xcheck-netlist equivalence-placed early
+ci: model-test xcheck xcheck-fails bench-check bench-check-rev11 bench-check-1g25 bench-check-base bench-check-rev2 rev2-hazard rev2-hazard-fails rev2-mutant-fails bench-check-l6 l6-config-check-fails l6-carry-guard-fails l6-hazard l6-hazard-fails l6-mutant-fails l6-clock-figures-fails l6-insertion-fails early-l6 rev11-config-check-fails repair check check-supply-pins-fails scan-flush scan-flush-fails spare-flop-checks xcheck-netlist equivalence-placed early
 
 # Constraints and taps before routing
 early: $(BUILD)/repair/$(DESIGN).odb
