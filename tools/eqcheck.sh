@@ -32,17 +32,18 @@ libs+=("$lib_dir/fakeram_256x128.lib")
 work=$(realpath -m build)/eqcheck/$name
 rm -rf "$work"
 mkdir -p "$work/in"
-echo "eqcheck: $netlist against rtl/ in $work"
+echo "eqcheck: $netlist against ${EQ_SOURCES:-rtl}/ in $work"
 
-# Write the reference from the RTL
-ref_options=(--top "$top" -G LANES=4 -o "$work/in/ref.v" --findings "$work/in/ref.findings")
+# Write the reference from the RTL, by default the four-lane block's own
+sources=${EQ_SOURCES:-rtl}
+ref_options=(--top "$top" -G LANES=${EQ_LANES:-4} -o "$work/in/ref.v" --findings "$work/in/ref.findings")
 for lib in "${libs[@]}"; do
     ref_options+=(--lib "$lib")
 done
 if [ "$scan" = scan ]; then
     ref_options+=(--remove-port scan_out)
 fi
-gatesyn ref "${ref_options[@]}" rtl/*.sv 2> "$work/ref.log"
+gatesyn ref "${ref_options[@]}" "$sources"/*.sv 2> "$work/ref.log"
 echo "eqcheck: reference written"
 
 # Copy the netlist and the synthesis stages that guide the search
