@@ -1282,6 +1282,37 @@ l6-clock-figures-fails: scripts/clock_figures.py
 	fi
 	@echo "clock_figures: failed the skewed log as it should"
 
+# Logic power of a sign-off run of the derivative by class, unit, threshold
+# voltage and clock gate, with each register's power split at its clock pin
+# in a timing session of its own. RUN= names another run folder and
+# RUN_LAYOUT= the build folder of its layout stages.
+.PHONY: power-classes power-classes-fails
+RUN ?= $(BUILD)/signoff/$(DESIGN)_l6
+RUN_LAYOUT ?= $(L6)
+L6_POWER := $(L6)/power
+POWER_NAME = $(L6_POWER)/$(notdir $(RUN))
+POWER_CLASSES = $(PYTHON) scripts/power_classes.py $(1) signoff/$(DESIGN)_l6.limits.toml --build $(RUN_LAYOUT) \
+    --spares flow/spares_l6.tsv
+
+power-classes: scripts/power_classes.py scripts/power_split.tcl
+	@mkdir -p $(L6_POWER)
+	@POWER_RUN=$(RUN) POWER_SPLIT=$(POWER_NAME).split.tsv openroad -no_splash -no_init -exit -threads 4 \
+	    scripts/power_split.tcl > $(POWER_NAME).split.log 2>&1 \
+	    || { tail -n 20 $(POWER_NAME).split.log; echo "power_split: failed, see $(POWER_NAME).split.log"; exit 1; }
+	@grep '^power_split: ' $(POWER_NAME).split.log
+	$(call POWER_CLASSES,$(RUN)) --split $(POWER_NAME).split.tsv --text $(POWER_NAME).txt --json $(POWER_NAME).json
+
+# The analysis must fail a power table with a decap cell that no stage of
+# the layout holds, and name that cell
+power-classes-fails: scripts/power_classes.py
+	@mkdir -p $(L6_POWER)
+	@if $(call POWER_CLASSES,tests/cases/power_unknown) > $(L6_POWER)/unknown.log 2>&1; then \
+	    cat $(L6_POWER)/unknown.log; echo "power_classes: gave the unknown decap cell a class"; exit 1; \
+	fi
+	@grep 'power_classes: FAIL DECAP_0_812 ' $(L6_POWER)/unknown.log \
+	    || { tail -n 5 $(L6_POWER)/unknown.log; echo "power_classes: failed without naming DECAP_0_812"; exit 1; }
+	@echo "power_classes: failed the unknown decap cell as it should"
+
 # Release 2.1 must keep the mean insertion of both clocks within 5 ps of
 # release 2.0's at every corner, because the chip balances its trees to
 # release 2.0's. Set LP=build/l6 to hold release 2.0 to its own means.
