@@ -34,6 +34,15 @@ FLOW_GRADE := flow/lanes6.tcl
 FLOW_PIN_REFERENCE :=
 export SYNTH_PARAMETERS := LANES=6
 export CHECK_OUTLINE := $(L6_DIE)
+else ifeq ($(GRADE),lp)
+BUILD := build/lp
+SDC := constraints/func_l6.sdc
+RTL_SOURCES = $(sort $(wildcard build/lp/src/rtl/*.sv))
+SYNTH_FLAVOURS := LVT SLVT
+FLOW_GRADE := flow/lanes6_lp.tcl
+FLOW_PIN_REFERENCE := build/l6/final/$(DESIGN).def
+export SYNTH_PARAMETERS := LANES=6
+export CHECK_OUTLINE := $(L6_DIE)
 else ifeq ($(GRADE),)
 BUILD := build
 SDC := constraints/func.sdc
@@ -86,7 +95,8 @@ endef
 MODES := func shift
 
 LIBRARY := flow/settings.tcl flow/setup.tcl flow/query.tcl $(SDC) tools/flow.mk $(FLOW_GRADE) \
-    $(if $(filter base l6,$(GRADE)),flow/grade_1g25.tcl) $(if $(filter l6,$(GRADE)),flow/base_1g25.tcl)
+    $(if $(filter base l6 lp,$(GRADE)),flow/grade_1g25.tcl) $(if $(filter l6 lp,$(GRADE)),flow/base_1g25.tcl) \
+    $(if $(filter lp,$(GRADE)),flow/lanes6.tcl)
 
 # Synthesis
 synth: $(NETLIST)
@@ -112,7 +122,7 @@ $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha256
 # Global placement and scan stitching, and the spare cells of the base
 place: $(BUILD)/place/$(DESIGN).odb
 
-PLACE_SPARES := $(if $(filter base,$(GRADE)),flow/spares.tcl flow/spares.tsv)$(if $(filter l6,$(GRADE)),flow/spares.tcl flow/spares_l6.tsv)
+PLACE_SPARES := $(if $(filter base,$(GRADE)),flow/spares.tcl flow/spares.tsv)$(if $(filter l6 lp,$(GRADE)),flow/spares.tcl flow/spares_l6.tsv)
 
 $(BUILD)/place/inputs.sha256: $(BUILD)/floorplan/$(DESIGN).odb $(LIBRARY) flow/place.tcl flow/scan_stitch.tcl $(PLACE_SPARES) FORCE
 	$(checksum)
@@ -1006,9 +1016,9 @@ spare-flop-checks: $(BUILD)/repair/$(DESIGN).odb
 
 # Spare cells of the base: the table, placed on the base's floorplan from
 # the cluster description, and the check of the final layout against it
-SPARE_TABLE := $(if $(filter l6,$(GRADE)),flow/spares_l6.tsv,flow/spares.tsv)
-SPARE_CLUSTERS := $(if $(filter l6,$(GRADE)),flow/spare_clusters_l6.toml,flow/spare_clusters.toml)
-spare_grade = @test "$(GRADE)" = base -o "$(GRADE)" = l6 \
+SPARE_TABLE := $(if $(filter l6 lp,$(GRADE)),flow/spares_l6.tsv,flow/spares.tsv)
+SPARE_CLUSTERS := $(if $(filter l6 lp,$(GRADE)),flow/spare_clusters_l6.toml,flow/spare_clusters.toml)
+spare_grade = @test "$(GRADE)" = base -o "$(GRADE)" = l6 -o "$(GRADE)" = lp \
     || { echo "spares: the base and the derivative have spare cells, run make GRADE=base $@ or GRADE=l6"; exit 1; }
 
 spare-table: $(BUILD)/floorplan/$(DESIGN).odb
@@ -1317,7 +1327,6 @@ power-classes-fails: scripts/power_classes.py
 # release 2.0's at every corner, because the chip balances its trees to
 # release 2.0's. Set LP=build/l6 to hold release 2.0 to its own means.
 .PHONY: lp-clock-figures l6-insertion-fails
-LP ?= build/lp
 
 lp-clock-figures: scripts/clock_figures.py flow/insertion_l6.toml
 	$(PYTHON) scripts/clock_figures.py $(foreach corner,$(CORNERS),$(LP)/timing/func_$(corner).log) \
@@ -1333,6 +1342,76 @@ l6-insertion-fails: scripts/clock_figures.py flow/insertion_l6.toml tests/cases/
 	echo "$$output" | grep -q 'FAIL clk at slow: mean 205.9 ps, reference 195.9 ps, 10.0 ps apart' \
 	    || { echo "clock_figures: failed the late log without naming clk at slow"; exit 1; }
 	@echo "clock_figures: failed the late log as it should"
+
+# Release 2.1: power recovery of the six-lane derivative, built from the
+# sources of release 2.0 with clock gates of its own, into release 2.0's
+# place: pins from release 2.0's final layout and the same spare table
+LP := build/lp
+LP_SRC := $(LP)/src
+LP_PATCHES := $(L6_PATCHES) lp/rtl.patch
+
+.PHONY: lp-source bench-check-lp
+lp-source: $(LP_SRC)/design.json
+	@:
+
+$(LP_SRC)/inputs.sha256: $(sort $(wildcard rtl/*.sv tb/*.sv)) design.json $(LP_PATCHES) scripts/grade_design.py FORCE
+	$(checksum)
+
+$(LP_SRC)/design.json: $(LP_SRC)/inputs.sha256
+	@rm -rf $(LP_SRC)/rtl $(LP_SRC)/tb
+	@cp -r rtl tb $(LP_SRC)/
+	@for patch in $(LP_PATCHES); do patch -s -p1 -d $(LP_SRC) < $$patch || exit 1; done
+	@$(PYTHON) scripts/grade_design.py design.json $@ --source $(LP_SRC) --period-ns $(L6_PERIOD_NS) \
+	    --sdc constraints/func_l6.sdc
+
+bench-check-lp: $(LP_SRC)/design.json
+	signoff run signoff/$(DESIGN)_l6_lp.toml --only lock,design,bench --out build/signoff-bench-lp
+
+# Release 2.1's synthesized netlist, its clock gates included, proved equal
+# to release 2.0's RTL, and a copy whose bitmap gate misses the clear must
+# fail that proof
+.PHONY: lp-equivalence lp-equivalence-fails
+LP_EQUIVALENCE = EQ_SOURCES=$(L6_SRC)/rtl EQ_LANES=6 $(EQUIVALENCE)
+LP_FAULT := $(LP)/fault_gate
+
+lp-equivalence: lp-synth $(L6_SRC)/design.json
+	EQ_STAGES=$(LP)/synth/stages $(LP_EQUIVALENCE) $(LP)/synth/$(DESIGN).v lp_against_l6
+
+lp-equivalence-fails: $(LP_SRC)/design.json $(L6_SRC)/design.json tests/cases/lp_gate_clear.patch
+	@rm -rf $(LP_FAULT)
+	@mkdir -p $(LP_FAULT)/src
+	@cp -r $(LP_SRC)/rtl $(LP_FAULT)/src/
+	@patch -s -p1 -d $(LP_FAULT)/src < tests/cases/lp_gate_clear.patch
+	@$(MAKE) --no-print-directory GRADE=lp BUILD=$(LP_FAULT) RTL_SOURCES="$$(echo $(LP_FAULT)/src/rtl/*.sv)" synth
+	@if EQ_STAGES=$(LP_FAULT)/synth/stages $(LP_EQUIVALENCE) $(LP_FAULT)/synth/$(DESIGN).v lp_fault_gate \
+	    > $(LP_FAULT)/equivalence.log 2>&1; then \
+	    cat $(LP_FAULT)/equivalence.log; echo "equivalence: passed a bitmap gate that misses the clear"; exit 1; \
+	fi
+	@grep -h 'Verdict: NOT-EQUIVALENT' $(LP_FAULT)/equivalence.log \
+	    || { tail -n 5 $(LP_FAULT)/equivalence.log; echo "equivalence: failed without a verdict"; exit 1; }
+	@echo "equivalence: failed the bitmap gate that misses the clear, as it should"
+
+# Layout levers on their own: the clock tree stage and its repair on release
+# 2.0's repaired placement, with only the levers named in LEVERS (tree, hold,
+# sizing), in build/lp_trial/NAMES
+.PHONY: lp-trial
+LP_TRIAL := build/lp_trial/$(if $(LEVERS),$(subst $(eval) ,_,$(strip $(LEVERS))),none)
+
+lp-trial: $(L6)/repair/$(DESIGN).odb
+	@for stage in cts cts_repair; do \
+	    input=$(L6)/repair/$(DESIGN).odb; \
+	    test $$stage = cts || input=$(LP_TRIAL)/cts/$(DESIGN).odb; \
+	    mkdir -p $(LP_TRIAL)/$$stage; \
+	    echo "== $$stage of $(LP_TRIAL)"; \
+	    FLOW_GRADE=flow/lanes6_lp.tcl FLOW_LEVERS="$(LEVERS)" FLOW_INPUT=$$input FLOW_SDC=constraints/func_l6.sdc \
+	        FLOW_STAGE_DIR=$(LP_TRIAL)/$$stage $(LAYOUT) flow/$$stage.tcl > $(LP_TRIAL)/$$stage/$$stage.log 2>&1 \
+	        || { tail -n 30 $(LP_TRIAL)/$$stage/$$stage.log; exit 1; }; \
+	    grep -E '^[a-z_]+: ' $(LP_TRIAL)/$$stage/$$stage.log | grep -v '^read\|^wrote' || true; \
+	done
+
+# Any target of the flow for release 2.1: make lp-synth, lp-cts and so on
+lp-%: $(LP_SRC)/design.json
+	@$(MAKE) --no-print-directory GRADE=lp $*
 
 # Continuous integration
 ci: model-test xcheck xcheck-fails bench-check bench-check-rev11 bench-check-1g25 bench-check-base bench-check-rev2 rev2-hazard rev2-hazard-fails rev2-mutant-fails bench-check-l6 l6-config-check-fails l6-carry-guard-fails l6-hazard l6-hazard-fails l6-mutant-fails l6-clock-figures-fails l6-insertion-fails early-l6 rev11-config-check-fails repair check check-supply-pins-fails scan-flush scan-flush-fails spare-flop-checks xcheck-netlist equivalence-placed early
