@@ -32,10 +32,19 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $srams] SRAM clock pins taken off the tree"
 
-# Build the trees, 24 registers a leaf at most
+# Build the trees, 24 registers a leaf at most unless the settings say otherwise
+if {![info exists clock_cluster_size]} {
+    set clock_cluster_size 24
+    set clock_cluster_diameter 30
+}
+set tree_options {}
+if {[info exists clock_sink_slew]} {
+    lappend tree_options -max_sink_slew $clock_sink_slew
+}
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers \
-    -sink_clustering_size 24 -sink_clustering_max_diameter 30 -balance_levels
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+    -balance_levels {*}$tree_options
 detailed_placement
 estimate_parasitics -placement
 

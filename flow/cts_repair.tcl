@@ -36,6 +36,14 @@ buffer_ports -inputs -outputs -buffer_cell BUFx3_ASAP7_75t_L
 # Repair slew and load, then setup, then hold with a few ps in hand
 repair_design
 repair_timing -setup -repair_tns 100
+
+# Give the setup slack beyond the margin back as smaller and slower cells,
+# where the settings ask for it
+if {[info exists power_recovery]} {
+    repair_timing -recover_power $power_recovery -setup_margin $power_recovery_margin
+    puts [format "cts_repair: power recovered on %d%% of the paths with slack, setup %.1f ps" \
+        $power_recovery [sta::worst_slack -max]]
+}
 repair_hold 5 cts_repair
 
 # Legalize

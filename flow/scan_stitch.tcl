@@ -128,7 +128,9 @@ proc reset_flop {inst} {
 }
 
 # End each chain on a flop that the reset clears, so that scan_out is known
-# after reset in functional mode, and never on a synchronizer stage
+# after reset in functional mode, and never on a synchronizer stage. A
+# column that holds no such flop trades its last flop for the nearest one of
+# a later chain, which keeps the chain lengths.
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set order [lindex $chain_segments($chain) end]
     set last [expr {[llength $order] - 1}]
@@ -138,7 +140,33 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         incr last -1
     }
     if {$last == 0} {
-        error "scan_stitch: chain $chain holds no flop that the reset clears"
+        set end_flop [lindex $order end]
+        lassign [centre $end_flop] end_x end_y
+        set best ""
+        for {set other [expr {$chain + 1}]} {$other < $scan_chains} {incr other} {
+            set other_order [lindex $chain_segments($other) end]
+            for {set index 0} {$index < [llength $other_order]} {incr index} {
+                set inst [lindex $other_order $index]
+                if {[synchronizer_stage $inst] || ![reset_flop $inst]} { continue }
+                lassign [centre $inst] x y
+                set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $other $index $inst]
+                }
+            }
+        }
+        if {$best eq ""} {
+            error "scan_stitch: chain $chain holds no flop that the reset clears"
+        }
+        lassign $best distance other index inst
+        lset order end $inst
+        lset chain_segments($chain) end $order
+        set other_order [lindex $chain_segments($other) end]
+        lset other_order $index $end_flop
+        lset chain_segments($other) end $other_order
+        set last [expr {[llength $order] - 1}]
+        puts [format "scan_stitch: chain %d takes %s from chain %d, %.1f um away, for [$end_flop getName]" \
+            $chain [$inst getName] $other [expr {$distance / double($dbu)}]]
     }
     if {$last < [llength $order] - 1} {
         set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
