@@ -1323,6 +1323,58 @@ power-classes-fails: scripts/power_classes.py
 	    || { tail -n 5 $(L6_POWER)/unknown.log; echo "power_classes: failed without naming DECAP_0_812"; exit 1; }
 	@echo "power_classes: failed the unknown decap cell as it should"
 
+# Power of a layout stage of the derivative at TT in the functional mode,
+# with the activity of the workload run on the stage's own netlist: after the
+# clock trees on placement wires (make power-estimate STAGE=cts), or on the
+# final layout with sign-off's extracted wires (STAGE=final, or make
+# power-estimate-final). ESTIMATE_BUILD names another folder of layout stages
+# and ESTIMATE_SOURCE the sources of its testbench.
+.PHONY: power-estimate power-estimate-final power-estimate-fails power-activity-fails
+STAGE ?= cts
+ESTIMATE_BUILD ?= $(L6)
+ESTIMATE_SOURCE ?= $(L6_SRC)
+ESTIMATE_OUT = $(ESTIMATE_BUILD)/power_estimate/$(STAGE)
+ESTIMATE_SPEF ?= $(if $(filter final,$(STAGE)),build/signoff/$(DESIGN)_l6/parasitics/TT.spef)
+power_estimate = POWER_DEF=$(1) POWER_ACTIVITY=$(2) POWER_SPEF=$(3) POWER_OUT=$(4) FLOW_SDC=constraints/func_l6.sdc \
+    openroad -no_splash -no_init -exit -threads 4 scripts/power_estimate.tcl > $(4)/estimate.log 2>&1
+
+power-estimate: tools/power_activity.sh scripts/power_estimate.tcl
+	tools/power_activity.sh $(ESTIMATE_BUILD)/$(STAGE)/$(DESIGN).v $(ESTIMATE_OUT) $(ESTIMATE_SOURCE)
+	@echo "== power estimate of $(ESTIMATE_BUILD)/$(STAGE)"
+	@$(call power_estimate,$(ESTIMATE_BUILD)/$(STAGE)/$(DESIGN).def,$(ESTIMATE_OUT)/activity.saif,$(ESTIMATE_SPEF),$(ESTIMATE_OUT)) \
+	    || { tail -n 20 $(ESTIMATE_OUT)/estimate.log; echo "power_estimate: failed, see $(ESTIMATE_OUT)/estimate.log"; exit 1; }
+	@grep '^power_estimate: ' $(ESTIMATE_OUT)/estimate.log
+
+power-estimate-final:
+	@$(MAKE) --no-print-directory power-estimate STAGE=final
+
+# The estimate must fail a SAIF file that holds the ports alone, and the
+# workload run must fail a clock tree netlist whose llr_valid has no driver
+ESTIMATE_PORTS := $(L6)/power_estimate/ports_only
+ESTIMATE_CUT := $(L6)/power_estimate/llr_valid_cut
+
+power-estimate-fails: scripts/power_estimate.tcl tests/cases/power_ports_only.saif
+	@mkdir -p $(ESTIMATE_PORTS)
+	@if $(call power_estimate,$(L6)/cts/$(DESIGN).def,tests/cases/power_ports_only.saif,,$(ESTIMATE_PORTS)); then \
+	    tail -n 5 $(ESTIMATE_PORTS)/estimate.log; echo "power_estimate: passed a SAIF file of the ports alone"; exit 1; \
+	fi
+	@grep 'power_estimate: FAIL 0\.00% of [0-9]* pins annotated' $(ESTIMATE_PORTS)/estimate.log \
+	    || { tail -n 5 $(ESTIMATE_PORTS)/estimate.log; echo "power_estimate: failed the ports alone without the share"; exit 1; }
+	@echo "power_estimate: failed the SAIF file of the ports alone as it should"
+
+power-activity-fails: tools/power_activity.sh tests/cases/power_llr_valid_cut.sed
+	@mkdir -p $(ESTIMATE_CUT)
+	@sed -f tests/cases/power_llr_valid_cut.sed $(L6)/cts/$(DESIGN).v > $(ESTIMATE_CUT)/$(DESIGN).v
+	@grep -q 'llr_valid_cut' $(ESTIMATE_CUT)/$(DESIGN).v \
+	    || { echo "power_activity: no driver of llr_valid in $(L6)/cts/$(DESIGN).v to cut"; exit 1; }
+	@if tools/power_activity.sh $(ESTIMATE_CUT)/$(DESIGN).v $(ESTIMATE_CUT) > $(ESTIMATE_CUT)/run.log 2>&1; then \
+	    tail -n 5 $(ESTIMATE_CUT)/run.log; echo "power_activity: passed a netlist without a driver on llr_valid"; exit 1; \
+	fi
+	@grep -E 'LLR outputs checked|^BENCH FAIL' $(ESTIMATE_CUT)/run.log || true
+	@grep '^power_activity: FAIL, the workload did not end with BENCH PASS' $(ESTIMATE_CUT)/run.log \
+	    || { tail -n 5 $(ESTIMATE_CUT)/run.log; echo "power_activity: failed the cut netlist before its run"; exit 1; }
+	@echo "power_activity: failed the netlist without a driver on llr_valid as it should"
+
 # Release 2.1 must keep the mean insertion of both clocks within 5 ps of
 # release 2.0's at every corner, because the chip balances its trees to
 # release 2.0's. Set LP=build/l6 to hold release 2.0 to its own means.

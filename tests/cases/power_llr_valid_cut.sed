@@ -1,0 +1,1 @@
+s/\.Y(llr_valid));/.Y(llr_valid_cut));/
