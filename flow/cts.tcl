@@ -151,6 +151,50 @@ foreach sram $srams {
 detailed_placement
 check_placement
 
+# Pad each clock that the settings name at its root, with the buffer that
+# brings its mean insertion at the slow corner nearest the target, where that
+# comes nearer than the tree alone. The pad delays the registers and the
+# SRAM clocks alike.
+if {[info exists clock_insertion_targets]} {
+    estimate_parasitics -placement
+    foreach {clock port target} $clock_insertion_targets {
+        set pins [register_clock_pins $clock]
+        set best_mean [mean_arrival $pins slow]
+        set best_cell ""
+        set root_net [[$block findBTerm $port] getNet]
+        set loads {}
+        foreach iterm [$root_net getITerms] {
+            lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+        puts [format "cts: %s at the slow corner, mean insertion %.1f ps against %.1f" $clock $best_mean $target]
+        foreach cell $clock_pad_cells {
+            set pad [insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name ${clock}_pad -net_name ${clock}_pad]
+            estimate_parasitics -placement
+            set mean [mean_arrival $pins slow]
+            if {abs($mean - $target) < abs($best_mean - $target)} {
+                set best_mean $mean
+                set best_cell $cell
+            }
+            set pad [$block findInst [get_full_name $pad]]
+            set pad_net [[$pad findITerm Y] getNet]
+            foreach iterm [$pad_net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm disconnect
+                    $iterm connect $root_net
+                }
+            }
+            odb::dbInst_destroy $pad
+            odb::dbNet_destroy $pad_net
+        }
+        if {$best_cell ne ""} {
+            insert_buffer -buffer_cell $best_cell -load_pins $loads -buffer_name ${clock}_pad -net_name ${clock}_pad
+            puts [format "cts: %s padded at its root by %s, mean insertion %.1f ps" $clock $best_cell $best_mean]
+        }
+    }
+    detailed_placement
+    check_placement
+}
+
 # Report insertion and skew of each clock at both corners
 estimate_parasitics -placement
 set report_dir $stage_dir/reports

@@ -211,6 +211,28 @@ foreach {slot orientation} $sram_columns {
         $slot [llength $members] $lane_area $street_height $band_height]
 }
 
+# Keep the units that the settings name inside boxes of their own, in
+# microns from the die's corner
+if {[info exists unit_regions]} {
+    foreach {unit box} $unit_regions {
+        set region [odb::dbRegion_create $block ${unit}_region]
+        $region setRegionType INCLUSIVE
+        lassign $box left low right high
+        odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($low * $dbu)}] \
+            [expr {round($right * $dbu)}] [expr {round($high * $dbu)}]
+        set group [odb::dbGroup_create $region ${unit}_cells]
+        set count 0
+        foreach inst [$block getInsts] {
+            if {[string first $unit. [$inst getName]] == 0} {
+                $group addInst $inst
+                incr count
+            }
+        }
+        puts [format "floorplan: %s region for %d cells, %.1f to %.1f um across, %.1f to %.1f um up" \
+            $unit $count $left $right $low $high]
+    }
+}
+
 # Cut the rows and place taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $halo_pin_side -halo_width_y $halo_end -row_min_width $min_row_width

@@ -7,6 +7,11 @@ if {[info exists ::env(FLOW_PIN_REFERENCE)] && $::env(FLOW_PIN_REFERENCE) ne ""}
     set pin_reference $::env(FLOW_PIN_REFERENCE)
 }
 
+# Keep the bus bridge by the fabric clock pin, where release 2.0's placement
+# put it. Left alone, the placer moved it 25 um west, and the fabric tree
+# grew 10 ps longer than release 2.0's, whose insertion the chip expects.
+set unit_regions {u_bridge {84.0 111.0 136.0 122.58}}
+
 # Power levers of the layout. A trial build may name a subset in
 # FLOW_LEVERS to measure one lever on its own.
 set power_levers {tree hold sizing}
@@ -14,13 +19,24 @@ if {[info exists ::env(FLOW_LEVERS)]} {
     set power_levers $::env(FLOW_LEVERS)
 }
 
-# Clock tree of smaller leaf drivers on softer edges. Release 2.0's tree
-# reached 24 ps at the registers with nothing below BUFx8, far under the
-# 60 ps that the clock check allows.
+# Clock tree of fewer and smaller leaf drivers on softer edges. Release
+# 2.0's tree reached 24 ps at the registers with nothing below BUFx8 and 24
+# registers a leaf, far sharper than the 60 ps that the clock check allows.
+# BUFx4 stays out, because the tree builder took it for the root of the
+# fabric tree, which then came 6 ps later than release 2.0's.
 if {"tree" in $power_levers} {
-    set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-    set clock_sink_slew 45.0
+    set clock_buffers {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+    set clock_sink_slew 55.0
+    set clock_cluster_size 32
+    set clock_cluster_diameter 40
 }
+
+# Mean insertion of both clocks at the slow corner before routing, where
+# the routed tree comes to release 2.0's 195.9 and 59.8 ps. The tree is
+# built short, and a pad at its root makes up the rest.
+set clock_insertion_targets {clk clk 205.0 hclk ahb_hclk 61.6}
+set clock_pad_cells {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+    BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
 
 # Hold repair with the delay cells, which give two to three times a small
 # buffer's delay for a third of its internal power
@@ -28,8 +44,8 @@ if {"hold" in $power_levers} {
     set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 }
 
-# Smaller cells where setup has slack beyond 25 ps
+# Smaller cells where setup has slack beyond 10 ps
 if {"sizing" in $power_levers} {
     set power_recovery 100
-    set power_recovery_margin 25.0
+    set power_recovery_margin 10.0
 }
