@@ -1292,37 +1292,6 @@ l6-clock-figures-fails: scripts/clock_figures.py
 	fi
 	@echo "clock_figures: failed the skewed log as it should"
 
-# Logic power of a sign-off run of the derivative by class, unit, threshold
-# voltage and clock gate, with each register's power split at its clock pin
-# in a timing session of its own. RUN= names another run folder and
-# RUN_LAYOUT= the build folder of its layout stages.
-.PHONY: power-classes power-classes-fails
-RUN ?= $(BUILD)/signoff/$(DESIGN)_l6
-RUN_LAYOUT ?= $(L6)
-L6_POWER := $(L6)/power
-POWER_NAME = $(L6_POWER)/$(notdir $(RUN))
-POWER_CLASSES = $(PYTHON) scripts/power_classes.py $(1) signoff/$(DESIGN)_l6.limits.toml --build $(RUN_LAYOUT) \
-    --spares flow/spares_l6.tsv
-
-power-classes: scripts/power_classes.py scripts/power_split.tcl
-	@mkdir -p $(L6_POWER)
-	@POWER_RUN=$(RUN) POWER_SPLIT=$(POWER_NAME).split.tsv openroad -no_splash -no_init -exit -threads 4 \
-	    scripts/power_split.tcl > $(POWER_NAME).split.log 2>&1 \
-	    || { tail -n 20 $(POWER_NAME).split.log; echo "power_split: failed, see $(POWER_NAME).split.log"; exit 1; }
-	@grep '^power_split: ' $(POWER_NAME).split.log
-	$(call POWER_CLASSES,$(RUN)) --split $(POWER_NAME).split.tsv --text $(POWER_NAME).txt --json $(POWER_NAME).json
-
-# The analysis must fail a power table with a decap cell that no stage of
-# the layout holds, and name that cell
-power-classes-fails: scripts/power_classes.py
-	@mkdir -p $(L6_POWER)
-	@if $(call POWER_CLASSES,tests/cases/power_unknown) > $(L6_POWER)/unknown.log 2>&1; then \
-	    cat $(L6_POWER)/unknown.log; echo "power_classes: gave the unknown decap cell a class"; exit 1; \
-	fi
-	@grep 'power_classes: FAIL DECAP_0_812 ' $(L6_POWER)/unknown.log \
-	    || { tail -n 5 $(L6_POWER)/unknown.log; echo "power_classes: failed without naming DECAP_0_812"; exit 1; }
-	@echo "power_classes: failed the unknown decap cell as it should"
-
 # Power of a layout stage of the derivative at TT in the functional mode,
 # with the activity of the workload run on the stage's own netlist: after the
 # clock trees on placement wires (make power-estimate STAGE=cts), or on the
@@ -1374,6 +1343,37 @@ power-activity-fails: tools/power_activity.sh tests/cases/power_llr_valid_cut.se
 	@grep '^power_activity: FAIL, the workload did not end with BENCH PASS' $(ESTIMATE_CUT)/run.log \
 	    || { tail -n 5 $(ESTIMATE_CUT)/run.log; echo "power_activity: failed the cut netlist before its run"; exit 1; }
 	@echo "power_activity: failed the netlist without a driver on llr_valid as it should"
+
+# Logic power of a sign-off run of the derivative by class, unit, threshold
+# voltage and clock gate, with each register's power split at its clock pin
+# in a timing session of its own. RUN= names another run folder and
+# RUN_LAYOUT= the build folder of its layout stages.
+.PHONY: power-classes power-classes-fails
+RUN ?= $(BUILD)/signoff/$(DESIGN)_l6
+RUN_LAYOUT ?= $(L6)
+L6_POWER := $(L6)/power
+POWER_NAME = $(L6_POWER)/$(notdir $(RUN))
+POWER_CLASSES = $(PYTHON) scripts/power_classes.py $(1) signoff/$(DESIGN)_l6.limits.toml --build $(RUN_LAYOUT) \
+    --spares flow/spares_l6.tsv
+
+power-classes: scripts/power_classes.py scripts/power_split.tcl
+	@mkdir -p $(L6_POWER)
+	@POWER_RUN=$(RUN) POWER_SPLIT=$(POWER_NAME).split.tsv openroad -no_splash -no_init -exit -threads 4 \
+	    scripts/power_split.tcl > $(POWER_NAME).split.log 2>&1 \
+	    || { tail -n 20 $(POWER_NAME).split.log; echo "power_split: failed, see $(POWER_NAME).split.log"; exit 1; }
+	@grep '^power_split: ' $(POWER_NAME).split.log
+	$(call POWER_CLASSES,$(RUN)) --split $(POWER_NAME).split.tsv --text $(POWER_NAME).txt --json $(POWER_NAME).json
+
+# The analysis must fail a power table with a decap cell that no stage of
+# the layout holds, and name that cell
+power-classes-fails: scripts/power_classes.py
+	@mkdir -p $(L6_POWER)
+	@if $(call POWER_CLASSES,tests/cases/power_unknown) > $(L6_POWER)/unknown.log 2>&1; then \
+	    cat $(L6_POWER)/unknown.log; echo "power_classes: gave the unknown decap cell a class"; exit 1; \
+	fi
+	@grep 'power_classes: FAIL DECAP_0_812 ' $(L6_POWER)/unknown.log \
+	    || { tail -n 5 $(L6_POWER)/unknown.log; echo "power_classes: failed without naming DECAP_0_812"; exit 1; }
+	@echo "power_classes: failed the unknown decap cell as it should"
 
 # Release 2.1 must keep the mean insertion of both clocks within 5 ps of
 # release 2.0's at every corner, because the chip balances its trees to
@@ -1460,6 +1460,48 @@ lp-trial: $(L6)/repair/$(DESIGN).odb
 	        || { tail -n 30 $(LP_TRIAL)/$$stage/$$stage.log; exit 1; }; \
 	    grep -E '^[a-z_]+: ' $(LP_TRIAL)/$$stage/$$stage.log | grep -v '^read\|^wrote' || true; \
 	done
+
+# Compute reset hazard of release 2.1 at RTL, as for release 2.0
+.PHONY: lp-hazard signoff-l6-lp check-scan-lp lp-drop-share lp-power
+lp-hazard: $(LP_SRC)/design.json
+	$(HAZARD) $(LP_SRC) +reset_cycles=9 +period_ns=$(L6_PERIOD_NS)
+	$(HAZARD) $(LP_SRC) +test=test_mode +reset_cycles=9 +period_ns=$(L6_PERIOD_NS)
+
+# Release 2.1 from the sources: the layout to GDS with its views and
+# extracted timing, the project's own checks, the sign-off under its own
+# configuration, its drop share and its power tables beside release 2.0's
+signoff-l6-lp: lp-gds lp-views lp-timing lp-check-floorplan lp-check-spare-table lp-check-spares \
+    lp-check-spares-fails check-scan-lp lp-clock-figures l6-insertion-fails lp-equivalence lp-equivalence-fails \
+    lp-hazard power-classes-fails
+	$(SCAN_FLUSH) $(LP)/final/$(DESIGN).v --spares flow/spares_l6.tsv
+	$(XCHECK) $(LP)/final/$(DESIGN).v +identity=48442106
+	$(PYTHON) scripts/slvt_share.py $(LP)/final/$(DESIGN).def
+	signoff run signoff/$(DESIGN)_l6_lp.toml
+	$(MAKE) --no-print-directory lp-drop-share l6-drop-share-fails lp-power
+
+check-scan-lp: export CHECK_SPARES = flow/spares_l6.tsv
+check-scan-lp: lp-gds
+	@mkdir -p $(LP)/check
+	$(call check_scan,$(LP)/final/$(DESIGN).def,$(LP)/check/check_floorplan.log)
+
+lp-drop-share: scripts/drop_share.py
+	$(PYTHON) scripts/drop_share.py $(BUILD)/signoff/$(DESIGN)_l6_lp/ir $(LP)/final/$(DESIGN).def --bound 1.40
+
+# Power tables of release 2.1's sign-off run, and its power over the
+# streaming window
+lp-power: scripts/power_classes.py scripts/power_split.tcl
+	$(MAKE) --no-print-directory power-classes RUN=$(BUILD)/signoff/$(DESIGN)_l6_lp RUN_LAYOUT=$(LP)
+	signoff run signoff/$(DESIGN)_l6_lp_stream.toml --only power --out $(BUILD)/signoff-lp-stream
+	$(MAKE) --no-print-directory power-classes RUN=$(BUILD)/signoff-lp-stream RUN_LAYOUT=$(LP)
+
+# Picture of release 2.1: the floorplan beside the routing
+.PHONY: picture-lp
+picture-lp: lp-gds scripts/draw_layout.py scripts/draw_floorplan.py
+	@mkdir -p $(LP)/pictures
+	$(PYTHON) scripts/draw_layout.py $(LP)/final/$(DESIGN).def $(LP)/pictures/routed.png --width 640
+	$(PYTHON) scripts/draw_floorplan.py $(LP)/final/$(DESIGN).def $(LP)/pictures/floorplan.png --spares flow/spares_l6.tsv
+	convert $(LP)/pictures/floorplan.png \( $(LP)/pictures/routed.png -resize x370 \) -background white \
+	    -splice 8x0 +append +repage -resize 880x -colors 96 PNG8:doc/images/layout_lp.png
 
 # Any target of the flow for release 2.1: make lp-synth, lp-cts and so on
 lp-%: $(LP_SRC)/design.json
