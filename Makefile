@@ -119,6 +119,12 @@ $(BUILD)/floorplan/inputs.sha256: $(NETLIST) $(LIBRARY) flow/floorplan.tcl flow/
 $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha256
 	$(call layout,floorplan,$(NETLIST))
 
+# Release 2.1 takes its pins from release 2.0's final layout, built first
+ifeq ($(GRADE),lp)
+$(FLOW_PIN_REFERENCE): FORCE
+	@$(MAKE) --no-print-directory GRADE= l6-gds
+endif
+
 # Global placement and scan stitching, and the spare cells of the base
 place: $(BUILD)/place/$(DESIGN).odb
 

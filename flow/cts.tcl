@@ -42,9 +42,127 @@ if {[info exists clock_sink_slew]} {
     lappend tree_options -max_sink_slew $clock_sink_slew
 }
 estimate_parasitics -placement
+# Take out the buffers of the tree under a clock net, with its registers
+# and gates back on that net
+proc unbuffer_net {root} {
+    set buffers {}
+    set front [list $root]
+    while {[llength $front] > 0} {
+        set next {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                    lappend buffers $inst
+                    set out [[$inst findITerm Y] getNet]
+                    if {$out ne "NULL"} { lappend next $out }
+                }
+            }
+        }
+        set front $next
+    }
+    foreach inst $buffers {
+        set out [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        if {$out eq "NULL"} { continue }
+        foreach iterm [$out getITerms] {
+            $iterm disconnect
+            $iterm connect $root
+        }
+        odb::dbNet_destroy $out
+    }
+    return [llength $buffers]
+}
+
+# Drive the registers on a clock net from leaf buffers, one for each of
+# two halves about their median across their longer spread, or for each of
+# four quarters about their median heights and widths, each buffer at the
+# centre of its registers. Clock gates on the net stay on it. Returns the
+# leaf buffers' input pins.
+proc leaf_buffers {net cell parts prefix} {
+    set block [ord::get_db_block]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT" || [string match ICG* [[[$iterm getInst] getMaster] getName]]} { continue }
+        lassign [centre [$iterm getInst]] x y
+        lappend sinks [list $x $y [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    }
+    if {$parts == 2} {
+        set xs [lmap sink $sinks {lindex $sink 0}]
+        set ys [lmap sink $sinks {lindex $sink 1}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set sorted [lsort -integer -index $axis $sinks]
+        set cut [expr {[llength $sorted] / 2}]
+        set groups [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
+    } else {
+        set groups {}
+        set sorted [lsort -integer -index 1 $sinks]
+        set middle [expr {[llength $sorted] / 2}]
+        foreach half [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]] {
+            set by_x [lsort -integer -index 0 $half]
+            set cut [expr {[llength $by_x] / 2}]
+            lappend groups [lrange $by_x 0 [expr {$cut - 1}]] [lrange $by_x $cut end]
+        }
+    }
+    set index 0
+    set leaf_pins {}
+    foreach group $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach sink $group {
+            set sum_x [expr {$sum_x + [lindex $sink 0]}]
+            set sum_y [expr {$sum_y + [lindex $sink 1]}]
+        }
+        set name ${prefix}_leaf_$index
+        set leaf [insert_buffer -buffer_cell $cell -load_pins [lmap sink $group {lindex $sink 2}] \
+            -buffer_name $name -net_name $name]
+        set leaf [$block findInst [get_full_name $leaf]]
+        $leaf setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        [[$leaf findITerm Y] getNet] setSigType CLOCK
+        lappend leaf_pins [get_pins [$leaf getName]/A]
+        puts "cts: [$net getName] leaf $index of [llength $group] registers"
+        incr index
+    }
+    return $leaf_pins
+}
+
+# Build the tree of a clock port by hand in two levels, as release 2.0's
+# tree builder built the fabric clock's: four leaf buffers over the
+# registers and a root buffer by the port that drives them, and behind each
+# clock gate on the port two leaf buffers. The tree builder gave the fabric
+# clock's compact bridge three levels, and 12 ps more insertion.
+proc two_level_tree {port root_cell leaf_cell gate_leaf_cell} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm $port] getNet]
+    set removed [unbuffer_net $net]
+    foreach iterm [$net getITerms] {
+        set gate [$iterm getInst]
+        if {![string match ICG* [[$gate getMaster] getName]]} { continue }
+        set gated [[$gate findITerm GCLK] getNet]
+        incr removed [unbuffer_net $gated]
+        leaf_buffers $gated $gate_leaf_cell 2 [$gate getName]
+    }
+    puts "cts: $port tree of $removed buffers built again by hand"
+    set leaf_pins [leaf_buffers $net $leaf_cell 4 $port]
+    set name ${port}_root
+    set root [insert_buffer -buffer_cell $root_cell -load_pins $leaf_pins -buffer_name $name -net_name $name]
+    set root [$block findInst [get_full_name $root]]
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set root_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set root_y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 2000)}]
+    $root setLocation $root_x $root_y
+    [[$root findITerm Y] getNet] setSigType CLOCK
+}
+
 clock_tree_synthesis -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
     -balance_levels {*}$tree_options
+if {[info exists clock_trees_by_hand]} {
+    foreach {port root_cell leaf_cell gate_leaf_cell} $clock_trees_by_hand {
+        two_level_tree $port $root_cell $leaf_cell $gate_leaf_cell
+    }
+}
 detailed_placement
 estimate_parasitics -placement
 

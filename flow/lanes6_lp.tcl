@@ -29,6 +29,8 @@ if {"tree" in $power_levers} {
     set clock_sink_slew 55.0
     set clock_cluster_size 32
     set clock_cluster_diameter 40
+    # The fabric tree is built by hand in two levels, as release 2.0's was
+    set clock_trees_by_hand {ahb_hclk BUFx8_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 }
 
 # Mean insertion of both clocks at the slow corner before routing, where

@@ -128,20 +128,27 @@ proc keep_input_nets {patterns} {
 }
 
 # Repair hold with the margin given, and the nets from the sample inputs to a
-# smaller margin of their own where the settings give one
+# smaller margin of their own where the settings give one. Delay cells that
+# the settings name serve this repair alone.
 proc repair_hold {margin stage} {
-    global sample_inputs sample_hold_margin
+    global sample_inputs sample_hold_margin hold_delay_cells
+    if {[info exists hold_delay_cells]} {
+        unset_dont_use $hold_delay_cells
+    }
     if {![info exists sample_hold_margin]} {
         repair_timing -hold -hold_margin $margin
-        return
+    } else {
+        set kept [keep_input_nets $sample_inputs]
+        repair_timing -hold -hold_margin $margin
+        foreach net $kept {
+            $net setDoNotTouch 0
+        }
+        puts "$stage: hold repaired to $margin ps, then [llength $kept] sample input nets to $sample_hold_margin ps"
+        repair_timing -hold -hold_margin $sample_hold_margin
     }
-    set kept [keep_input_nets $sample_inputs]
-    repair_timing -hold -hold_margin $margin
-    foreach net $kept {
-        $net setDoNotTouch 0
+    if {[info exists hold_delay_cells]} {
+        set_dont_use $hold_delay_cells
     }
-    puts "$stage: hold repaired to $margin ps, then [llength $kept] sample input nets to $sample_hold_margin ps"
-    repair_timing -hold -hold_margin $sample_hold_margin
 }
 
 # Return, for each input port that matches the patterns, the buffers and

@@ -72,12 +72,8 @@ if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
-# Keep repair to plain cells of the platform's choice, and free the delay
-# cells for hold repair where the settings name them
+# Keep repair to plain cells of the platform's choice
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DLL* DHL*}
-if {[info exists hold_delay_cells]} {
-    unset_dont_use $hold_delay_cells
-}
 
 # Output folder
 set stage_dir $::env(FLOW_STAGE_DIR)

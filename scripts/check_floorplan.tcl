@@ -157,6 +157,9 @@ proc inside {box x y} {
 }
 set regions [$block getRegions]
 set lane_count [llength [lsearch -all [lmap {slot orientation} $sram_columns {set slot}] lane*]]
+if {[info exists unit_regions]} {
+    incr lane_count [expr {[llength $unit_regions] / 2}]
+}
 result lane_regions [expr {[llength $regions] == $lane_count}] "[llength $regions] regions: [lmap region $regions {$region getName}]"
 foreach region $regions {
     set boxes [$region getBoundaries]
