@@ -175,10 +175,15 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
 # Timing ECO on the routed design, in functional mode and then in shift mode
 eco: $(BUILD)/eco_shift/$(DESIGN).odb
 
-$(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(DESIGN).odb $(LIBRARY) flow/corners.tcl flow/eco.tcl FORCE
+$(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(DESIGN).odb $(LIBRARY) flow/corners.tcl flow/eco.tcl flow/eco_pads.tcl FORCE
 	$(checksum)
 
+# Release 2.1 first chooses the root pads that bring its routed clocks to
+# release 2.0's insertion, in a session of its own
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha256
+	@rm -f $(@D)/pads.tcl
+	$(if $(filter lp,$(GRADE)),$(call layout,eco_pads,$(BUILD)/route/$(DESIGN).odb))
+	$(if $(filter lp,$(GRADE)),@cp $(BUILD)/eco_pads/pads.tcl $(@D)/pads.tcl)
 	$(call layout,eco,$(BUILD)/route/$(DESIGN).odb)
 
 $(BUILD)/eco_shift/inputs.sha256: $(BUILD)/eco/$(DESIGN).odb $(LIBRARY) constraints/shift.sdc flow/corners.tcl \
@@ -1453,11 +1458,13 @@ lp-equivalence-fails: $(LP_SRC)/design.json $(L6_SRC)/design.json tests/cases/lp
 # 2.0's repaired placement, with only the levers named in LEVERS (tree, hold,
 # sizing), in build/lp_trial/NAMES
 .PHONY: lp-trial
-LP_TRIAL := build/lp_trial/$(if $(LEVERS),$(subst $(eval) ,_,$(strip $(LEVERS))),none)
+LP_TRIAL = build/lp_trial/$(if $(TRIAL_NAME),$(TRIAL_NAME),$(if $(LEVERS),$(subst $(eval) ,_,$(strip $(LEVERS))),none))
 
-lp-trial: $(L6)/repair/$(DESIGN).odb
+TRIAL_FROM ?= $(L6)
+
+lp-trial: $(TRIAL_FROM)/repair/$(DESIGN).odb
 	@for stage in cts cts_repair; do \
-	    input=$(L6)/repair/$(DESIGN).odb; \
+	    input=$(TRIAL_FROM)/repair/$(DESIGN).odb; \
 	    test $$stage = cts || input=$(LP_TRIAL)/cts/$(DESIGN).odb; \
 	    mkdir -p $(LP_TRIAL)/$$stage; \
 	    echo "== $$stage of $(LP_TRIAL)"; \
@@ -1466,6 +1473,40 @@ lp-trial: $(L6)/repair/$(DESIGN).odb
 	        || { tail -n 30 $(LP_TRIAL)/$$stage/$$stage.log; exit 1; }; \
 	    grep -E '^[a-z_]+: ' $(LP_TRIAL)/$$stage/$$stage.log | grep -v '^read\|^wrote' || true; \
 	done
+
+# Each lever alone and all together, after the trees and their repair, with
+# the workload's activity of each stage's netlist: release 2.0's own stage
+# (l6), each layout lever alone on release 2.0's placement (tree, hold,
+# sizing), the RTL gates alone on release 2.1's placement with no layout
+# lever (rtl), and release 2.1's own stage (lp). make -j3 lp-levers runs
+# three at a time once both releases' stages are built; each estimate
+# lands in its folder's power_estimate.
+.PHONY: lp-levers
+LP_LEVERS := l6 tree hold sizing rtl lp
+
+lp-levers:
+	@$(MAKE) --no-print-directory l6-cts-repair
+	@$(MAKE) --no-print-directory lp-cts-repair
+	@$(MAKE) --no-print-directory $(foreach name,$(LP_LEVERS),lp-lever-$(name))
+	@for name in $(LP_LEVERS); do \
+	    case $$name in l6) folder=$(L6);; lp) folder=$(LP);; *) folder=build/lp_trial/$$name;; esac; \
+	    printf '%-7s ' $$name; grep -h '^power_estimate: total' $$folder/power_estimate/cts_repair/estimate.log; \
+	done
+
+# One run of the table, on the stages that lp-levers builds first
+lp-lever-l6:
+	@$(MAKE) --no-print-directory power-estimate STAGE=cts_repair ESTIMATE_BUILD=$(L6) ESTIMATE_SOURCE=$(L6_SRC)
+
+lp-lever-lp:
+	@$(MAKE) --no-print-directory power-estimate STAGE=cts_repair ESTIMATE_BUILD=$(LP) ESTIMATE_SOURCE=$(LP_SRC)
+
+lp-lever-rtl:
+	@$(MAKE) --no-print-directory lp-trial LEVERS= TRIAL_FROM=$(LP) TRIAL_NAME=rtl
+	@$(MAKE) --no-print-directory power-estimate STAGE=cts_repair ESTIMATE_BUILD=build/lp_trial/rtl ESTIMATE_SOURCE=$(LP_SRC)
+
+lp-lever-%:
+	@$(MAKE) --no-print-directory lp-trial LEVERS=$*
+	@$(MAKE) --no-print-directory power-estimate STAGE=cts_repair ESTIMATE_BUILD=build/lp_trial/$* ESTIMATE_SOURCE=$(L6_SRC)
 
 # Compute reset hazard of release 2.1 at RTL, as for release 2.0
 .PHONY: lp-hazard signoff-l6-lp check-scan-lp lp-drop-share lp-power
@@ -1514,7 +1555,7 @@ lp-%: $(LP_SRC)/design.json
 	@$(MAKE) --no-print-directory GRADE=lp $*
 
 # Continuous integration
-ci: model-test xcheck xcheck-fails bench-check bench-check-rev11 bench-check-1g25 bench-check-base bench-check-rev2 rev2-hazard rev2-hazard-fails rev2-mutant-fails bench-check-l6 l6-config-check-fails l6-carry-guard-fails l6-hazard l6-hazard-fails l6-mutant-fails l6-clock-figures-fails l6-insertion-fails early-l6 rev11-config-check-fails repair check check-supply-pins-fails scan-flush scan-flush-fails spare-flop-checks xcheck-netlist equivalence-placed early
+ci: model-test xcheck xcheck-fails bench-check bench-check-rev11 bench-check-1g25 bench-check-base bench-check-rev2 rev2-hazard rev2-hazard-fails rev2-mutant-fails bench-check-l6 l6-config-check-fails l6-carry-guard-fails l6-hazard l6-hazard-fails l6-mutant-fails l6-clock-figures-fails l6-insertion-fails early-l6 rev11-config-check-fails repair check check-supply-pins-fails scan-flush scan-flush-fails spare-flop-checks xcheck-netlist equivalence-placed early bench-check-lp lp-equivalence-fails power-classes-fails
 
 # Constraints and taps before routing
 early: $(BUILD)/repair/$(DESIGN).odb

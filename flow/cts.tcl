@@ -43,19 +43,25 @@ if {[info exists clock_sink_slew]} {
 }
 estimate_parasitics -placement
 # Take out the buffers of the tree under a clock net, with its registers
-# and gates back on that net
+# and gates back on that net, and the same behind each clock gate on it.
+# Returns the number of buffers taken out.
 proc unbuffer_net {root} {
     set buffers {}
+    set gates {}
     set front [list $root]
     while {[llength $front] > 0} {
         set next {}
         foreach net $front {
             foreach iterm [$net getITerms] {
+                if {[$iterm getIoType] ne "INPUT"} { continue }
                 set inst [$iterm getInst]
-                if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                set master [[$inst getMaster] getName]
+                if {[string match BUF* $master]} {
                     lappend buffers $inst
                     set out [[$inst findITerm Y] getNet]
                     if {$out ne "NULL"} { lappend next $out }
+                } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                    lappend gates $inst
                 }
             }
         }
@@ -71,7 +77,12 @@ proc unbuffer_net {root} {
         }
         odb::dbNet_destroy $out
     }
-    return [llength $buffers]
+    set count [llength $buffers]
+    foreach gate $gates {
+        set gated [[$gate findITerm GCLK] getNet]
+        if {$gated ne "NULL"} { incr count [unbuffer_net $gated] }
+    }
+    return $count
 }
 
 # Drive the registers on a clock net from leaf buffers, one for each of
@@ -134,59 +145,23 @@ proc leaf_buffers {net cell parts prefix} {
 proc two_level_tree {port root_cell leaf_cell gate_leaf_cell} {
     set block [ord::get_db_block]
     set net [[$block findBTerm $port] getNet]
-    set removed [unbuffer_net $net]
-    foreach iterm [$net getITerms] {
-        set gate [$iterm getInst]
-        if {![string match ICG* [[$gate getMaster] getName]]} { continue }
-        set gated [[$gate findITerm GCLK] getNet]
-        incr removed [unbuffer_net $gated]
-        leaf_buffers $gated $gate_leaf_cell 2 [$gate getName]
-    }
-    puts "cts: $port tree of $removed buffers built again by hand"
-    set leaf_pins [leaf_buffers $net $leaf_cell 4 $port]
-    set name ${port}_root
-    set root [insert_buffer -buffer_cell $root_cell -load_pins $leaf_pins -buffer_name $name -net_name $name]
-    set root [$block findInst [get_full_name $root]]
+    unbuffer_net $net
     set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
     set core [$block getCoreArea]
     set root_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set root_y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 2000)}]
+    foreach iterm [$net getITerms] {
+        set gate [$iterm getInst]
+        if {![string match ICG* [[$gate getMaster] getName]]} { continue }
+        leaf_buffers [[$gate findITerm GCLK] getNet] $gate_leaf_cell 2 [$gate getName]
+    }
+    set leaf_pins [leaf_buffers $net $leaf_cell 4 $port]
+    set name ${port}_root
+    set root [insert_buffer -buffer_cell $root_cell -load_pins $leaf_pins -buffer_name $name -net_name $name]
+    set root [$block findInst [get_full_name $root]]
     $root setLocation $root_x $root_y
     [[$root findITerm Y] getNet] setSigType CLOCK
 }
-
-clock_tree_synthesis -buf_list $clock_buffers \
-    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-    -balance_levels {*}$tree_options
-if {[info exists clock_trees_by_hand]} {
-    foreach {port root_cell leaf_cell gate_leaf_cell} $clock_trees_by_hand {
-        two_level_tree $port $root_cell $leaf_cell $gate_leaf_cell
-    }
-}
-detailed_placement
-estimate_parasitics -placement
-
-# Collect the nets of the free-running compute tree, from the port down to
-# the clock gates, with the output pin that drives each
-set tree_nets {}
-set front [list [[$block findBTerm clk] getNet]]
-while {[llength $front] > 0} {
-    set next {}
-    foreach net $front {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm getIoType] eq "OUTPUT"} {
-                set driver [$inst getName]/[[$iterm getMTerm] getName]
-            } elseif {[string match BUF* [[$inst getMaster] getName]]} {
-                lappend next [[$inst findITerm Y] getNet]
-            }
-        }
-        lappend tree_nets $net $driver
-    }
-    set front $next
-}
-puts "cts: [expr {[llength $tree_nets] / 2}] nets on the free-running tree of clk"
 
 # Return the distance from a point to the nearest pin of a net, in microns
 proc net_distance {net x y} {
@@ -208,63 +183,213 @@ proc net_distance {net x y} {
 # corner. That lead carries the SRAM's hold at FF without hold buffers.
 set sram_clock_lead 40.0
 set sram_clock_reach 40.0
-foreach sram $srams {
-    set name [$sram getName]
-    set slot [sram_slot $name]
-    set clock_pin [$sram findITerm clk]
-
-    # Place the driver at the pin
-    set box [$clock_pin getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set driver [odb::dbInst_create $block [$db findMaster [lindex $sram_clock_cells end]] sram_clock_${slot}_driver]
-    $driver setLocation $pin_x $pin_y
-    $driver setPlacementStatus PLACED
-    set net [odb::dbNet_create $block sram_clock_$slot]
-    $net setSigType CLOCK
-    [$driver findITerm Y] connect $net
-    $clock_pin connect $net
-
-    # Find the mean arrival at the flops that drive the SRAM
-    set flops [driving_clock_pins $name]
-    set flop_arrival [mean_arrival $flops fast]
-    set target [expr {$flop_arrival - $sram_clock_lead}]
-
-    # Try the tree nets in reach whose arrival lies nearest the target, each
-    # with drivers of four sizes, and keep the pair that comes nearest
-    set ranked {}
-    foreach {tree_net tree_driver} $tree_nets {
-        if {[net_distance $tree_net $pin_x $pin_y] > $sram_clock_reach} { continue }
-        set time [expr {$tree_driver eq "" ? 0.0 : [clock_arrival [get_pins $tree_driver] fast]}]
-        lappend ranked [list [expr {abs($time + 12.0 - $target)}] $tree_net]
+proc clock_srams {srams} {
+    global block db sram_clock_cells sram_clock_lead sram_clock_reach
+    # The nets of the free-running compute tree, from the port down to the
+    # clock gates, with the output pin that drives each
+    set tree_nets {}
+    set front [list [[$block findBTerm clk] getNet]]
+    while {[llength $front] > 0} {
+        set next {}
+        foreach net $front {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm getIoType] eq "OUTPUT"} {
+                    set driver [$inst getName]/[[$iterm getMTerm] getName]
+                } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+                    lappend next [[$inst findITerm Y] getNet]
+                }
+            }
+            lappend tree_nets $net $driver
+        }
+        set front $next
     }
-    set best {}
-    set best_error 1e9
-    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 4] {
-        set tree_net [lindex $candidate 1]
+    puts "cts: [expr {[llength $tree_nets] / 2}] nets on the free-running tree of clk"
+
+    foreach sram $srams {
+        set name [$sram getName]
+        set slot [sram_slot $name]
+        set clock_pin [$sram findITerm clk]
+
+        # Place the driver at the pin
+        set box [$clock_pin getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set driver [odb::dbInst_create $block [$db findMaster [lindex $sram_clock_cells end]] sram_clock_${slot}_driver]
+        $driver setLocation $pin_x $pin_y
+        $driver setPlacementStatus PLACED
+        set net [odb::dbNet_create $block sram_clock_$slot]
+        $net setSigType CLOCK
+        [$driver findITerm Y] connect $net
+        $clock_pin connect $net
+
+        # Find the mean arrival at the flops that drive the SRAM
+        set flops [driving_clock_pins $name]
+        set flop_arrival [mean_arrival $flops fast]
+        set target [expr {$flop_arrival - $sram_clock_lead}]
+
+        # Try the tree nets in reach whose arrival lies nearest the target, each
+        # with drivers of four sizes, and keep the pair that comes nearest
+        set ranked {}
+        foreach {tree_net tree_driver} $tree_nets {
+            if {[net_distance $tree_net $pin_x $pin_y] > $sram_clock_reach} { continue }
+            set time [expr {$tree_driver eq "" ? 0.0 : [clock_arrival [get_pins $tree_driver] fast]}]
+            lappend ranked [list [expr {abs($time + 12.0 - $target)}] $tree_net]
+        }
+        set best {}
+        set best_error 1e9
+        foreach candidate [lrange [lsort -real -index 0 $ranked] 0 4] {
+            set tree_net [lindex $candidate 1]
+            [$driver findITerm A] connect $tree_net
+            foreach cell $sram_clock_cells {
+                $driver swapMaster [$db findMaster $cell]
+                estimate_parasitics -placement
+                set time [clock_arrival [get_pins $name/clk] fast]
+                if {$time ne "" && abs($time - $target) < $best_error} {
+                    set best [list $tree_net $cell]
+                    set best_error [expr {abs($time - $target)}]
+                }
+            }
+            [$driver findITerm A] disconnect
+        }
+        if {$best eq ""} {
+            error "cts: no tree net within $sram_clock_reach um of the clock pin of $name"
+        }
+        lassign $best tree_net cell
         [$driver findITerm A] connect $tree_net
-        foreach cell $sram_clock_cells {
-            $driver swapMaster [$db findMaster $cell]
-            estimate_parasitics -placement
-            set time [clock_arrival [get_pins $name/clk] fast]
-            if {$time ne "" && abs($time - $target) < $best_error} {
-                set best [list $tree_net $cell]
-                set best_error [expr {abs($time - $target)}]
+        $driver swapMaster [$db findMaster $cell]
+        estimate_parasitics -placement
+        set slow_lead [expr {[mean_arrival $flops slow] - [clock_arrival [get_pins $name/clk] slow]}]
+        set fast_lead [expr {$flop_arrival - [clock_arrival [get_pins $name/clk] fast]}]
+        puts [format "cts: %s clocked from %s by %s, %.1f ps ahead of its %d flops at the fast corner and %.1f at the slow" \
+            $slot [$tree_net getName] $cell $fast_lead [llength $flops] $slow_lead]
+    }
+}
+
+# Take the SRAM clock drivers out again, with the SRAM clock pins off the tree
+proc unclock_srams {srams} {
+    global block
+    foreach sram $srams {
+        set clock_pin [$sram findITerm clk]
+        set net [$clock_pin getNet]
+        odb::dbInst_destroy [$block findInst sram_clock_[sram_slot [$sram getName]]_driver]
+        $clock_pin disconnect
+        odb::dbNet_destroy $net
+    }
+}
+
+# Mean insertion of a clock's registers at the slow corner on placement
+# wires, after legalizing the tree's buffers
+proc slow_mean {clock} {
+    detailed_placement
+    estimate_parasitics -placement
+    return [mean_arrival [register_clock_pins $clock] slow]
+}
+
+# Spread of the insertion over a clock's registers at the slow corner, as
+# slow_mean leaves the placement
+proc slow_spread {clock} {
+    set times [lmap pin [register_clock_pins $clock] {clock_arrival $pin slow}]
+    return [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+}
+
+# Target of a clock's mean insertion before routing, if the settings give one
+proc insertion_target {clock} {
+    global clock_insertion_targets
+    if {[info exists clock_insertion_targets]} {
+        foreach {name port target} $clock_insertion_targets {
+            if {$name eq $clock} { return $target }
+        }
+    }
+    return ""
+}
+
+# Build the trees of all clocks. Where the settings give candidate clusters
+# for one clock, the builder's tree of each candidate is measured in turn,
+# and the first whose mean comes within clock_tune_tolerance of that clock's
+# target is kept, or else the nearest is built again: the builder's mean
+# moves by some ps with any change upstream, and the pad at the root can
+# only lengthen a tree.
+proc build_trees {size diameter {slew ""}} {
+    global clock_buffers tree_options
+    set options $tree_options
+    if {$slew ne ""} {
+        set options [list -max_sink_slew $slew]
+    }
+    clock_tree_synthesis -buf_list $clock_buffers \
+        -sink_clustering_size $size -sink_clustering_max_diameter $diameter -balance_levels {*}$options
+}
+if {[info exists clock_tree_candidates]} {
+    lassign $clock_tree_candidates tune_clock candidates
+    set target [insertion_target $tune_clock]
+    set best ""
+    set best_gap 1e9
+    foreach candidate $candidates {
+        build_trees {*}$candidate
+        detailed_placement
+        estimate_parasitics -placement
+        clock_srams $srams
+        set mean [slow_mean $tune_clock]
+        set gap [expr {abs($mean - $target)}]
+        puts [format "cts: %s with clusters of %s registers within %s um and edges of %s ps, mean insertion %.1f ps against %.1f" \
+            $tune_clock {*}$candidate $mean $target]
+        if {$gap < $best_gap} {
+            set best $candidate
+            set best_gap $gap
+        }
+        if {$gap <= $clock_tune_tolerance} { break }
+        unclock_srams $srams
+        foreach clock [all_clocks] {
+            foreach source [get_property $clock sources] {
+                unbuffer_net [[$block findBTerm [get_full_name $source]] getNet]
             }
         }
-        [$driver findITerm A] disconnect
     }
-    if {$best eq ""} {
-        error "cts: no tree net within $sram_clock_reach um of the clock pin of $name"
+    if {$gap > $clock_tune_tolerance} {
+        build_trees {*}$best
+        detailed_placement
+        estimate_parasitics -placement
+        clock_srams $srams
+        puts [format "cts: %s built again with clusters of %s registers within %s um and edges of %s ps, mean insertion %.1f ps" \
+            $tune_clock {*}$best [slow_mean $tune_clock]]
     }
-    lassign $best tree_net cell
-    [$driver findITerm A] connect $tree_net
-    $driver swapMaster [$db findMaster $cell]
+} else {
+    build_trees $clock_cluster_size $clock_cluster_diameter
+    detailed_placement
     estimate_parasitics -placement
-    set slow_lead [expr {[mean_arrival $flops slow] - [clock_arrival [get_pins $name/clk] slow]}]
-    set fast_lead [expr {$flop_arrival - [clock_arrival [get_pins $name/clk] fast]}]
-    puts [format "cts: %s clocked from %s by %s, %.1f ps ahead of its %d flops at the fast corner and %.1f at the slow" \
-        $slot [$tree_net getName] $cell $fast_lead [llength $flops] $slow_lead]
+    clock_srams $srams
+}
+
+# Trees built by hand, each from the root, leaf and gate leaf cells whose
+# mean insertion at the slow corner comes nearest its target, with any
+# spread over clock_hand_spread counted against it: the registers behind a
+# gate hang on the gate and their leaf, the others on the root and theirs.
+if {[info exists clock_trees_by_hand]} {
+    foreach {clock port roots leaves gate_leaves} $clock_trees_by_hand {
+        set target [insertion_target $clock]
+        set best ""
+        set best_cost 1e9
+        foreach root $roots {
+            foreach leaf $leaves {
+                foreach gate_leaf $gate_leaves {
+                    two_level_tree $port $root $leaf $gate_leaf
+                    set mean [slow_mean $clock]
+                    set spread [slow_spread $clock]
+                    set cost [expr {abs($mean - $target) + max(0.0, $spread - $clock_hand_spread)}]
+                    puts [format "cts: %s by hand with %s, %s and %s, mean insertion %.1f ps against %.1f, spread %.1f ps" \
+                        $clock $root $leaf $gate_leaf $mean $target $spread]
+                    if {$cost < $best_cost} {
+                        set best [list $root $leaf $gate_leaf]
+                        set best_cost $cost
+                    }
+                }
+            }
+        }
+        two_level_tree $port {*}$best
+        puts [format "cts: %s by hand kept with %s, mean insertion %.1f ps, spread %.1f ps" \
+            $clock [join $best ", "] [slow_mean $clock] [slow_spread $clock]]
+    }
 }
 detailed_placement
 check_placement

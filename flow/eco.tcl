@@ -24,12 +24,20 @@ set hold_before [sta::worst_slack -min]
 puts [format "eco: before, setup %.1f ps, total %.1f ps; hold %.1f ps, total %.1f ps" \
     $setup_before [sta::total_negative_slack -max] $hold_before [sta::total_negative_slack -min]]
 
+# Root pads that flow/eco_pads.tcl chose in a session of its own, in the
+# functional mode alone
+set pads {}
+set roots {}
+if {![info exists eco_mode] && [file exists $stage_dir/pads.tcl]} {
+    source $stage_dir/pads.tcl
+}
+
 # Keep the hold margin of the tree stage, unless the caller sets its own,
-# and stop here if nothing misses
+# and stop here if nothing misses and no clock wants a pad
 if {![info exists hold_margin]} {
     set hold_margin 5.0
 }
-if {$setup_before >= 0.0 && $hold_before >= $hold_margin} {
+if {$setup_before >= 0.0 && $hold_before >= $hold_margin && [llength $pads] == 0 && [llength $roots] == 0} {
     puts "eco: no violations, the routed design is kept as it is"
     save_stage eco
     exit
@@ -52,6 +60,17 @@ foreach inst [$block getInsts] {
 # so that only new and resized cells move.
 remove_fillers
 global_route -start_incremental
+foreach {clock cell loads root_x root_y} $pads {
+    set pad [$block findInst [get_full_name [insert_buffer -buffer_cell $cell -load_pins [get_pins $loads] \
+        -buffer_name ${clock}_routed_pad -net_name ${clock}_routed_pad]]]
+    $pad setLocation $root_x $root_y
+    [[$pad findITerm Y] getNet] setSigType CLOCK
+    puts "eco: $clock padded at its root by $cell"
+}
+foreach {name cell} $roots {
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $cell]
+    puts "eco: clock root $name now $cell"
+}
 repair_timing -setup -repair_tns 100
 
 # Keep hold repair off the nets from the inputs that the caller names

@@ -19,4 +19,5 @@ if {[info exists shift_hold_margin]} {
 if {[info exists shift_hold_kept_inputs]} {
     set hold_kept_inputs $shift_hold_kept_inputs
 }
+set eco_mode shift
 source [file join [file dirname [info script]] eco.tcl]

@@ -63,6 +63,7 @@ RULES = [
     ({"cts"}, r"clkbuf_\S+$", BUFFER, "clock_buffers", "clock_tree_synthesis"),
     ({"cts"}, r"sram_clock_\w+_driver$", BUFFER, "clock_buffers", "SRAM clock drivers"),
     ({"cts"}, r"\S*_(leaf_\d+|root|pad)\d+$", BUFFER, "clock_buffers", "clock trees built by hand and root pads"),
+    ({"eco"}, r"\S*_routed_pad\d+$", BUFFER, "clock_buffers", "root pads after routing"),
     ({"cts_repair"}, r"(input|output)\d+$", BUFFER, "electrical", "buffer_ports"),
     (REPAIRS, r"(load_slew|wire|fanout|max_cap|max_length)\d+$", BUFFER, "electrical", "repair_design"),
     (REPAIRS, r"(rebuffer|split)\d+$", BUFFER, "timing", "repair_timing"),
