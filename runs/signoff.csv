@@ -111,3 +111,20 @@ rabaul_hdm_l6,setup_slack_ns,0.025535
 rabaul_hdm_l6,synth_cells,44999
 rabaul_hdm_l6,timed_endpoints,27989
 rabaul_hdm_l6,wire_length_um,466184
+rabaul_hdm_l6_lp,bench_cycles,27245
+rabaul_hdm_l6_lp,bench_latency_cycles,8
+rabaul_hdm_l6_lp,bench_llrs_per_cycle,24
+rabaul_hdm_l6_lp,cell_area_um2,6981.11
+rabaul_hdm_l6_lp,core_area_um2,25489.5
+rabaul_hdm_l6_lp,die_area_um2,26209.7
+rabaul_hdm_l6_lp,excepted_endpoints,1095
+rabaul_hdm_l6_lp,exceptions,17
+rabaul_hdm_l6_lp,hold_slack_ns,0.007559
+rabaul_hdm_l6_lp,logic_power_mw,14.8765
+rabaul_hdm_l6_lp,max_delays_ns,24.2275
+rabaul_hdm_l6_lp,period_ns,0.941
+rabaul_hdm_l6_lp,power_mw,71.8711
+rabaul_hdm_l6_lp,setup_slack_ns,0.029909
+rabaul_hdm_l6_lp,synth_cells,45076
+rabaul_hdm_l6_lp,timed_endpoints,28019
+rabaul_hdm_l6_lp,wire_length_um,483856
