@@ -16,7 +16,9 @@ base: H1 to H4 from the review of its plan and K1 to K3 from the review of
 release 1.2. The fifth holds those of release 1.4, revision 2: N1 and N2
 and P1 to P5. The sixth holds Q1 and Q2 from the review of release 1.4,
 which release 1.4.1 answers, and D1 to D4 from the review of the plan of
-the six-lane derivative, release 2.0.
+the six-lane derivative, release 2.0. The seventh holds T1 from the review
+of release 2.0 and U1 to U5 from the review of the plan of its power
+recovery, release 2.1.
 
 The testbench has twelve runs: ``workload``, ``directed``, ``vectors``,
 ``first_build``, ``idle_phase``, ``histogram``, ``reset_access``,
@@ -503,3 +505,55 @@ macro's size. Runs 59 to 73 cover them.
                                                    each lane.
    ===  ========  ===============================  ===========================  ========================
 
+
+
+Release 2.0 was reviewed as landed and accepted with one finding, and the
+plan of its power recovery was reviewed by one independent reader against
+the statement of work, release 2.0's RTL, bench, run record and integration
+notes, the SRAM model and the locked limits. Runs 74 to 88 cover them.
+
+.. table:: Findings of release 2.0 and release 2.1
+
+   ===  ========  ===============================  ===========================  ========================
+   ID   Severity  Failing case                     Fix, or reason for none      Test or run
+   ===  ========  ===============================  ===========================  ========================
+   T1   minor     Release 2.0's histogram run      A case,                      make
+                  fails when fewer than 32 point   l6_carry_short.patch in      l6-carry-guard-fails, in
+                  totals of its carry build pass   tests/cases, gives point 0   make signoff-l6 and CI:
+                  4095, which is how it catches    of the carry build 4,080 in  "only 30 of 32 point
+                  mutant 19, but that guard was    both builders, and the       totals above 4095 for
+                  never seen to fail.              histogram run must then      the carry build".
+                                                   fail on that guard alone.
+   U1   serious   A goal on total power could be   The goal is on logic power,  Sign-off goal
+                  met by gating the SRAM clocks,   power_mw - macro_power_mw,   logic_power_mw (14.877
+                  which the SRAM model charges on  at most 15.1 mW. The SRAM    mW, run 78); the SRAMs
+                  every edge (about 2.9 mW a       clocks stay free-running     of both releases side by
+                  SRAM), with no logic recovered   with their drivers ahead of  side in the run record
+                  and the SRAMs' hold lead lost.   their flops, as in release   Release 2.1.
+                                                   2.0.
+   U2   serious   Most of the workload is the      No gate depends on a         Power check with the
+                  first build, with no valid       start-up state. Each gate    streaming window on both
+                  table: a gate on that state      is open when its registers'  releases: 19.91 and
+                  saves power on the bench and     next value can differ, in    18.34 mW (runs 74 and
+                  none in service.                 service too. Both releases'  79).
+                                                   logic power over the 4,000
+                                                   streaming cycles is
+                                                   recorded.
+   U3   serious   Limits that named no workload,   The locked limits set the    The configuration
+                  mode, corner or window let a     functional mode, TT, the     rabaul_hdm_l6_lp;
+                  configuration take power on a    workload run and a window    sign-off goal
+                  lighter run or a short window.   of at least 25,600 ns. The   workload_ns (25,637.7
+                                                   configuration sets no        ns, run 78).
+                                                   window of its own.
+   U4   serious   A tree rebuilt for power that    The insertion means stay     make lp-clock-figures
+                  moves the insertion by some ps   within 5 ps of release       (largest gap 2.1 ps);
+                  passes sign-off while the chip,  2.0's at SS, TT and FF. The  make l6-insertion-fails,
+                  balanced to release 2.0, sees    compute tree is padded at    in CI, fails a log with
+                  the outputs late and the         its root when short, and     clk 10 ps late.
+                  inputs' hold eaten.              the fabric tree is built in
+                                                   release 2.0's two levels.
+   U5   minor     Leakage is 0.10 mW, so moving    No threshold voltage was     Analysis tables by
+                  cells to another threshold       changed for power; the       threshold voltage in the
+                  voltage recovers little and      analysis by threshold        run record Release 2.1.
+                  costs slack and insertion.       voltage shows why.
+   ===  ========  ===============================  ===========================  ========================

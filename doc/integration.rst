@@ -672,3 +672,97 @@ four streets (``south_0`` to ``south_10``, ``north_0`` to ``north_10``,
 ``builder_north``. 444 of the cells are SLVT, those in the streets, at the
 ingress and at the LLR stages. The revision field's tie cells stand in one
 row of street C, and a metal change sets a bit as in release 1.3.
+
+
+Release 2.1
+-----------
+
+Release 2.1, ``rabaul_hdm_l6_lp``, takes release 2.0's place in the chip
+with less logic power. ``make signoff-l6-lp`` builds it, and its views land
+in ``build/lp/views`` under the same names as release 2.0's. Outline, pins,
+pin order, supply pins, scan ports, the eight chains, the spare table and
+the revision ties are release 2.0's (section Release 2.0), and sign-off's
+frozen check holds the outline, pins and pin order to release 2.0's layout.
+Nothing that software sees changes (Rabaul-HDM Interface, section
+Power-recovery release (release 2.1)).
+
+Power
+~~~~~
+
+.. table:: Power of release 2.1 beside release 2.0's at TT (runs 78, 64, 79 and 74; estimates)
+
+   ====================================  ===========  ===========  ================
+   Class (mW)                            Release 2.0  Release 2.1  Change
+   ====================================  ===========  ===========  ================
+   clock buffers and SRAM clock drivers  3.359        2.828        -0.531
+   clock gates                           0.068        0.082        +0.014
+   registers' clock pins                 4.004        3.163        -0.841
+   registers' data                       3.119        2.938        -0.181
+   combinational logic of synthesis      5.269        5.222        -0.047
+   hold repair                           0.382        0.106        -0.276
+   electrical repair                     0.388        0.374        -0.014
+   timing repair                         0.182        0.159        -0.023
+   scan enable tree, spares, ties        0.006        0.006        0.000
+   logic on the workload                 16.776       14.877       -1.899 (-11.3%)
+   logic over the streaming window       19.913       18.340       -1.573 (-7.9%)
+   SRAM model                            24.723       24.995       +0.272
+   SRAM allowance                        32.000       32.000
+   whole block on the workload           73.499       71.871       -1.628
+   ====================================  ===========  ===========  ================
+
+The SRAMs, their allowance and their free-running clocks are release
+2.0's; the SRAM model's share moves by 1% with the data read. The logic
+figure over the 4,000 cycles that stream through valid tables is the one
+like service. ``runs/power_l6_lp.txt`` and ``runs/power_l6_lp_stream.txt``
+split it further by unit and clock gate.
+
+Clocks
+~~~~~~
+
+.. table:: Clock insertion of release 2.1 (make lp-timing, the layout of runs 78 and 86)
+
+   ==========  ======  =========  ===============  =========  ===========  ======
+   Clock       Corner  Registers  Insertion (ps)   Mean (ps)  Release 2.0  Gap
+   ==========  ======  =========  ===============  =========  ===========  ======
+   clk         SS      6,240      185.1 to 212.3   198.0      195.9        +2.1
+   clk         TT      6,240      140.2 to 163.7   150.4      149.1        +1.3
+   clk         FF      6,240      114.3 to 138.1   124.9      124.1        +0.8
+   ahb_hclk    SS      85         52.6 to 71.4     60.9       59.8         +1.1
+   ahb_hclk    TT      85         39.7 to 51.8     45.6       44.6         +1.0
+   ahb_hclk    FF      85         32.7 to 40.9     37.1       36.3         +0.8
+   ==========  ======  =========  ===============  =========  ===========  ======
+
+``make lp-clock-figures`` holds each mean within 5 ps of release 2.0's.
+Sign-off reads means of 200.0, 152.0 and 126.3 ps for ``clk`` and 60.3,
+45.2 and 36.8 ps for ``ahb_hclk``, a skew of 27.5 ps, a port skew of 13.2
+ps and a clock slew of 23.5 ps (release 2.0: 23.9, 9.9 and 23.8 ps). The
+fabric tree's registers spread wider than release 2.0's (18.8 ps at SS
+against 1.6), between the 33 behind the bridge's clock gate and the 52 on
+the root, while the bus port registers stay within 10.5 ps of the mean. A chip that balanced its fabric clock to release 2.0's
+registers sees the bus inputs' hold move with them; sign-off measures +7.6
+ps of hold at FF on ``ahb_hwdata`` (release 2.0: +4.2 ps).
+
+Supply split
+~~~~~~~~~~~~
+
+.. table:: Current and drop of release 2.1 (sign-off run 78, estimates)
+
+   ============================================  ================================================
+   Figure                                        Release 2.1 (release 2.0)
+   ============================================  ================================================
+   power on the workload at TT                   71.9 mW (release 2.0: 73.5 mW)
+   current per rail                              102.7 mA (105.0 mA)
+   current per M9 pin                            2.6 to 12.3 mA VDD, 2.6 to 12.8 mA VSS (2.6 to
+                                                 12.4 and 2.7 to 13.1 mA)
+   block drop, pins fed over their length        0.51% VDD (3.57 mV), 0.65% VSS (4.53 mV) (0.70%
+                                                 and 0.75%)
+   drop along a pin between feeds 12 um apart    at most 1.60 mV VDD, 1.67 mV VSS (1.62 and 1.70
+                                                 mV)
+   block share                                   0.74% VDD, 0.89% VSS of the 1.40% left to it
+                                                 (0.93% and 0.99%)
+   drop of a release 1.1 chip grid at 102.7 mA   1.56% (10.9 mV)
+   total with such a grid                        2.30% VDD, 2.45% VSS, within 3%
+   ============================================  ================================================
+
+``make lp-drop-share`` computes the block's share from sign-off's drop
+analysis as for release 2.0, and fails above 1.40%.

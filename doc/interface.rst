@@ -702,3 +702,25 @@ the reset must last 9 cycles (8.47 ns). The hazard runs of the derivative at
 cycles and on the handshake without revision 2's block at 9 cycles (make
 l6-hazard and l6-hazard-fails). Without that block the derivative would need
 11 cycles.
+
+Power-recovery release (release 2.1)
+------------------------------------
+
+Release 2.1 replaces release 2.0 in its place in the chip and draws less
+power. Nothing that software or the chip's logic can see changes: the
+ports, the register map, every field and its reset value, ``ID``
+(0x48442106, ``REVISION`` 2, lane field 6), the memory commands and their
+targets, the histogram takes, the builds, the 8-cycle latency, the minimum
+``rst_n`` of 9 ``clk`` cycles and every meeting of requests are those of
+release 2.0, section Six-lane derivative (release 2.0). Software cannot
+tell the two releases apart and needs no change.
+
+The saving comes from clock gates on registers that hold their value in
+service, each gate open exactly when the register's next value can differ
+from its present one, and from a lighter clock tree and delay cells in
+hold repair. Every output is the same bit for bit and cycle for cycle:
+release 2.1's synthesized netlist is proven equivalent to release 2.0's
+RTL, and it passes release 2.0's bench. The outline, pins and pin order are
+release 2.0's, and the clock insertion stays within 5 ps of release 2.0's
+at each corner, so the port budgets and the chip's balance carry over. The
+Rabaul-HDM Integration Notes, section Release 2.1, give the figures.

@@ -890,3 +890,79 @@ that is 1.60%, which leaves the block about 1.40% of the 3% on each rail,
 counted as its static drop plus the drop along an M9 pin between chip feeds
 12 um apart. The Rabaul-HDM Integration Notes, section Release 2.0, give the
 measured split.
+
+Power recovery (release 2.1)
+----------------------------
+
+Release 2.1, signed off as ``rabaul_hdm_l6_lp``, is release 2.0 built
+again from synthesis with less logic power, and takes release 2.0's place
+in the chip. Its target is at most 15.1 mW of logic power on the workload
+at TT in the functional mode, 10% below release 2.0's 16.78 mW, with 14.3 mW
+(15% below) as the aim. Logic power is the whole block's power less the
+SRAMs' (``power_mw - macro_power_mw``): the SRAM model charges most of its
+energy on every clock edge, enabled or not, so gating an SRAM clock would
+save power in the model that a real SRAM hardly draws, and would delay the
+SRAM clocks that run ahead of their drivers for hold. The SRAM clocks stay
+free-running. A saving counts only if it holds in service, over the 4,000
+cycles that stream through valid tables, and not only in the first build.
+
+Release 2.1 keeps the outline, pins and pin order (held to release 2.0's
+layout by sign-off's frozen check), the function, register map, ``ID``
+0x48442106 and 8-cycle latency, eight scan chains, the 600 spares and their
+table, the revision ties, the grid and the SLVT bound. The chip balances its
+clocks to release 2.0's insertion, so the mean insertion of ``clk`` and
+``ahb_hclk`` stays within 5 ps of release 2.0's at SS, TT and FF (195.9,
+149.1 and 124.1 ps; 59.8, 44.6 and 36.3 ps).
+
+Its sources are release 2.0's with ``lp/rtl.patch``, which puts clock gates
+on registers that the analysis of release 2.0 found clocked in service
+without new data. Each gate is open exactly when its registers' next value
+can differ from their present one, so every output stays the same bit for
+bit and cycle for cycle.
+
+.. table:: Clock gates of release 2.1
+
+   ===========================  ==================================  ==============================
+   Registers                    Gate open on                        Why it holds in service
+   ===========================  ==================================  ==============================
+   histograms' written bitmaps  reset, the clear of a build or a    the bitmap changes only then
+   (512)                        write of the histogram SRAM
+   register file configuration  reset, or a write of CTRL, CFG_X,   configuration changes only on
+   (40)                         CFG_Y or MEM_ADDR                   writes
+   register file event          reset, a done, ignored or overrun   the counters change only then
+   counters (96)                event, or a status write
+   register file command        reset or a command issue            the target changes only then
+   target
+   builders' take counters      reset, a count clear or a take      they count takes
+   (48)
+   builders' pass counters      reset, the start of a build and     they step only in a build
+   (30)                         through it
+   lanes' shift and             reset, or while one stage differs   configuration and validity
+   table-valid stages (102)     from the stage before it            hold for long stretches
+   ===========================  ==================================  ==============================
+
+The layout takes three levers:
+
+* a lighter compute clock tree, BUFx6f to BUFx16f with edges of up to 55
+  ps at the registers and 32 registers a leaf (release 2.0: BUFx8 to
+  BUFx16f, 24 ps, 24 a leaf), within the clock check's 60 ps slew;
+* hold repair with the platform's delay cells (HB1xp67 to HB4xp67), which
+  give two to three times a small buffer's delay for a third of its
+  internal power, free in hold repair alone;
+* power recovery on paths with more than 10 ps of setup slack before
+  routing.
+
+The insertion is held in three steps. The tree stage tries up to eleven
+cluster and edge settings for the compute tree and keeps the first whose
+mean at SS comes within 1.5 ps of 203.0 ps, and builds the fabric tree by
+hand in two levels, as release 2.0's was, from the cells nearest 60.3 ps.
+After routing, the root buffer of each tree is sized again, or padded,
+where that brings its routed mean nearer release 2.0's.
+
+Measured (run 78): logic power 14.877 mW on the workload
+(11.3% below release 2.0) and 18.340 mW over the streaming window
+(release 2.0: 19.91 mW, 7.9% below). The aim of 14.3 mW is not
+reached: what remains is mostly in the lanes' registers and logic, which
+take new data on every valid cycle in service (run record Release 2.1).
+The routed insertion means lie within 2.1 ps of release 2.0's at every corner. Setup slack +29.9 ps at SS and hold +7.6 ps at FF,
+against release 2.0's +25.5 and +4.2 ps.

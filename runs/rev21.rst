@@ -112,3 +112,197 @@ a recovery, and they run ahead of their drivers for hold), moving clock
 buffers to LVT (0.10 mW of leakage in all, and the insertion would grow
 beyond 5 ps), and the lanes' data registers, which take new data on every
 valid cycle in service.
+
+
+Levers measured before routing
+------------------------------
+
+Each lever was measured alone and all together after the clock trees and
+their repair (stage ``cts_repair``), before routing, with the workload's
+activity of that stage's own netlist (``tools/power_activity.sh``) and the
+stage's placement wires (``scripts/power_estimate.tcl``). ``make -j2
+lp-levers`` made the table on a clean checkout of ``1c6e73a``: release
+2.0's own stage, each layout lever alone on release 2.0's placement
+(``make lp-trial LEVERS=...``), the RTL gates alone on release 2.1's
+placement with no layout lever, and release 2.1's own stage. On release
+2.0's final layout with sign-off's SPEF the estimate gives 16.843 mW
+against sign-off's 16.777 (+0.4%), so it tracks sign-off; before routing
+it reads placement wires, and release 2.1's stage at 15.289 mW came to
+14.877 mW at sign-off, as release 2.0's 17.068 came to 16.776.
+
+.. table:: Logic power after the trees (mW, estimate), with the expected gain and the slack at SS and FF (ps)
+
+   ======================  =======  ======  ======  ======  =======  ==========  ===========
+   After the trees         Logic    Clock   Seq.    Comb.   Gain     Expected    Setup, hold
+   ======================  =======  ======  ======  ======  =======  ==========  ===========
+   release 2.0 (l6)        17.068   3.615   7.235   6.219                        +17.1, +5.3
+   tree alone              16.764   3.374   7.240   6.151   -0.304   0.3 to 0.5  +20.9, +5.9
+   hold alone              16.912   3.614   7.233   6.065   -0.156   about 0.19  +17.1, +5.4
+   sizing alone            17.037   3.615   7.233   6.190   -0.031   0.1 to 0.3  +17.1, +5.3
+   RTL gates alone (rtl)   15.837   3.370   6.219   6.249   -1.231   about 1.0   +16.3, +5.0
+   all together (lp)       15.289   3.077   6.214   5.998   -1.779               +25.5, +5.1
+   ======================  =======  ======  ======  ======  =======  ==========  ===========
+
+Every lever saved power alone and none cost timing that could not be
+recovered, so all four went into the release. The RTL gates carry most of
+it: 1.02 mW of sequential power, at the gated registers' clock pins, and
+0.25 mW in the clock network, whose branches behind the new gates switch
+only when their gate opens. The tree lever alone gave 0.30 mW, the low end
+of its expected range, and hold repair with the delay cells 0.16 mW
+against the 0.19 mW expected. Power recovery beyond 10 ps of setup slack
+gave 0.03 mW against the 0.1 to 0.3 mW expected. Together the levers gave
+1.78 mW, a little more than the sum of their gains alone (1.72 mW).
+
+Layout of release 2.1
+---------------------
+
+Release 2.1 is built from synthesis in ``build/lp`` by the flow of release
+2.0 with ``flow/lanes6_lp.tcl``: release 2.0's pins from its final DEF, its
+outline, columns, grid and spares, and the three layout levers. Three
+things needed work to keep it a drop-in.
+
+* The placer moved the bus bridge 25 um west of the fabric clock pin, and
+  the fabric tree came 10 ps later than release 2.0's. A region keeps the
+  bridge by the pin, where release 2.0's placement had it, 0.54 um clear of
+  the spare cluster ``builder_north``: with its east edge 0.03 um closer,
+  the spare table's generator moved that cluster by one site and the table
+  check failed.
+* The tree builder gave the compact bridge three levels, 73.5 ps at SS
+  before routing against release 2.0's 62.1. The fabric tree is built by
+  hand in release 2.0's two levels: four leaves over the bridge's
+  registers, a root by the pin and two leaves behind the bridge's clock
+  gate, from the root, leaf and gate leaf cells that bring the mean
+  nearest its target with a spread of at most 12 ps.
+* The compute tree's mean moved by several ps with any change upstream
+  (202 to 217 ps at SS before routing across the settings tried on one
+  placement) and fell by 5.0 to 10.6 ps from that stage to the routed
+  layout in five builds, so that three builds came 5.4 to 5.8 ps late at
+  SS or 5.5 ps early at FF. The tree stage now tries up to eleven cluster and edge
+  settings and keeps the first within 1.5 ps of 203.0 ps, and after
+  routing ``flow/eco_pads.tcl`` sizes each tree's root buffer again, or
+  pads it, where that brings the routed mean nearer release 2.0's. In the
+  release build it chose a BUFx24 root for ``clk`` (191.7 ps routed, 195.6
+  predicted, 198.0 measured) and a BUFx12f root for ``ahb_hclk`` (62.4,
+  60.6 and 60.9 ps).
+
+The release layout (runs 78 and 86) holds 50,596 placed cells with 600
+spares, 45,076 at synthesis by sign-off's count, with setup +29.9 ps at
+SS and hold +7.6 ps at FF at sign-off. Its insertion means are within 2.1 ps of release 2.0's at
+every corner (``make lp-clock-figures``), the floorplan, spare, scan, scan
+flush, four-state and SLVT checks pass (SLVT 10.4% of cells), and its
+synthesized netlist is proven equivalent to release 2.0's RTL.
+
+Before and after
+----------------
+
+Sign-off power at TT of release 2.0 (run 64, streaming run 74) and release
+2.1 (run 78, streaming run 79), split by ``make power-classes``; the whole
+tables are ``runs/power_l6_lp.txt`` and ``runs/power_l6_lp_stream.txt``.
+
+.. table:: Logic power by class (mW)
+
+   ====================================  =======  =======  =======  =========  =========
+   Class (mW)                            2.0      2.1      Change   2.0        2.1
+                                                                    stream     stream
+   ====================================  =======  =======  =======  =========  =========
+   clock buffers and SRAM clock drivers  3.359    2.828    -0.531   3.582      3.176
+   clock gates                           0.068    0.082    +0.014   0.069      0.087
+   registers' clock pins                 4.004    3.163    -0.841   4.357      3.736
+   registers' data                       3.119    2.938    -0.181   3.659      3.525
+   combinational logic of synthesis      5.269    5.222    -0.047   6.893      6.867
+   hold repair                           0.382    0.106    -0.276   0.405      0.117
+   electrical repair                     0.388    0.374    -0.014   0.645      0.619
+   timing repair                         0.182    0.159    -0.023   0.298      0.207
+   scan enable tree, spares, ties        0.006    0.006    0.000    0.006      0.006
+   logic                                 16.776   14.877   -1.899   19.913     18.340
+   SRAM model, apart                     24.723   24.995   +0.272   24.797     25.117
+   ====================================  =======  =======  =======  =========  =========
+
+.. table:: Logic power by unit (mW)
+
+   ====================  =======  =======  =======  =========  =========
+   Unit, logic (mW)      2.0      2.1      Change   2.0        2.1
+                                                    stream     stream
+   ====================  =======  =======  =======  =========  =========
+   six lanes             10.687   10.528   -0.159   14.089     13.962
+   u_ingress             1.171    1.201    +0.030   1.224      1.250
+   top-level cells       1.054    0.710    -0.344   1.507      1.047
+   clock tree, shared    0.845    0.555    -0.290   0.845      0.555
+   two builders          1.412    1.359    -0.053   0.334      0.319
+   two histograms        1.064    0.284    -0.780   1.338      0.954
+   u_regs                0.490    0.174    -0.316   0.527      0.192
+   u_bridge, reset       0.053    0.064    +0.011   0.050      0.061
+   ====================  =======  =======  =======  =========  =========
+
+
+By threshold voltage, LVT cells draw 11.09 mW and SLVT cells 3.79 mW
+(release 2.0: 12.45 and 4.33 mW); leakage stays 0.10 mW, and no cell
+changed its threshold voltage for power. The gated registers save in
+service: over the 4,000 streaming cycles the logic falls from 19.913 to
+18.340 mW (-1.573 mW, -7.9%), with the register file (-0.335 mW), the
+shared tree (-0.290), the histograms (-0.384) and the top-level cells
+(-0.460) keeping most of their gains, and hold repair 0.29 mW lower. The 67 clock gates are listed with their
+open share in the tables; the lanes' data gates stay open on 77.1% of the
+workload, as in release 2.0.
+
+The aim of 14.3 mW is not reached: release 2.1 draws 14.877 mW, 11.3%
+below release 2.0. What remains is mostly in the six lanes (10.53 mW), whose
+registers and min* networks take new data on every valid cycle in service,
+and in the sample input registers, whose data moves on half the cycles;
+neither switches without effect on the outputs, so no exact gate can
+remove it.
+
+Slack given up
+--------------
+
+.. table:: Worst slack at sign-off in the functional mode (runs 64 and 78)
+
+   ============  ===========  ===========  ========
+   Slack (ps)    Release 2.0  Release 2.1  Change
+   ============  ===========  ===========  ========
+   setup, SS     +25.5        +29.9        +4.4
+   setup, TT     +159.2       +144.3       -14.9
+   setup, FF     +194.6       +183.6       -11.0
+   hold, SS      +23.8        +21.8        -2.0
+   hold, TT      +13.3        +14.7        +1.4
+   hold, FF      +4.2         +7.6         +3.4
+   ============  ===========  ===========  ========
+
+Release 2.1 gives up 15 ps of setup at TT and 11 ps at FF, where it keeps
+over 140 ps, and gains 4.4 ps at SS. Hold in both modes is at least
++7.6 ps, against release 2.0's +4.2 ps on the bus inputs.
+
+What failed or went unchecked
+-----------------------------
+
+* Sizing alone gave 0.03 mW at a margin of 10 ps and nothing at 25 ps.
+  Synthesis weighted for power (tried once with the stage estimate before
+  its final version) gave about 0.15 mW for 1,455 more cells and 1.3% more
+  area, and was not taken.
+* BUFx4 in the compute tree's cells: the builder took it for the fabric
+  root, which came 6 ps late. A tree of 45 ps edges and 24 registers a
+  leaf drew 14.94 mW but came 6.6 ps late at SS after routing (run 75).
+* The delay cells free for every repair went onto the scan enable tree
+  (364 buffers, one net of 97 loads), and the floorplan check failed its
+  scan enable tree; they now serve hold repair alone.
+* Building the fabric tree apart with ``-clk_nets`` left the compute
+  tree's gated branches without trees (edges of 2,950 ps); the fabric tree
+  is taken out and built by hand after the builder instead. Moving the
+  bridge's clock gate to the pin spread the fabric registers by 15 to 35
+  ps and was not kept.
+* The four-state check failed on the first release 2.1 netlist: the lanes'
+  stage gate compared unknown stages after reset, so ``llr_data`` stayed
+  unknown on 36 samples. The stages are now clocked through the reset.
+* Since that change, the equivalence proof gives no verdict on the case
+  whose bitmap gate misses the clear (INCONCLUSIVE, exit 2, also after 15
+  minutes with the resets named). ``make lp-equivalence-fails`` stays as a
+  listed miss outside CI; a case whose configuration gate misses the
+  writes of CFG_X is decided (NOT-EQUIVALENT, ``make
+  lp-equivalence-config-fails``), and the bench catches the bitmap case
+  (13 of 16 runs pass on its sources).
+* The fabric tree's registers spread by 18.8 ps at SS, against release
+  2.0's 1.6 ps; its mean is held, and its port registers lie within 10.5
+  ps of it.
+* Unchecked: glitch power (the activity comes from runs without cell
+  delays), the SRAMs' true power (their model and allowance), and each
+  lever's gain after routing, which only the release build measured.
