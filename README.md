@@ -5,7 +5,8 @@ as one flat block, `rabaul_hdm`, in ASAP7 at a 1.0625 GHz compute clock,
 and as a speed grade at 1.25 GHz, built again as a tape-out base with
 spare cells and a stronger grid, and revised on metal alone as revision 2.
 A six-lane derivative, `rabaul_hdm_l6`, is a block of its own at 1.0625
-GHz. Four lanes, two per polarization, each quantize an I/Q sample onto a 16 x 16
+GHz, and its power-recovery release, `rabaul_hdm_l6_lp`, takes its place
+with 11% less logic power. Four lanes, two per polarization, each quantize an I/Q sample onto a 16 x 16
 bin grid, read a 128-bit word of 16 point likelihoods from their own SRAM
 table and reduce it to four bit LLRs with a shared network of 36 min*
 operators. Each polarization counts carrier-recovery decisions in a
@@ -25,14 +26,21 @@ routing. `make picture-final` draws both from the final DEF.
 The six-lane derivative (die 211.95 x 123.66 um) has eight SRAM columns and
 four streets; `make picture-l6` draws it.
 
+![Release 2.1: floorplan with spare clusters beside the routed layout](doc/images/layout_lp.png)
+
+Release 2.1 keeps that outline, its pins and its spares, with the bus
+bridge held by the fabric clock pin at the north edge; `make picture-lp`
+draws it from the layout of runs 78 and 86.
+
 ## Status
 
-Seven releases are signed off. Two clean checkouts of `a7369e6` on empty
-build folders built and signed off releases 1.0 to 1.3, the metal-only proof
-and release 1.4.1 again with every figure as recorded (runs 65 to 71), and a
-clean checkout of `076d75e` built and signed off release 2.0 (runs 72
-and 73); the commits between them change only the derivative's bench, its
-Makefile targets, records and documents. **Release 1.0** is the block built
+Eight releases are signed off. Two clean checkouts of `fcd086c` on empty
+build folders built and signed off release 2.1 (runs 86 and 87), release
+2.0 again (run 88), and releases 1.0 to 1.3, the metal-only proof and
+release 1.4.1 again (runs 89 to 94), every one with its recorded figures;
+the commits after `fcd086c` change only CI's target list, records and
+documents. A clean checkout of `74f9637` had signed off releases 1.0 to
+1.4.1 the same way (runs 80 to 85). **Release 1.0** is the block built
 from the RTL: `make signoff` ended with `SIGNOFF PASS rabaul_hdm: 29 passed`.
 **Release 1.1** carries the shift with each sample to its LLR stage and
 gives `ID` a revision field, made as a functional ECO on the routed
@@ -64,12 +72,23 @@ derivative, three lanes a polarization at the block's 941 ps clock, 24 LLRs
 per valid cycle, eight SRAMs, built from synthesis in an outline of its own
 whose width the SRAM row sets: `make signoff-l6` ended with `SIGNOFF PASS
 rabaul_hdm_l6: 29 passed` (run 72, and `--release` in run 73), with setup
-+25.5 ps at SS and hold +4.2 ps at FF. `signoff/pending` is empty. The RTL of release 1.0
++25.5 ps at SS and hold +4.2 ps at FF. **Release 2.1** is release 2.0
+built again from synthesis with clock gates on the registers that hold
+their value in service, a lighter compute clock tree and hold repair with
+delay cells, in release 2.0's outline, pins and pin order, with its
+function, `ID` and latency and its clock insertion within 2.1 ps at every
+corner: `make signoff-l6-lp` ended with `SIGNOFF PASS rabaul_hdm_l6_lp: 30
+passed` (run 86, and `--release` in run 87), with logic power 14.877 mW on
+the workload against release 2.0's 16.776 (-11.3%; the goal is at most
+15.1, the aim of 14.3 is not reached), 18.34 mW against 19.91 over the
+streaming window, setup +29.9 ps at SS and hold +7.6 ps at FF.
+`signoff/pending` is empty. The RTL of release 1.0
 is frozen at commit `dcca3c4`; release 1.1 changes it only through
 `eco/rtl.patch`, release 1.2 through that and `grade/rtl.patch`,
 release 1.3 through those and `revision/rtl.patch`, release 1.4
-through those and `revision2/rtl.patch`, and release 2.0 through those and
-`lanes6/rtl.patch`, which sets `LANES` to 6.
+through those and `revision2/rtl.patch`, release 2.0 through those and
+`lanes6/rtl.patch`, which sets `LANES` to 6, and release 2.1 through those
+and `lp/rtl.patch`, its clock gates.
 
 The table below gives the figures of release 1.0, from run 11 (record
 `runs/closure.rst`), which run 20 repeated. Release 1.1's figures follow it.
@@ -180,6 +199,30 @@ hazard runs at 941 ps and their failing cases, the mutant 14 case, the
 planted fault on lane 5's shift and the drop share, each with its failing
 case.
 
+Release 2.1 (run 86, record `runs/rev21.rst`) has these figures against its
+own limits (`signoff/rabaul_hdm_l6_lp.limits.toml`), beside release 2.0's.
+
+| Target | Required | Measured | Source |
+|---|---|---|---|
+| Logic power on the workload at TT | at most 15.1 mW (10% below release 2.0), aim 14.3 | 14.877 mW (release 2.0: 16.776); 18.34 mW over the 4,000 streaming cycles (19.91) | sign-off goals, streaming power run |
+| Drop-in | release 2.0's outline, pins, pin order, `ID`, latency 8 | held (frozen check against release 2.0's layout), `ID` 0x48442106, 8 cycles in every run | sign-off frozen, bench, four-state check |
+| Clock insertion | within 5 ps of release 2.0's means at SS, TT, FF | clk 198.0/150.4/124.9 ps (+2.1/+1.3/+0.8), hclk 60.9/45.6/37.1 ps (+1.1/+1.0/+0.8) | clock figures check |
+| Compute clock at SS | 941 ps | setup +29.9 ps (release 2.0: +25.5), +144.3 at TT (+159.2), +183.6 at FF (+194.6) | sign-off slack |
+| Hold | met | +7.6 ps at FF (+4.2), +14.7 at TT, +21.8 at SS, both modes | sign-off slack |
+| Clock | port registers within 30 ps, slew within 60 ps | skew 27.5 ps, port skew 13.2 ps, slew 23.5 ps | sign-off clocks |
+| Cells, SLVT share | at most 98,000; at most 35% SLVT | 50,596 placed (600 spares), 45,076 at synthesis; SLVT 8.1% (release 2.0: 7.6%) | sign-off size, SLVT count |
+| Static IR drop | within 3%, block share within 1.40% | 0.51% VDD, 0.65% VSS; share 0.74% and 0.89% at 102.7 mA | sign-off ir, drop share |
+| Equivalence | netlist equal to release 2.0's RTL | EQUIVALENT (`make lp-equivalence`) | equivalence tool |
+| Whole block power | estimate | 71.9 mW on the workload (73.5) | sign-off power |
+
+The project's own checks passed in run 86 (`runs/signoff_excerpt_lp.txt`):
+the floorplan check with the bridge's region, the spare table and spare
+check, the scan items and scan flush, the clock figures against release
+2.0's means with the late log that must fail, the equivalence with release
+2.0's RTL and the configuration gate case that must fail it, the hazard
+runs, the power classes with the case they must fail, the four-state check
+of `ID`, the SLVT count and the drop share with its failing case.
+
 The project's own checks passed in run 11: the scan flush through all
 eight chains of the final netlist, the four-state check that no control
 output is unknown after reset, and the SLVT count. Utilization, keep-outs,
@@ -209,7 +252,17 @@ hazard run is RTL only. Mutant 14 of the draws of releases 1.4 and 2.0
 survives the bench, which cannot see it at a legal reset, and is caught only
 by the hazard run (runs/rev141.rst). Release 2.0 keeps +4.2 ps of hold on
 the bus inputs, and the sign-off RTL comparison leaves 35 of its 20,251
-compare points to random cycles.
+compare points to random cycles. Release 2.1 meets its 15.1 mW goal with 0.22 mW to spare
+but stays short of the 14.3 mW aim: the rest lies in the lanes, whose registers take
+new data on every valid cycle in service. Its fabric tree spreads its 85
+registers over 18.8 ps at SS (release 2.0: 1.6 ps), within the port skew
+bound. Since the lanes' stages are clocked through the reset, the
+equivalence proof gives no verdict on the case whose histogram bitmap gate
+misses the clear (`make lp-equivalence-fails`, INCONCLUSIVE): that check
+is a listed miss outside CI, the bench catches the fault (13 of 16 runs
+pass on its sources), and a case whose configuration gate misses the
+writes of `CFG_X` fails the proof as it should. Each lever's gain was
+measured before routing only (`make lp-levers`).
 
 ## Releases
 
@@ -222,24 +275,27 @@ compare points to random cycles.
 | 1.4 | `696fe1d` (tag `v1.4`) | runs 59 and 60, record `runs/rev14.rst` | `make signoff-rev2`: SIGNOFF PASS rabaul_hdm_1g25_rev2: 31 passed. `--release`: SIGNOFF PASS rabaul_hdm_1g25_rev2: 31 passed | nothing in `signoff/pending`. As release 1.3; the hazard run is RTL only; setup +7.3 ps |
 | 1.4.1 | `a7369e6` (tag `v1.4.1`) | runs 70 and 71, record `runs/rev141.rst` | `make signoff-rev2`: SIGNOFF PASS rabaul_hdm_1g25_rev2: 31 passed. `--release`: SIGNOFF PASS rabaul_hdm_1g25_rev2: 31 passed | nothing in `signoff/pending`. The layout, the bench and every figure of release 1.4; mutant 14 is caught by the hazard run alone, so sign-off's mutants check counts 29 of 30 |
 | 2.0 | `076d75e` (tag `v2.0`) | runs 72 and 73, record `runs/rev20.rst`; runs 61 to 64 built it | `make signoff-l6`: SIGNOFF PASS rabaul_hdm_l6: 29 passed. `--release`: SIGNOFF PASS rabaul_hdm_l6: 29 passed | nothing in `signoff/pending`. Hold +4.2 ps on the bus inputs; estimates on the typical-only SRAM view; mutant 14 caught by the hazard run alone |
+| 2.1 | `fcd086c` (tag `v2.1`) | runs 86 and 87, record `runs/rev21.rst`; runs 75 to 79 built it | `make signoff-l6-lp`: SIGNOFF PASS rabaul_hdm_l6_lp: 30 passed. `--release`: SIGNOFF PASS rabaul_hdm_l6_lp: 30 passed | nothing in `signoff/pending`. Logic power 14.877 mW, short of the 14.3 mW aim; the fabric tree's spread of 18.8 ps; `make lp-equivalence-fails` a listed miss (no verdict); estimates on the typical-only SRAM view |
 
 Each release is named by its commit, and the tags `v1.0`, `v1.1`, `v1.2`,
-`v1.3`, `v1.4`, `v1.4.1` and `v2.0` are set on those commits in this
-repository. A checkout of `a7369e6` or later builds and signs off releases
+`v1.3`, `v1.4`, `v1.4.1`, `v2.0` and `v2.1` are set on those commits in
+this repository. A checkout of `a7369e6` or later builds and signs off releases
 1.0 to 1.4.1: `make signoff` gives release 1.0, `make signoff-rev11`
 release 1.1, `make signoff-1g25` release 1.2, `make signoff-base` release
 1.3 with `make base-signoff-metal` for its metal-only proof, and `make
 signoff-rev2` releases 1.4 and 1.4.1, whose layouts are the same. A
 checkout of `076d75e` or later also gives release 2.0 with `make
-signoff-l6` (`make rev11-views`, `make grade-views`, `make base-views` and
-`make l6-views` build the views). The figures of the Status table belong to
+signoff-l6`, and one of `fcd086c` or later release 2.1 with `make
+signoff-l6-lp` (`make rev11-views`, `make grade-views`, `make base-views`,
+`make l6-views` and `make lp-views` build the views). The figures of the Status table belong to
 release 1.0; those of the paragraphs after it, of the run records and of
 the integration notes' tables that name a release belong to that release.
 The specification and the interface describe the function of release 1.1,
 list release 1.0 as a difference between revisions, release 1.2 as a speed
 grade with its own period and minimum reset, release 1.3 as that grade with
-its revision field set by tie cells, release 1.4 as its revision 2 and
-release 2.0 as the six-lane derivative of release 1.4.
+its revision field set by tie cells, release 1.4 as its revision 2,
+release 2.0 as the six-lane derivative of release 1.4 and release 2.1 as
+release 2.0's power-recovery release.
 
 ## Layout of the repository
 
@@ -258,6 +314,7 @@ release 2.0 as the six-lane derivative of release 1.4.
 | `revision/` | the RTL patch of release 1.3, the revision field's tie cells, on top of `grade/` |
 | `revision2/` | the RTL and bench patches of release 1.4 and its metal change description, on top of `revision/` |
 | `lanes6/` | the RTL and bench patches of the six-lane derivative, release 2.0, on top of `revision2/` |
+| `lp/` | the RTL patch of release 2.1, clock gates, on top of `lanes6/` |
 | `doc/` | specification, interface, review table, integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tests/` | test inputs written here (`cases/`) and from elsewhere (`fixtures/`) |
@@ -298,9 +355,12 @@ design and bench checks of the derivative's configuration on its copy, its
 hazard runs at 941 ps with the three that must fail, the planted fault on
 lane 5's shift, which the bench must fail, the clock figures check on a
 skewed log, which must fail, and the early sign-off checks on its
-synthesized and floorplanned netlist. `.ci/run` runs it with three jobs in
-parallel. CI took 7.7 minutes on this machine (a clean checkout of `076d75e`
-with an empty home folder, beside a sign-off run).
+synthesized and floorplanned netlist. For release 2.1 it runs the lock,
+design and bench checks of its configuration on the gated copy, and the
+equivalence proof against release 2.0's RTL on a copy whose configuration
+gate misses the writes of `CFG_X`, which must fail. `.ci/run` runs it with
+three jobs in parallel. CI took 12.6 minutes on this machine (a clean checkout of
+`f23567c` with an empty home folder, beside two builds with sign-off runs).
 
 `make signoff-rev11` builds release 1.1: release 1.0 to its final
 layout, the patched copy and its synthesis, the ECO stage, the views and
@@ -363,6 +423,24 @@ four-state check of `ID`, the SLVT count, the sign-off under
 its failing case. It took 19.3 minutes on a clean checkout of `076d75e`, beside CI. Any
 stage runs alone as `make l6-STAGE`, and `make picture-l6` and `make
 picture-drop-l6` draw it.
+
+`make signoff-l6-lp` builds release 2.1: release 2.0's final layout first
+(for the pins and the frozen check), the gated copy (`lp/rtl.patch` on top
+of release 2.0's patches), and the flow with `GRADE=lp` in `build/lp` from
+synthesis to GDS with release 2.0's constraints and `flow/lanes6_lp.tcl`
+(release 2.0's pins, a region for the bus bridge, the lighter compute
+tree, the fabric tree built by hand, the delay cells in hold repair, power
+recovery on paths with slack, and after routing the root sizes or pads
+that `flow/eco_pads.tcl` chooses to hold the insertion), then the views,
+per-corner timing, the floorplan, spare, scan and clock figure checks, the
+equivalence with release 2.0's RTL and the case that must fail it, the
+hazard runs, the scan flush, the four-state check, the SLVT count, the
+sign-off under `signoff/rabaul_hdm_l6_lp.toml`, the drop share and the
+power tables of the whole workload and of the streaming window (`make
+lp-power`). It took 43.5 minutes on a clean checkout of `fcd086c`, release
+2.0's build included, beside another checkout's sign-offs and CI. Any stage runs alone as `make lp-STAGE`; `make
+-j2 lp-levers` measures each power lever alone and together before
+routing, and `make picture-lp` draws the layout.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, reports
 timing per mode and corner, runs the project's checks on the final netlist
