@@ -189,7 +189,7 @@ The release layout (runs 78 and 86) holds 50,596 placed cells with 600
 spares, 45,076 at synthesis by sign-off's count, with setup +29.9 ps at
 SS and hold +7.6 ps at FF at sign-off. Its insertion means are within 2.1 ps of release 2.0's at
 every corner (``make lp-clock-figures``), the floorplan, spare, scan, scan
-flush, four-state and SLVT checks pass (SLVT 10.4% of cells), and its
+flush, four-state and SLVT checks pass (SLVT 8.1% of cells), and its
 synthesized netlist is proven equivalent to release 2.0's RTL.
 
 Before and after
@@ -306,3 +306,21 @@ What failed or went unchecked
 * Unchecked: glitch power (the activity comes from runs without cell
   delays), the SRAMs' true power (their model and allowance), and each
   lever's gain after routing, which only the release build measured.
+
+Sign-off
+--------
+
+Run 78 signed off the release layout of ``1c6e73a`` with ``--record``
+(``SIGNOFF PASS rabaul_hdm_l6_lp: 29 passed``, record not compared) and
+wrote its figures to ``runs/signoff.csv``. A clean checkout of ``fcd086c``
+on an empty build folder then ran ``make signoff-l6-lp``, which built
+release 2.0's layout for the pins and release 2.1 from its sources and
+ended with ``SIGNOFF PASS rabaul_hdm_l6_lp: 30 passed`` (run 86, every
+figure equal to run 78's), and ``--release`` passed the same (run 87). The
+same checkout signed off release 2.0 again with ``make signoff-l6`` (run
+88: ``SIGNOFF PASS rabaul_hdm_l6: 29 passed``, setup +25.5 ps, hold +4.2
+ps, 73.499 mW, 7,009.9 um2, as in run 64), so the flow's changes leave
+release 2.0's layout as it was. A second clean checkout of ``fcd086c``
+signed off releases 1.0 to 1.4.1 and the metal-only proof again with their
+recorded figures (runs 89 to 94). ``runs/signoff_excerpt_lp.txt`` holds
+the verdicts and the project's checks of run 86.

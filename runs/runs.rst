@@ -85,3 +85,24 @@ Runs 25 and 26 used the files of the grade as they stood before
    71, a7369e6, "release 1.4.1 sign-off with --release, same build", +7.3, 0, +5.2, --, 0, "5,874", Release 1.4.1
    72, 076d75e, "make signoff-l6, third clean checkout (release 2.0)", +25.5, 0, +4.2, --, 0, "7,010", Release 2.0
    73, 076d75e, "release 2.0 sign-off with --release, same build", +25.5, 0, +4.2, --, 0, "7,010", Release 2.0
+   74, 57e1529, "release 2.0 power-only sign-off over the streaming window (logic 19.91 mW)", --, --, --, --, --, "7,010", Release 2.1
+   75, "before 27d8cf9", "release 2.1 first layout, flow timing and power-only sign-off (logic 14.94 mW; clk 6.6 ps late at SS)", --, --, --, --, --, --, Release 2.1
+   76, 27d8cf9, "release 2.1 with the bridge region and tree A, flow timing and power-only sign-off (logic 14.90 mW)", +29.6 (flow), 0, +8.0 (flow), 0, --, --, Release 2.1
+   77, 74f9637, "release 2.1 with the fabric tree by hand, flow timing and power-only sign-off (logic 15.007 mW)", +13.7 (flow), 0, +4.5 (flow), 0, --, --, Release 2.1
+   78, 1c6e73a, "release 2.1 with the insertion held after routing, sign-off with --record (logic 14.877 mW)", +29.9, 0, +7.6, --, 0, "6,981", Release 2.1
+   79, 1c6e73a, "release 2.1 power-only sign-off over the streaming window, same layout (logic 18.34 mW)", --, --, --, --, --, "6,981", Release 2.1
+   80, 74f9637, "make signoff, clean checkout (release 1.0 again)", +33.5, 0, +9.4, 0, 0, "5,535", Release 2.1
+   81, 74f9637, "make signoff-rev11, same checkout (release 1.1 again)", +33.3, 0, +5.7, 0, 0, "5,560", Release 2.1
+   82, 74f9637, "make signoff-1g25, same checkout (release 1.2 again)", +3.6, 0, +6.0, --, 0, "5,830", Release 2.1
+   83, 74f9637, "make signoff-base, same checkout (release 1.3 again)", +8.5, 0, +5.2, --, 0, "5,874", Release 2.1
+   84, 74f9637, "make base-signoff-metal, same checkout (metal-only proof again)", +8.5, 0, +5.2, --, 0, "5,874", Release 2.1
+   85, 74f9637, "make signoff-rev2, same checkout (release 1.4.1 again)", +7.3, 0, +5.2, --, 0, "5,874", Release 2.1
+   86, fcd086c, "make signoff-l6-lp, clean checkout (release 2.1)", +29.9, 0, +7.6, --, 0, "6,981", Release 2.1
+   87, fcd086c, "release 2.1 sign-off with --release, same build", +29.9, 0, +7.6, --, 0, "6,981", Release 2.1
+   88, fcd086c, "make signoff-l6, same checkout (release 2.0 again)", +25.5, 0, +4.2, --, 0, "7,010", Release 2.1
+   89, fcd086c, "make signoff, second clean checkout (release 1.0 again)", +33.5, 0, +9.4, 0, 0, "5,535", Release 2.1
+   90, fcd086c, "make signoff-rev11, same checkout (release 1.1 again)", +33.3, 0, +5.7, 0, 0, "5,560", Release 2.1
+   91, fcd086c, "make signoff-1g25, same checkout (release 1.2 again)", +3.6, 0, +6.0, --, 0, "5,830", Release 2.1
+   92, fcd086c, "make signoff-base, same checkout (release 1.3 again)", +8.5, 0, +5.2, --, 0, "5,874", Release 2.1
+   93, fcd086c, "make base-signoff-metal, same checkout (metal-only proof again)", +8.5, 0, +5.2, --, 0, "5,874", Release 2.1
+   94, fcd086c, "make signoff-rev2, same checkout (release 1.4.1 again)", +7.3, 0, +5.2, --, 0, "5,874", Release 2.1
