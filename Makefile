@@ -319,6 +319,16 @@ endef
 $(BUILD)/timing/%.log: $(BUILD)/finish/$(DESIGN).odb $(LIBRARY) constraints/shift.sdc flow/corners.tcl flow/corner_report.tcl
 	$(call corner_timing,$(BUILD))
 
+# A clock's tree at the slow corner of the final layout, node by node, on
+# the wires of the timing stage: make tree-hclk, make l6-tree-hclk or
+# make lp-tree-hclk
+tree-%: $(BUILD)/timing/func_slow.log flow/tree_report.tcl
+	@FLOW_CORNER=slow FLOW_CLOCK=$* FLOW_INPUT=$(BUILD)/finish/$(DESIGN).odb FLOW_SDC=$(SDC) \
+	    FLOW_SPEF=$(BUILD)/timing/func_slow/$(DESIGN)_slow.spef FLOW_STAGE_DIR=$(BUILD)/timing/tree_$* \
+	    $(LAYOUT) flow/tree_report.tcl > $(BUILD)/timing/tree_$*_slow.log 2>&1 \
+	    || { tail -n 20 $(BUILD)/timing/tree_$*_slow.log; exit 1; }
+	@grep '^tree_report: ' $(BUILD)/timing/tree_$*_slow.log
+
 $(REV11)/timing/%.log: $(REV11)/finish/$(DESIGN).odb $(LIBRARY) constraints/shift.sdc flow/corners.tcl flow/corner_report.tcl
 	$(call corner_timing,$(REV11))
 
@@ -1562,6 +1572,39 @@ lp-power: scripts/power_classes.py scripts/power_split.tcl
 	signoff run signoff/$(DESIGN)_l6_lp_stream.toml --only power --out $(BUILD)/signoff-lp-stream
 	$(MAKE) --no-print-directory power-classes RUN=$(BUILD)/signoff-lp-stream RUN_LAYOUT=$(LP)
 
+# SRAM power by pin class in release 2.0's power check (a power-only
+# sign-off run of its final layout) and in release 2.1's sign-off run, each
+# measured in a timing session of its own with the run's libraries,
+# parasitics and workload activity, and tabulated side by side
+.PHONY: sram-pins sram-pins-fails
+SRAM_PINS_L6_RUN := $(BUILD)/signoff-l6-power
+SRAM_PINS_LP_RUN := $(BUILD)/signoff/$(DESIGN)_l6_lp
+SRAM_PINS_OUT := $(BUILD)/sram_pins
+sram_pins_table = @mkdir -p $(SRAM_PINS_OUT); SRAM_RUN=$(1) SRAM_PINS=$(SRAM_PINS_OUT)/$(2).tsv \
+    openroad -no_splash -no_init -exit -threads 4 scripts/sram_pins.tcl > $(SRAM_PINS_OUT)/$(2).log 2>&1 \
+    || { tail -n 20 $(SRAM_PINS_OUT)/$(2).log; echo "sram_pins: failed, see $(SRAM_PINS_OUT)/$(2).log"; exit 1; }; \
+    grep '^sram_pins: ' $(SRAM_PINS_OUT)/$(2).log
+
+sram-pins: scripts/sram_pins.tcl scripts/sram_pins.py l6-gds
+	@test -s $(SRAM_PINS_LP_RUN)/report.json || { echo "sram_pins: no sign-off run in $(SRAM_PINS_LP_RUN)"; exit 1; }
+	signoff run signoff/$(DESIGN)_l6.toml --only power --out $(SRAM_PINS_L6_RUN)
+	$(call sram_pins_table,$(SRAM_PINS_L6_RUN),l6)
+	$(call sram_pins_table,$(SRAM_PINS_LP_RUN),lp)
+	$(PYTHON) scripts/sram_pins.py --clock-mhz 1062.5 --run 2.0 $(SRAM_PINS_OUT)/l6.tsv $(SRAM_PINS_L6_RUN)/power/macro0.lib \
+	    --run 2.1 $(SRAM_PINS_OUT)/lp.tsv $(SRAM_PINS_LP_RUN)/power/macro0.lib \
+	    --text $(SRAM_PINS_OUT)/sram_pins.txt --json $(SRAM_PINS_OUT)/sram_pins.json
+
+# The tables must fail a pin that they cannot class
+sram-pins-fails: scripts/sram_pins.py tests/cases/sram_pins_unknown.tsv
+	@mkdir -p $(SRAM_PINS_OUT)
+	@if $(PYTHON) scripts/sram_pins.py --clock-mhz 1062.5 --run bad tests/cases/sram_pins_unknown.tsv none.lib \
+	    > $(SRAM_PINS_OUT)/unknown.log 2>&1; then \
+	    cat $(SRAM_PINS_OUT)/unknown.log; echo "sram_pins: classed a pin of no class"; exit 1; \
+	fi
+	@grep 'sram_pins: FAIL bad: cannot class pin bist_en of g_lane\[0\].u_lane.u_table.u_macro' $(SRAM_PINS_OUT)/unknown.log \
+	    || { cat $(SRAM_PINS_OUT)/unknown.log; echo "sram_pins: failed without naming bist_en"; exit 1; }
+	@echo "sram_pins: failed the unknown pin bist_en as it should"
+
 # Picture of release 2.1: the floorplan beside the routing
 .PHONY: picture-lp
 picture-lp: lp-gds scripts/draw_layout.py scripts/draw_floorplan.py
@@ -1576,7 +1619,7 @@ lp-%: $(LP_SRC)/design.json
 	@$(MAKE) --no-print-directory GRADE=lp $*
 
 # Continuous integration
-ci: model-test xcheck xcheck-fails bench-check bench-check-rev11 bench-check-1g25 bench-check-base bench-check-rev2 rev2-hazard rev2-hazard-fails rev2-mutant-fails bench-check-l6 l6-config-check-fails l6-carry-guard-fails l6-hazard l6-hazard-fails l6-mutant-fails l6-clock-figures-fails l6-insertion-fails early-l6 rev11-config-check-fails repair check check-supply-pins-fails scan-flush scan-flush-fails spare-flop-checks xcheck-netlist equivalence-placed early bench-check-lp lp-equivalence-config-fails
+ci: model-test xcheck xcheck-fails bench-check bench-check-rev11 bench-check-1g25 bench-check-base bench-check-rev2 rev2-hazard rev2-hazard-fails rev2-mutant-fails bench-check-l6 l6-config-check-fails l6-carry-guard-fails l6-hazard l6-hazard-fails l6-mutant-fails l6-clock-figures-fails l6-insertion-fails early-l6 rev11-config-check-fails repair check check-supply-pins-fails scan-flush scan-flush-fails spare-flop-checks xcheck-netlist equivalence-placed early bench-check-lp lp-equivalence-config-fails sram-pins-fails
 
 # Constraints and taps before routing
 early: $(BUILD)/repair/$(DESIGN).odb
