@@ -1605,6 +1605,42 @@ sram-pins-fails: scripts/sram_pins.py tests/cases/sram_pins_unknown.tsv
 	    || { cat $(SRAM_PINS_OUT)/unknown.log; echo "sram_pins: failed without naming bist_en"; exit 1; }
 	@echo "sram_pins: failed the unknown pin bist_en as it should"
 
+# A trial of release 2.1 for findings V1 and V2, not a release: the table
+# read-back selected by polarization in nets that synthesis keeps and held
+# in service (lp/trials/readback.patch over release 2.1's sources), and the
+# fabric tree with its read gate sized beside the hand tree's cells
+# (flow/lanes6_lp_readback.tcl). It builds the layout in build/lp_readback,
+# times it, reports the fabric tree, runs sign-off's power check on it and
+# tabulates its SRAM pins against release 2.1's sign-off run.
+# make lp-readback-equivalence is its proof against release 2.0's RTL.
+.PHONY: lp-readback-trial lp-readback-equivalence
+LP_READBACK := build/lp_readback
+LP_READBACK_MAKE = $(MAKE) --no-print-directory GRADE=lp BUILD=$(LP_READBACK) \
+    RTL_SOURCES="$$(echo $(LP_READBACK)/src/rtl/*.sv)" FLOW_GRADE=flow/lanes6_lp_readback.tcl
+
+$(LP_READBACK)/src/rtl/hdm_regs.sv: $(LP_SRC)/design.json lp/trials/readback.patch
+	@rm -rf $(LP_READBACK)/src
+	@mkdir -p $(LP_READBACK)/src
+	@cp -r $(LP_SRC)/rtl $(LP_READBACK)/src/
+	@patch -s -p1 -d $(LP_READBACK)/src < lp/trials/readback.patch
+	@echo "lp_readback: sources of release 2.1 with lp/trials/readback.patch"
+
+lp-readback-trial: $(LP_READBACK)/src/rtl/hdm_regs.sv flow/lanes6_lp_readback.tcl scripts/sram_pins.tcl scripts/sram_pins.py
+	@$(LP_READBACK_MAKE) gds timing
+	$(PYTHON) scripts/clock_figures.py $(foreach corner,$(CORNERS),$(LP_READBACK)/timing/func_$(corner).log) \
+	    --port-spread 30 --slew 60 --insertion flow/insertion_l6.toml --insertion-tolerance 5
+	@$(LP_READBACK_MAKE) tree-hclk
+	signoff run signoff/$(DESIGN)_l6_lp_readback.toml --only power --out $(BUILD)/signoff-lp-readback
+	$(call sram_pins_table,$(BUILD)/signoff-lp-readback,lp_readback)
+	@test -s $(SRAM_PINS_OUT)/lp.tsv || { echo "sram_pins: run make sram-pins first for release 2.1's table"; exit 1; }
+	$(PYTHON) scripts/sram_pins.py --clock-mhz 1062.5 --run 2.1 $(SRAM_PINS_OUT)/lp.tsv $(SRAM_PINS_LP_RUN)/power/macro0.lib \
+	    --run trial $(SRAM_PINS_OUT)/lp_readback.tsv $(BUILD)/signoff-lp-readback/power/macro0.lib \
+	    --text $(SRAM_PINS_OUT)/sram_pins_readback.txt
+
+lp-readback-equivalence: $(LP_READBACK)/src/rtl/hdm_regs.sv $(L6_SRC)/design.json
+	@$(LP_READBACK_MAKE) synth
+	EQ_STAGES=$(LP_READBACK)/synth/stages $(LP_EQUIVALENCE) $(LP_READBACK)/synth/$(DESIGN).v lp_readback_against_l6
+
 # Picture of release 2.1: the floorplan beside the routing
 .PHONY: picture-lp
 picture-lp: lp-gds scripts/draw_layout.py scripts/draw_floorplan.py

@@ -163,6 +163,37 @@ proc two_level_tree {port root_cell leaf_cell gate_leaf_cell} {
     [[$root findITerm Y] getNet] setSigType CLOCK
 }
 
+# Give every clock gate on a port's net, ahead of any buffer, the cell named:
+# the gate is the first stage of its branch, as the root is of the free
+# branch, and its size sets how soon the gated registers follow
+proc size_port_gates {port cell} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL"} {
+        error "cts: no cell $cell for the clock gates of $port"
+    }
+    set front [list [[$block findBTerm $port] getNet]]
+    set seen {}
+    while {[llength $front] > 0} {
+        set next {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set name [[$inst getMaster] getName]
+                if {![$iterm isInputSignal] || [dict exists $seen [$inst getName]]} { continue }
+                dict set seen [$inst getName] 1
+                if {[string match ICG* $name]} {
+                    $inst swapMaster $master
+                } elseif {[string match BUF* $name]} {
+                    set out [[$inst findITerm Y] getNet]
+                    if {$out ne "NULL"} { lappend next $out }
+                }
+            }
+        }
+        set front $next
+    }
+}
+
 # Return the distance from a point to the nearest pin of a net, in microns
 proc net_distance {net x y} {
     set best 1e9
@@ -365,30 +396,44 @@ if {[info exists clock_tree_candidates]} {
 # mean insertion at the slow corner comes nearest its target, with any
 # spread over clock_hand_spread counted against it: the registers behind a
 # gate hang on the gate and their leaf, the others on the root and theirs.
+# Where the settings also name clock gate cells, each gate on the port's net
+# is tried in each of them too.
 if {[info exists clock_trees_by_hand]} {
     foreach {clock port roots leaves gate_leaves} $clock_trees_by_hand {
         set target [insertion_target $clock]
+        set gate_cells {""}
+        if {[info exists clock_hand_gate_cells]} {
+            set gate_cells $clock_hand_gate_cells
+        }
         set best ""
         set best_cost 1e9
-        foreach root $roots {
-            foreach leaf $leaves {
-                foreach gate_leaf $gate_leaves {
-                    two_level_tree $port $root $leaf $gate_leaf
-                    set mean [slow_mean $clock]
-                    set spread [slow_spread $clock]
-                    set cost [expr {abs($mean - $target) + max(0.0, $spread - $clock_hand_spread)}]
-                    puts [format "cts: %s by hand with %s, %s and %s, mean insertion %.1f ps against %.1f, spread %.1f ps" \
-                        $clock $root $leaf $gate_leaf $mean $target $spread]
-                    if {$cost < $best_cost} {
-                        set best [list $root $leaf $gate_leaf]
-                        set best_cost $cost
+        foreach gate_cell $gate_cells {
+            if {$gate_cell ne ""} {
+                size_port_gates $port $gate_cell
+            }
+            foreach root $roots {
+                foreach leaf $leaves {
+                    foreach gate_leaf $gate_leaves {
+                        two_level_tree $port $root $leaf $gate_leaf
+                        set mean [slow_mean $clock]
+                        set spread [slow_spread $clock]
+                        set cost [expr {abs($mean - $target) + max(0.0, $spread - $clock_hand_spread)}]
+                        puts [format "cts: %s by hand with %s%s, %s and %s, mean insertion %.1f ps against %.1f, spread %.1f ps" \
+                            $clock [expr {$gate_cell eq "" ? "" : "$gate_cell, "}] $root $leaf $gate_leaf $mean $target $spread]
+                        if {$cost < $best_cost} {
+                            set best [list $gate_cell $root $leaf $gate_leaf]
+                            set best_cost $cost
+                        }
                     }
                 }
             }
         }
-        two_level_tree $port {*}$best
+        if {[lindex $best 0] ne ""} {
+            size_port_gates $port [lindex $best 0]
+        }
+        two_level_tree $port {*}[lrange $best 1 end]
         puts [format "cts: %s by hand kept with %s, mean insertion %.1f ps, spread %.1f ps" \
-            $clock [join $best ", "] [slow_mean $clock] [slow_spread $clock]]
+            $clock [join [lsearch -all -inline -not -exact $best ""] ", "] [slow_mean $clock] [slow_spread $clock]]
     }
 }
 detailed_placement

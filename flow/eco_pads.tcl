@@ -57,12 +57,22 @@ foreach {clock port target} $clock_routed_targets {
     set best_cell ""
     set best_kind ""
 
-    # The root buffer in each size
+    # The root buffer in each size. Where the settings say so, a root beside
+    # a clock gate on the port's net keeps its size: it drives only the free
+    # branch, and another size would move that branch alone and spread the
+    # registers.
     set root ""
+    set beside ""
     foreach iterm [$root_net getITerms] {
         if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
             set root [$iterm getInst]
+        } elseif {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            set beside [$iterm getInst]
         }
+    }
+    if {$root ne "" && $beside ne "" && [info exists clock_root_keep_beside_gate] && $clock_root_keep_beside_gate} {
+        puts "eco_pads: $clock keeps its root [$root getName], which [$beside getName] stands beside"
+        set root ""
     }
     if {$root ne "" && [info exists clock_root_cells]} {
         set master [$root getMaster]
