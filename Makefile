@@ -119,10 +119,12 @@ $(BUILD)/floorplan/inputs.sha256: $(NETLIST) $(LIBRARY) flow/floorplan.tcl flow/
 $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha256
 	$(call layout,floorplan,$(NETLIST))
 
-# Release 2.1 takes its pins from release 2.0's final layout, built first
+# Release 2.1 takes its pins from release 2.0's final layout, built first.
+# A build of its flow in another folder, whose variables would pass on to
+# this make, builds release 2.0 itself first and sets PIN_REFERENCE_BUILT.
 ifeq ($(GRADE),lp)
 $(FLOW_PIN_REFERENCE): FORCE
-	@$(MAKE) --no-print-directory GRADE= l6-gds
+	@$(if $(PIN_REFERENCE_BUILT),test -s $@,$(MAKE) --no-print-directory GRADE= l6-gds)
 endif
 
 # Global placement and scan stitching, and the spare cells of the base
@@ -1615,7 +1617,7 @@ sram-pins-fails: scripts/sram_pins.py tests/cases/sram_pins_unknown.tsv
 # make lp-readback-equivalence is its proof against release 2.0's RTL.
 .PHONY: lp-readback-trial lp-readback-equivalence
 LP_READBACK := build/lp_readback
-LP_READBACK_MAKE = $(MAKE) --no-print-directory GRADE=lp BUILD=$(LP_READBACK) \
+LP_READBACK_MAKE = $(MAKE) --no-print-directory GRADE=lp BUILD=$(LP_READBACK) PIN_REFERENCE_BUILT=1 \
     RTL_SOURCES="$$(echo $(LP_READBACK)/src/rtl/*.sv)" FLOW_GRADE=flow/lanes6_lp_readback.tcl
 
 $(LP_READBACK)/src/rtl/hdm_regs.sv: $(LP_SRC)/design.json lp/trials/readback.patch
@@ -1626,6 +1628,7 @@ $(LP_READBACK)/src/rtl/hdm_regs.sv: $(LP_SRC)/design.json lp/trials/readback.pat
 	@echo "lp_readback: sources of release 2.1 with lp/trials/readback.patch"
 
 lp-readback-trial: $(LP_READBACK)/src/rtl/hdm_regs.sv flow/lanes6_lp_readback.tcl scripts/sram_pins.tcl scripts/sram_pins.py
+	@$(MAKE) --no-print-directory l6-gds
 	@$(LP_READBACK_MAKE) gds timing
 	$(PYTHON) scripts/clock_figures.py $(foreach corner,$(CORNERS),$(LP_READBACK)/timing/func_$(corner).log) \
 	    --port-spread 30 --slew 60 --insertion flow/insertion_l6.toml --insertion-tolerance 5
