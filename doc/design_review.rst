@@ -18,7 +18,8 @@ and P1 to P5. The sixth holds Q1 and Q2 from the review of release 1.4,
 which release 1.4.1 answers, and D1 to D4 from the review of the plan of
 the six-lane derivative, release 2.0. The seventh holds T1 from the review
 of release 2.0 and U1 to U5 from the review of the plan of its power
-recovery, release 2.1.
+recovery, release 2.1. The eighth holds V1 and V2 from the review of
+release 2.1.
 
 The testbench has twelve runs: ``workload``, ``directed``, ``vectors``,
 ``first_build``, ``idle_phase``, ``histogram``, ``reset_access``,
@@ -556,4 +557,55 @@ notes, the SRAM model and the locked limits. Runs 74 to 88 cover them.
                   cells to another threshold       changed for power; the       threshold voltage in the
                   voltage recovers little and      analysis by threshold        run record Release 2.1.
                   costs slack and insertion.       voltage shows why.
+   ===  ========  ===============================  ===========================  ========================
+
+Release 2.1 was then read as landed, its record with it, and accepted; two
+findings stayed open. They are not release 1.0's V1 to V3 of the second
+table. Runs 95 to 102 cover them (run record Release 2.1, section
+Findings V1 and V2 of the review of release 2.1).
+
+.. table:: Findings of the review of release 2.1
+
+   ===  ========  ===============================  ===========================  ========================
+   ID   Severity  Failing case                     Fix, or reason for none      Test or run
+   ===  ========  ===============================  ===========================  ========================
+   V1   serious   The SRAM model's power rose by   The rise is the switching    make sram-pins (runs 96,
+                  0.272 mW while logic fell by     of the lane SRAMs' read      95 and 98;
+                  1.899 mW, all in the six lane    data nets, 13.8 to 18.3 fF   runs/sram_pins_l6_lp.txt
+                  SRAMs, with no cause in the      a pin at the same 0.29       and the run record);
+                  record: a lever might have       toggles a cycle: release     make sram-pins-fails, in
+                  moved energy from the logic      2.1's synthesis grouped the  CI; corrected lever
+                  into the SRAMs, where the goal   table read-back's gates      table from make -j2
+                  does not count it.               across lanes at opposite     lp-levers (run 97); make
+                                                   ends, and the placer put     lp-readback-trial (run
+                                                   them by the register file.   101) and make
+                                                   Clock, address, enable and   lp-readback-equivalence,
+                                                   data-in power are equal. No  INCONCLUSIVE (run 102).
+                                                   lever loses net: the layout
+                                                   levers change the SRAM
+                                                   model by 0.000 mW, the RTL
+                                                   gates' netlist by +0.295 mW
+                                                   against -1.231 mW of logic.
+                                                   The read paths lost 0.180
+                                                   mW net, 0.092 mW of the
+                                                   logic fall being a shift.
+                                                   No release 2.1.1: a trial
+                                                   that takes the loss off
+                                                   draws 0.206 mW less in all,
+                                                   but its proof gives no
+                                                   verdict.
+   V2   minor     The fabric tree's registers      The 32 registers behind the  make lp-tree-hclk and
+                  spread by 18.8 ps at SS against  bridge's read gate come 9    make l6-tree-hclk
+                  1.6 ps in release 2.0, with no   to 10 ps later than release  (runs/tree_hclk.txt, run
+                  cause in the record.             2.0's: the placer put the    98); the trial's tree
+                                                   gate 10.4 um from the root   report (run 101).
+                                                   with them, and the hand
+                                                   tree held the mean with a
+                                                   faster free branch, which
+                                                   the root's resizing after
+                                                   routing moved alone. With
+                                                   no release 2.1.1 the tree
+                                                   stands; the trial's tree,
+                                                   with the gate sized,
+                                                   spreads 2.9 ps.
    ===  ========  ===============================  ===========================  ========================

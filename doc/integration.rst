@@ -706,14 +706,21 @@ Power
    logic on the workload                 16.776       14.877       -1.899 (-11.3%)
    logic over the streaming window       19.913       18.340       -1.573 (-7.9%)
    SRAM model                            24.723       24.995       +0.272
+   logic and SRAM model                  41.499       39.872       -1.627
    SRAM allowance                        32.000       32.000
-   whole block on the workload           73.499       71.871       -1.628
+   whole block on the workload           73.499       71.871       -1.628 (-2.2%)
    ====================================  ===========  ===========  ================
 
 The SRAMs, their allowance and their free-running clocks are release
-2.0's; the SRAM model's share moves by 1% with the data read. The logic
-figure over the 4,000 cycles that stream through valid tables is the one
-like service. ``runs/power_l6_lp.txt`` and ``runs/power_l6_lp_stream.txt``
+2.0's. Total power falls by 1.628 mW against 1.899 mW of logic: the SRAM
+model's share rises by 0.272 mW, all of it the switching of the lane
+SRAMs' read data nets, whose wires to the register file's table read-back
+are longer in release 2.1 (run record Release 2.1, section Findings V1
+and V2 of the review of release 2.1). The read paths as a whole, read
+data and the gates it drives, cost 0.180 mW more than release 2.0's, so
+a chip's power budget takes the total, 71.871 mW on the workload, and
+not the logic figure alone. The logic figure over the 4,000 cycles that
+stream through valid tables is the one like service. ``runs/power_l6_lp.txt`` and ``runs/power_l6_lp_stream.txt``
 split it further by unit and clock gate.
 
 Clocks
@@ -737,8 +744,9 @@ Sign-off reads means of 200.0, 152.0 and 126.3 ps for ``clk`` and 60.3,
 45.2 and 36.8 ps for ``ahb_hclk``, a skew of 27.5 ps, a port skew of 13.2
 ps and a clock slew of 23.5 ps (release 2.0: 23.9, 9.9 and 23.8 ps). The
 fabric tree's registers spread wider than release 2.0's (18.8 ps at SS
-against 1.6), between the 33 behind the bridge's clock gate and the 52 on
-the root, while the bus port registers stay within 10.5 ps of the mean. A chip that balanced its fabric clock to release 2.0's
+against 1.6), between the 32 behind the bridge's read gate (68.9 to 71.4
+ps) and the 53 on the root (52.6 to 57.7 ps), while the bus port
+registers stay within 10.5 ps of the mean. A chip that balanced its fabric clock to release 2.0's
 registers sees the bus inputs' hold move with them; sign-off measures +7.6
 ps of hold at FF on ``ahb_hwdata`` (release 2.0: +4.2 ps).
 

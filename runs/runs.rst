@@ -106,3 +106,11 @@ Runs 25 and 26 used the files of the grade as they stood before
    92, fcd086c, "make signoff-base, same checkout (release 1.3 again)", +8.5, 0, +5.2, --, 0, "5,874", Release 2.1
    93, fcd086c, "make base-signoff-metal, same checkout (metal-only proof again)", +8.5, 0, +5.2, --, 0, "5,874", Release 2.1
    94, fcd086c, "make signoff-rev2, same checkout (release 1.4.1 again)", +7.3, 0, +5.2, --, 0, "5,874", Release 2.1
+   95, d6710af, "make signoff-l6-lp, clean checkout (release 2.1 again, layouts of both releases for findings V1 and V2)", +29.9, 0, +7.6, --, 0, "6,981", Release 2.1
+   96, d6710af, "release 2.0 power-only sign-off, same checkout (73.499 mW)", --, --, --, --, --, "7,010", Release 2.1
+   97, d6710af, "make -j2 lp-levers, same checkout (lever table with the SRAM model)", --, --, --, --, --, --, Release 2.1
+   98, 68c8bdb, "SRAM pin tables of runs 96 and 95 and fabric tree reports of both layouts (scripts of 68c8bdb on the builds of run 95)", --, --, --, --, --, --, Release 2.1
+   99, 49b0cbc, "make signoff-l6-lp, clean checkout (release 2.1 again: both final DEFs byte-identical to run 95's)", +29.9, 0, +7.6, --, 0, "6,981", Release 2.1
+   100, 49b0cbc, "make sram-pins, same checkout", --, --, --, --, --, --, Release 2.1
+   101, 9710cfe, "make lp-readback-trial, clean checkout (read-back trial, not a release; power check under 20b0323's configuration)", +22.3 (flow), 0, +7.5 (flow), --, --, --, Release 2.1
+   102, 9710cfe, "make lp-readback-equivalence, same checkout", --, --, --, --, --, --, Release 2.1

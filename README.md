@@ -40,7 +40,13 @@ build folders built and signed off release 2.1 (runs 86 and 87), release
 release 1.4.1 again (runs 89 to 94), every one with its recorded figures;
 the commits after `fcd086c` change only CI's target list, records and
 documents. A clean checkout of `74f9637` had signed off releases 1.0 to
-1.4.1 the same way (runs 80 to 85). **Release 1.0** is the block built
+1.4.1 the same way (runs 80 to 85). For the review of release 2.1, a
+clean checkout of `d6710af` built both releases' final layouts again and
+signed release 2.1 off (run 95: `SIGNOFF PASS rabaul_hdm_l6_lp: 29
+passed`, every figure as in run 86; the lock check does not apply in a
+checkout outside the project's folder), and one of `49b0cbc`, whose flow
+has the trial's options, built both again with byte-identical final DEFs
+and the same verdict (run 99). **Release 1.0** is the block built
 from the RTL: `make signoff` ended with `SIGNOFF PASS rabaul_hdm: 29 passed`.
 **Release 1.1** carries the shift with each sample to its LLR stage and
 gives `ID` a revision field, made as a functional ECO on the routed
@@ -205,6 +211,7 @@ own limits (`signoff/rabaul_hdm_l6_lp.limits.toml`), beside release 2.0's.
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Logic power on the workload at TT | at most 15.1 mW (10% below release 2.0), aim 14.3 | 14.877 mW (release 2.0: 16.776); 18.34 mW over the 4,000 streaming cycles (19.91) | sign-off goals, streaming power run |
+| Total power on the workload at TT | none (the goal is on logic power) | 71.871 mW (release 2.0: 73.499), of it SRAM model 24.995 (24.723) and SRAM allowance 32.0 | sign-off power (runs 86 and 95), `make sram-pins` |
 | Drop-in | release 2.0's outline, pins, pin order, `ID`, latency 8 | held (frozen check against release 2.0's layout), `ID` 0x48442106, 8 cycles in every run | sign-off frozen, bench, four-state check |
 | Clock insertion | within 5 ps of release 2.0's means at SS, TT, FF | clk 198.0/150.4/124.9 ps (+2.1/+1.3/+0.8), hclk 60.9/45.6/37.1 ps (+1.1/+1.0/+0.8) | clock figures check |
 | Compute clock at SS | 941 ps | setup +29.9 ps (release 2.0: +25.5), +144.3 at TT (+159.2), +183.6 at FF (+194.6) | sign-off slack |
@@ -256,7 +263,21 @@ compare points to random cycles. Release 2.1 meets its 15.1 mW goal with 0.22 mW
 but stays short of the 14.3 mW aim: the rest lies in the lanes, whose registers take
 new data on every valid cycle in service. Its fabric tree spreads its 85
 registers over 18.8 ps at SS (release 2.0: 1.6 ps), within the port skew
-bound. Since the lanes' stages are clocked through the reset, the
+bound: the 32 registers behind the bridge's read gate come 9 to 10 ps
+later than release 2.0's, since the gate stands away from the root and
+the hand tree held the mean with a faster free branch. Its SRAM model
+draws 0.272 mW more than release 2.0's, all of it the switching of the
+lane SRAMs' read data nets: synthesis of release 2.1's sources grouped
+the table read-back's gates across lanes at opposite ends of the block,
+and the read paths as a whole cost 0.180 mW more (`make sram-pins`, runs
+96 and 95). No lever loses net (`make lp-levers` with the SRAM model, run
+97: the layout levers change it by 0.000 mW, the RTL gates' netlist by
++0.295 mW against 1.231 mW of logic), so release 2.1's layout stands and
+no release 2.1.1 is built. A trial that takes the loss off the read nets
+(`make lp-readback-trial`, run 101) draws 71.666 mW in all against
+71.871, with 14.966 mW of logic, and brings the fabric tree to 2.9 ps, but
+its proof against release 2.0's RTL gives no verdict (`make
+lp-readback-equivalence`, run 102), so it is no release. Since the lanes' stages are clocked through the reset, the
 equivalence proof gives no verdict on the case whose histogram bitmap gate
 misses the clear (`make lp-equivalence-fails`, INCONCLUSIVE): that check
 is a listed miss outside CI, the bench catches the fault (13 of 16 runs
@@ -441,6 +462,18 @@ lp-power`). It took 43.5 minutes on a clean checkout of `fcd086c`, release
 2.0's build included, beside another checkout's sign-offs and CI. Any stage runs alone as `make lp-STAGE`; `make
 -j2 lp-levers` measures each power lever alone and together before
 routing, and `make picture-lp` draws the layout.
+
+After `make signoff-l6-lp`, `make sram-pins` runs sign-off's power check
+alone on release 2.0's layout and measures every SRAM pin of both
+releases' power checks, each in a timing session of its own: toggle
+rate, transition, net capacitance, drivers and loads, each pin class's
+share and the read paths' cost, in `build/sram_pins` (`make
+sram-pins-fails`, in CI, fails a pin of no class). `make l6-tree-hclk`
+and `make lp-tree-hclk` report the fabric tree node by node at SS. `make
+lp-readback-trial` builds, times and measures a trial of release 2.1
+with the table read-back kept by the lanes (`lp/trials/readback.patch`,
+`flow/lanes6_lp_readback.tcl`) in `build/lp_readback`; it is not a
+release, and `make lp-readback-equivalence` is its proof.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, reports
 timing per mode and corner, runs the project's checks on the final netlist
