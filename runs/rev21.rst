@@ -361,7 +361,8 @@ out), checks each group's share against the model's energy and the pins'
 activity (or half C V squared for the read data), and fails on a pin
 that no class holds (``make sram-pins-fails``, on
 ``tests/cases/sram_pins_unknown.tsv``, in CI). The whole tables are
-``runs/sram_pins_l6_lp.txt`` (runs 96 and 95, run 98).
+``runs/sram_pins_l6_lp.txt`` (runs 96 and 95, run 98; ``make sram-pins`` on
+a clean checkout of ``49b0cbc`` gave the same tables, run 100).
 
 .. table:: SRAM model power by pin class, all eight SRAMs (mW, runs 96 and 95)
 

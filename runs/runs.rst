@@ -111,6 +111,6 @@ Runs 25 and 26 used the files of the grade as they stood before
    97, d6710af, "make -j2 lp-levers, same checkout (lever table with the SRAM model)", --, --, --, --, --, --, Release 2.1
    98, 68c8bdb, "SRAM pin tables of runs 96 and 95 and fabric tree reports of both layouts (scripts of 68c8bdb on the builds of run 95)", --, --, --, --, --, --, Release 2.1
    99, 49b0cbc, "make signoff-l6-lp, clean checkout (release 2.1 again: both final DEFs byte-identical to run 95's)", +29.9, 0, +7.6, --, 0, "6,981", Release 2.1
-   100, 49b0cbc, "make sram-pins, same checkout", --, --, --, --, --, --, Release 2.1
+   100, 49b0cbc, "make sram-pins, same checkout (tables identical to run 98's)", --, --, --, --, --, --, Release 2.1
    101, 9710cfe, "make lp-readback-trial, clean checkout (read-back trial, not a release; power check under 20b0323's configuration)", +22.3 (flow), 0, +7.5 (flow), --, --, --, Release 2.1
    102, 9710cfe, "make lp-readback-equivalence, same checkout", --, --, --, --, --, --, Release 2.1
