@@ -1578,7 +1578,7 @@ lp-power: scripts/power_classes.py scripts/power_split.tcl
 # sign-off run of its final layout) and in release 2.1's sign-off run, each
 # measured in a timing session of its own with the run's libraries,
 # parasitics and workload activity, and tabulated side by side
-.PHONY: sram-pins sram-pins-fails
+.PHONY: sram-pins sram-pins-fails docs-check docs-check-fails
 SRAM_PINS_L6_RUN := $(BUILD)/signoff-l6-power
 SRAM_PINS_LP_RUN := $(BUILD)/signoff/$(DESIGN)_l6_lp
 SRAM_PINS_OUT := $(BUILD)/sram_pins
@@ -1597,6 +1597,26 @@ sram-pins: scripts/sram_pins.tcl scripts/sram_pins.py l6-gds
 	    --text $(SRAM_PINS_OUT)/sram_pins.txt --json $(SRAM_PINS_OUT)/sram_pins.json
 
 # The tables must fail a pin that they cannot class
+# Documents parse without a warning, and the README is short and names only what exists
+DOCS = $(wildcard doc/*.rst runs/*.rst) tools/README.rst
+
+docs-check: scripts/check_docs.py README.md $(DOCS)
+	$(PYTHON) scripts/check_docs.py --readme README.md $(DOCS)
+
+# Fail on a malformed table, a missing picture and path, and a README over its size
+docs-check-fails: scripts/check_docs.py
+	@mkdir -p $(BUILD)/docs
+	@if $(PYTHON) scripts/check_docs.py --readme tests/cases/docs_bad/README.md --root tests/cases/docs_bad \
+	    --max-chars 100 tests/cases/docs_bad/notes.rst > $(BUILD)/docs/bad.log 2>&1; then \
+	    cat $(BUILD)/docs/bad.log; echo "check_docs: passed the broken documents"; exit 1; \
+	fi
+	@for expected in 'notes.rst:.*Malformed table' 'no file or folder images/missing.png' \
+	    'no file or folder flow/missing.tcl' 'characters, over 100'; do \
+	    grep -q "check_docs: FAIL .*$$expected" $(BUILD)/docs/bad.log \
+	        || { cat $(BUILD)/docs/bad.log; echo "check_docs: did not fail on $$expected"; exit 1; }; \
+	done
+	@echo "check_docs: failed the broken documents as it should"
+
 sram-pins-fails: scripts/sram_pins.py tests/cases/sram_pins_unknown.tsv
 	@mkdir -p $(SRAM_PINS_OUT)
 	@if $(PYTHON) scripts/sram_pins.py --clock-mhz 1062.5 --run bad tests/cases/sram_pins_unknown.tsv none.lib \
@@ -1658,7 +1678,7 @@ lp-%: $(LP_SRC)/design.json
 	@$(MAKE) --no-print-directory GRADE=lp $*
 
 # Continuous integration
-ci: model-test xcheck xcheck-fails bench-check bench-check-rev11 bench-check-1g25 bench-check-base bench-check-rev2 rev2-hazard rev2-hazard-fails rev2-mutant-fails bench-check-l6 l6-config-check-fails l6-carry-guard-fails l6-hazard l6-hazard-fails l6-mutant-fails l6-clock-figures-fails l6-insertion-fails early-l6 rev11-config-check-fails repair check check-supply-pins-fails scan-flush scan-flush-fails spare-flop-checks xcheck-netlist equivalence-placed early bench-check-lp lp-equivalence-config-fails sram-pins-fails
+ci: model-test xcheck xcheck-fails bench-check bench-check-rev11 bench-check-1g25 bench-check-base bench-check-rev2 rev2-hazard rev2-hazard-fails rev2-mutant-fails bench-check-l6 l6-config-check-fails l6-carry-guard-fails l6-hazard l6-hazard-fails l6-mutant-fails l6-clock-figures-fails l6-insertion-fails early-l6 rev11-config-check-fails repair check check-supply-pins-fails scan-flush scan-flush-fails spare-flop-checks xcheck-netlist equivalence-placed early bench-check-lp lp-equivalence-config-fails sram-pins-fails docs-check docs-check-fails
 
 # Constraints and taps before routing
 early: $(BUILD)/repair/$(DESIGN).odb
