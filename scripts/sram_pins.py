@@ -20,7 +20,7 @@ parser.add_argument("--json", help="write the figures to this file as JSON")
 parser.add_argument("--top", type=int, default=12, help="pins of the largest change in the text")
 args = parser.parse_args()
 
-# The pin classes of the question, by the model's pin name
+# Pin classes by the SRAM model's pin names
 CLASS_OF = {"clk": "clock", "addr_in": "address", "ce_in": "enable", "we_in": "enable", "wd_in": "data_in",
             "rd_out": "data_out"}
 CLASSES = ["clock", "address", "enable", "data_in", "data_out"]

@@ -1,13 +1,4 @@
-# SRAM power at each pin of a sign-off run's power check
-#
-# Reads the run's own inputs to its power check (Liberty list and SRAM model,
-# final layout, TT parasitics, port loads and the workload's activity), checks
-# that every SRAM's power as it stands equals the run's figure, and writes one
-# row for each SRAM pin: its activity, transition, the capacitance of its net
-# and the cells on that net. The SRAMs' power is then measured again with each
-# group of like-named pins (clk, addr_in, wd_in and so on) silenced on every
-# SRAM at once, which gives each group's share as the run's power check
-# computes it. scripts/sram_pins.py classes the pins and writes the tables.
+# SRAM power at each pin
 
 set run [file normalize $::env(SRAM_RUN)]
 set out $::env(SRAM_PINS)
