@@ -160,6 +160,7 @@ chip and the block, because their drops add.
    ==========================================  ==================================
    power on the sustained workload             54.8 mW (estimate), in its parts
                                                below
+   SRAM address and data-in energy             not booked by sign-off, not measured
    current per rail                            78.3 mA (estimate)
    current per M9 pin                          1.9 to 12.3 mA, the most on the
                                                pins over SRAM columns
@@ -191,6 +192,7 @@ delays.
    six SRAMs by their model, dynamic               17.84 mW      17.84 mW
    six SRAMs by their model, leakage               0.77 mW       0.77 mW
    six SRAMs, 4 mW each by the statement of work   24.00 mW      24.00 mW
+   six SRAMs, address and data-in buses            not booked    not booked
    total                                           54.79 mW      54.88 mW
    each SRAM as sign-off takes it                  7.00 to       7.00 to
                                                    7.17 mW       7.17 mW
@@ -203,6 +205,15 @@ The six SRAMs therefore take 42.6 mW of the block's 54.8 mW: 18.6 mW from
 their model (3.0 to 3.2 mW each, the lane tables above the histograms) and
 24 mW of allowance. A chip budget that already counts 4 mW per SRAM should
 add only the model's part.
+
+Sign-off's power check leaves out the SRAM model's energy on the address
+and data-in buses (``addr_in`` and ``wd_in``). The model gives that energy
+for each bus as a whole, and the check applies none of it to the bus's
+bits, so no power figure in these notes holds it. It was measured for
+releases 2.0 and 2.1 alone, at 0.497 mW for the eight SRAMs of either
+release (``make sram-pins``, run 98, on the power checks of runs 96 and
+95). No run measured it for releases 1.0 to 1.4.1. If your chip budget
+takes the block's figure, add this energy to it.
 
 The drop along a pin is that of a uniformly loaded strap fed at both ends,
 the pin's current per micron times its resistance per micron times the
@@ -262,6 +273,7 @@ release 1.0 moved or changed size. What differs for the integrator:
    ``ahb_hclk`` insertion              as release 1.0
    power on the workload               54.9 mW (estimate), parts in section
                                        Power in parts
+   SRAM address and data-in energy     not booked by sign-off, not measured
    static drop                         1.59% (estimate)
    ==================================  =========================================
 
@@ -294,6 +306,7 @@ views to ``build/1g25/views``, in the same set as release 1.0's.
    setup slack, func, SS               +3.6 ps, on the sample inputs
    hold slack, FF, both modes          +6.0 ps, on bus inputs
    power on the workload               65.6 mW (estimate), in its parts below
+   SRAM address and data-in energy     not booked by sign-off, not measured
    static drop                         2.64% VSS, 1.93% VDD (estimate)
    ==================================  =========================================
 
@@ -336,6 +349,7 @@ workload at TT.
    six SRAMs by their model, dynamic               17.84 mW      20.98 mW
    six SRAMs by their model, leakage               0.77 mW       0.77 mW
    six SRAMs, allowance of the limits              24.00 mW      28.26 mW
+   six SRAMs, address and data-in buses            not booked    not booked
    total                                           54.88 mW      65.59 mW
    each SRAM as sign-off takes it                  7.00 to       8.22 to
                                                    7.17 mW       8.40 mW
@@ -393,6 +407,7 @@ change.
    hold slack, FF, both modes          +5.2 ps, on bus inputs
    power on the workload               65.7 mW (estimate), 0.15 mW of it
                                        logic leakage
+   SRAM address and data-in energy     not booked by sign-off, not measured
    static drop                         0.71% VDD, 0.71% VSS (estimate)
    ==================================  =========================================
 
@@ -543,6 +558,7 @@ Metal revision 2 (release 1.4).
    mean clock insertion at SS/TT/FF              188.1/143.1/119.1 ps, as 1.3
    clock skew, port skew                         22.6 ps, 11.2 ps, as 1.3
    power on the workload at TT                   65.75 mW (estimate), as 1.3
+   SRAM address and data-in energy               not booked by sign-off, not measured
    static drop                                   0.71% VDD, 0.71% VSS (estimate)
    scan chains                                   657 x 6 and 658 x 2
    spares left                                   451 of 456, 75 of the 76 flops
@@ -641,6 +657,7 @@ Power and supply split
    logic                                         16.7 mW dynamic, 0.10 mW leakage
    eight SRAMs by their model                    23.7 mW dynamic, 1.03 mW leakage
    SRAM allowance of the limits                  32.0 mW (4 mW each)
+   SRAM address and data-in buses                0.497 mW of model energy, not booked (run 98)
    current per rail                              105.0 mA
    current per M9 pin                            2.6 to 12.4 mA VDD, 2.7 to 13.1
                                                  mA VSS, the least over streets
@@ -709,6 +726,7 @@ Power
    logic and SRAM model                  41.499       39.872       -1.627
    SRAM allowance                        32.000       32.000
    whole block on the workload           73.499       71.871       -1.628 (-2.2%)
+   SRAM buses not booked (run 98)        0.497        0.497        0.000
    ====================================  ===========  ===========  ================
 
 The SRAMs, their allowance and their free-running clocks are release
@@ -719,7 +737,8 @@ are longer in release 2.1 (run record Release 2.1, section Findings V1
 and V2 of the review of release 2.1). The read paths as a whole, read
 data and the gates it drives, cost 0.180 mW more than release 2.0's, so
 a chip's power budget takes the total, 71.871 mW on the workload, and
-not the logic figure alone. The logic figure over the 4,000 cycles that
+not the logic figure alone, with the 0.497 mW of the SRAM buses that the
+power check leaves out (section Power in parts). The logic figure over the 4,000 cycles that
 stream through valid tables is the one like service. ``runs/power_l6_lp.txt`` and ``runs/power_l6_lp_stream.txt``
 split it further by unit and clock gate.
 
@@ -759,6 +778,7 @@ Supply split
    Figure                                        Release 2.1 (release 2.0)
    ============================================  ================================================
    power on the workload at TT                   71.9 mW (release 2.0: 73.5 mW)
+   SRAM address and data-in buses                0.497 mW, not booked (0.497 mW, run 98)
    current per rail                              102.7 mA (105.0 mA)
    current per M9 pin                            2.6 to 12.3 mA VDD, 2.6 to 12.8 mA VSS (2.6 to
                                                  12.4 and 2.7 to 13.1 mA)

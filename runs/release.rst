@@ -27,7 +27,7 @@ every figure within 2% of ``runs/signoff.csv``. Both runs' verdict lines
 are in ``runs/signoff_excerpt.txt``. CI (``.ci/run``) passed on a clean
 checkout of the same commit with an empty home folder in 16 minutes.
 
-What stays open is listed in the README under Releases. The SRAM figures
-rest on a typical-only view and are estimates, six meetings of requests
-that need a bus write in one exact cycle have no test, and eight branches of
-the -log unit stay uncovered.
+What stays open is listed in the Rabaul-HDM release notes, section
+Release 1.0. The SRAM figures rest on a typical-only view and are
+estimates, six meetings of requests that need a bus write in one exact
+cycle have no test, and eight branches of the -log unit stay uncovered.
