@@ -7,8 +7,10 @@ derivative, ``rabaul_hdm_l6``, through release 2.0 and its power-recovery
 release 2.1 (``rabaul_hdm_l6_lp``). Each release is a commit of this
 repository with a tag of the same name, a sign-off configuration in
 ``signoff/`` and a make target that builds it from a clean checkout and
-signs it off. A checkout of a later commit builds every earlier release
-as well, so you can rebuild any of them from the head.
+signs it off. A checkout of ``a7369e6`` or later builds releases 1.0 to
+1.4.1, one of ``076d75e`` or later also release 2.0, and one of
+``fcd086c`` or later release 2.1. The latest runs of releases 1.0 to 1.4.1
+were on ``fcd086c`` (runs 89 to 94).
 
 Every release below was signed off with ``SIGNOFF PASS`` by a run on a
 clean checkout, with nothing in ``signoff/pending``. Figures that rest on
@@ -43,8 +45,8 @@ the patches in its own folder, which make applies to a copy on top of those
 of the releases before it.
 
 CI (``.ci/run`` on a clean checkout with an empty home folder) took 12.6
-minutes on ``f23567c`` beside two builds with sign-off runs, and 7.4
-minutes on ``3344e4d``.
+minutes on ``f23567c`` beside two builds with sign-off runs, and 7.6
+minutes on ``ab4a6cd``, with the document check.
 
 Release 1.0
 -----------
@@ -291,7 +293,8 @@ Open
 ~~~~
 
 * As release 1.1. Setup +3.6 ps and hold +6.0 ps leave little room.
-* The block's drop leaves 0.29% of the 3% to the chip.
+* The block's drop leaves 0.29% of the 3% to the chip with feeds 6 um
+  apart (run 28).
 * The sign-off RTL comparison leaves 16 of 16,736 compare points to random
   cycles (run 28).
 * The locked bench holds ``rst_n`` low for 11 cycles, 8.8 ns at 800 ps,
@@ -449,6 +452,8 @@ Open
   synchronizers' first stages, which the flat netlist does not keep.
 * Setup is +7.3 ps.
 * Mutant 14 survives the bench (release 1.4.1 follows it).
+* The locked bench's 11-cycle reset lies above release 1.4's 10-cycle
+  minimum, so review row K3 no longer applies to it.
 * The sign-off RTL comparison leaves 16 of 16,739 compare points to random
   cycles.
 
@@ -572,7 +577,8 @@ hold 790 and 791 flops.
 Checks
 ~~~~~~
 
-The project's own checks passed in run 72 (``runs/signoff_excerpt_l6.txt``):
+The project's own checks passed in runs 63, 64 and 72 (run record Release
+2.0, section Sign-off):
 the floorplan check against the specification's die and its failing cases
 (a 5:4 die among them), the spare table and spare check, the scan items and
 the scan flush, the clock figures, the four-state check of ``ID``, the SLVT
@@ -635,10 +641,11 @@ workload at TT. ``signoff/rabaul_hdm_l6_lp_stream.toml`` and
 ``signoff/rabaul_hdm_l6_stream.toml`` take the power of both releases over
 the streaming window. ``make signoff-l6-lp`` gave ``SIGNOFF PASS
 rabaul_hdm_l6_lp: 30 passed`` on a clean checkout of ``fcd086c`` (run 86),
-and ``--release`` the same (run 87). Runs 75 to 79 built it. Clean
-checkouts of ``d6710af`` and ``49b0cbc`` signed it off again with every
-figure of run 86 (runs 95 and 99, ``29 passed``, since the lock check does
-not apply in a checkout outside the project's folder).
+and ``--release`` the same (run 87). Runs 75 to 79 built it. A clean
+checkout of ``d6710af`` signed it off again with every figure of run 86
+(run 95), and one of ``49b0cbc`` with byte-identical final DEFs and the
+same verdict (run 99). Both read ``29 passed``, since the lock check does
+not apply in a checkout outside the project's folder.
 
 Figures
 ~~~~~~~
@@ -652,7 +659,8 @@ Figures
    workload at TT              2.0), aim 14.3                            the 4,000 streaming cycles (19.91)
    total power on the          none (the goal is on logic power)         71.871 mW (release 2.0: 73.499), of it SRAM
    workload at TT                                                        model 24.995 (24.723) and SRAM allowance 32.0
-                                                                         (runs 86 and 95, ``make sram-pins``)
+                                                                         (runs 86 and 64, SRAM split by
+                                                                         ``make sram-pins``, run 98)
    drop-in                     release 2.0's outline, pins, pin order,   held (frozen check against release 2.0's
                                ``ID``, latency 8                         layout), ``ID`` 0x48442106, 8 cycles in every
                                                                          run

@@ -41,37 +41,36 @@ runs 13 and 20).
 
 ## Releases
 
-Power is the whole block's on the workload at TT (estimate). The figures
-come from the run named.
+Power is the whole block's on the workload at TT (estimate).
 
-| Release | Commit, tag | Configuration | Make target | Verdict, runs | Setup SS | Hold FF | Power | Placed cells | Record |
-|---|---|---|---|---|---|---|---|---|---|
-| 1.0 | `9338043` v1.0 | `rabaul_hdm` | `signoff` | PASS 29, 13 and 14 | +33.5 ps | +9.4 ps | 54.8 mW | 39,465 (run 11) | [1.0](runs/release.rst) |
-| 1.1 | `1dc40ad` v1.1 | `rabaul_hdm_eco` | `signoff-rev11` | PASS 31, 21 and 22 | +33.3 ps | +5.7 ps | 54.9 mW | 39,615 (run 21) | [1.1](runs/rev11.rst) |
-| 1.2 | `3e73cf7` v1.2 | `rabaul_hdm_1g25` | `signoff-1g25` | PASS 30, 32 and 33 | +3.6 ps | +6.0 ps | 65.6 mW | 41,815 (run 32) | [1.2](runs/rev12.rst) |
-| 1.3 | `37d0686` v1.3 | `rabaul_hdm_1g25_base` | `signoff-base` | PASS 30, 46 to 48 | +8.5 ps | +5.2 ps | 65.7 mW | 41,940 (run 46) | [1.3](runs/rev13.rst) |
-| 1.4 | `696fe1d` v1.4 | `rabaul_hdm_1g25_rev2` | `signoff-rev2` | PASS 31, 59 and 60 | +7.3 ps | +5.2 ps | 65.75 mW (run 52) | 41,940 (run 59) | [1.4](runs/rev14.rst) |
-| 1.4.1 | `a7369e6` v1.4.1 | `rabaul_hdm_1g25_rev2` | `signoff-rev2` | PASS 31, 70 and 71 | +7.3 ps | +5.2 ps | as 1.4 | 41,940 (run 70) | [1.4.1](runs/rev141.rst) |
-| 2.0 | `076d75e` v2.0 | `rabaul_hdm_l6` | `signoff-l6` | PASS 29, 72 and 73 | +25.5 ps | +4.2 ps | 73.5 mW | 50,388 (run 64) | [2.0](runs/rev20.rst) |
-| 2.1 | `fcd086c` v2.1 | `rabaul_hdm_l6_lp` | `signoff-l6-lp` | PASS 30, 86 and 87 | +29.9 ps | +7.6 ps | 71.9 mW | 50,596 (run 86) | [2.1](runs/rev21.rst) |
+| Release | Commit, tag | Configuration | Make target | Verdict, runs | Setup SS | Hold FF | Power | Placed cells | Figures' run | Record |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 1.0 | `9338043` v1.0 | `rabaul_hdm` | `signoff` | PASS 29, 13 and 14 | +33.5 ps | +9.4 ps | 54.8 mW | 39,465 | 11 | [1.0](runs/release.rst) |
+| 1.1 | `1dc40ad` v1.1 | `rabaul_hdm_eco` | `signoff-rev11` | PASS 31, 21 and 22 | +33.3 ps | +5.7 ps | 54.9 mW | 39,615 | 21 | [1.1](runs/rev11.rst) |
+| 1.2 | `3e73cf7` v1.2 | `rabaul_hdm_1g25` | `signoff-1g25` | PASS 30, 32 and 33 | +3.6 ps | +6.0 ps | 65.6 mW | 41,815 | 32 | [1.2](runs/rev12.rst) |
+| 1.3 | `37d0686` v1.3 | `rabaul_hdm_1g25_base` | `signoff-base` | PASS 30, 46 to 48 | +8.5 ps | +5.2 ps | 65.7 mW | 41,940 | 46 | [1.3](runs/rev13.rst) |
+| 1.4 | `696fe1d` v1.4 | `rabaul_hdm_1g25_rev2` | `signoff-rev2` | PASS 31, 59 and 60 | +7.3 ps | +5.2 ps | 65.75 mW (run 52) | 41,940 | 59 | [1.4](runs/rev14.rst) |
+| 1.4.1 | `a7369e6` v1.4.1 | `rabaul_hdm_1g25_rev2` | `signoff-rev2` | PASS 31, 70 and 71 | +7.3 ps | +5.2 ps | as 1.4 | 41,940 | 70 | [1.4.1](runs/rev141.rst) |
+| 2.0 | `076d75e` v2.0 | `rabaul_hdm_l6` | `signoff-l6` | PASS 29, 72 and 73 | +25.5 ps | +4.2 ps | 73.5 mW | 50,388 | 64 | [2.0](runs/rev20.rst) |
+| 2.1 | `fcd086c` v2.1 | `rabaul_hdm_l6_lp` | `signoff-l6-lp` | PASS 30, 86 and 87 | +29.9 ps | +7.6 ps | 71.9 mW | 50,596 | 86 | [2.1](runs/rev21.rst) |
 
 Each configuration is a TOML file of that name in `signoff/`, and each
-target is made with `make`.
-The [release notes](doc/releases.rst) give each release's figures against
-its limits, its checks and what it leaves open.
+target is made with `make`. The [release notes](doc/releases.rst) give
+each release's figures against its limits, its checks and what it leaves
+open.
 
 ## Status
 
 All eight releases are signed off, and no item is pending (`signoff/`
-holds no pending list). Two
-clean checkouts of `fcd086c` signed off release 2.1 (runs 86 and 87),
+holds no pending list). Two clean checkouts of `fcd086c` signed off release 2.1 (runs 86 and 87),
 release 2.0 (run 88) and releases 1.0 to 1.4.1 with the metal-only proof
 (runs 89 to 94), each with its recorded figures. Clean checkouts of
 `d6710af` and `49b0cbc` built both six-lane layouts again with
 byte-identical final DEFs and signed release 2.1 off (runs 95 and 99).
-The commits after `fcd086c` add the analysis of release 2.1's SRAM power
-and fabric tree, a read-back trial that is no release, flow options that
-only the trial sets, records and documents. Releases 1.0 to 1.4.1 were not
+The commits after `fcd086c` change CI's target list, add a document check
+to CI, the analysis of release 2.1's SRAM power and fabric tree, a
+read-back trial that is no release, flow options that only the trial
+sets, records and documents. Releases 1.0 to 1.4.1 were not
 built again after them.
 
 ## Open items
@@ -82,11 +81,11 @@ built again after them.
 - Six same-cycle meetings of requests have no test (Rabaul-HDM Interface, row by row).
 - No run holds reset at the 13-cycle minimum of releases 1.2 and 1.3 (design review row K3).
 - The sign-off RTL comparison leaves 16 to 35 compare points to random cycles (release notes, releases 1.0 to 2.0).
-- Releases 1.2 to 1.4.1 keep setup of +3.6 to +8.5 ps (release notes, Release 1.2).
+- Releases 1.2 to 1.4.1 keep setup of +3.6 to +8.5 ps (release notes, Releases 1.2 to 1.4).
 - Release 1.4's hazard run is RTL only (release notes, Release 1.4).
 - Mutant 14 is caught by the hazard run alone (run record Release 1.4.1).
 - Release 2.0 keeps +4.2 ps of hold on the bus inputs (release notes, Release 2.0).
-- Release 2.1 meets 15.1 mW of logic but not the 14.3 mW aim, and each lever was measured before routing only (run record Release 2.1).
+- Release 2.1 meets its 15.1 mW logic goal at 14.877 mW but not the 14.3 mW aim, and each lever was measured before routing only (run record Release 2.1).
 - Release 2.1's fabric tree spreads 18.8 ps (run record Release 2.1, section The fabric tree's spread (V2)).
 - Release 2.1's read paths cost 0.180 mW more than release 2.0's (run record Release 2.1, section The SRAM model's power (V1)).
 - `make lp-equivalence-fails` gives no verdict (run record Release 2.1, section What failed or went unchecked).
@@ -125,7 +124,8 @@ and each of the project's checks on a bad input, where it must fail.
 | 2.1 | `make signoff-l6-lp` | `make lp-views` | `make lp-power`, `make -j2 lp-levers`, `make sram-pins`, `make lp-tree-hclk`, `make picture-lp` |
 
 The read-back trial, which is no release, builds with `make
-lp-readback-trial` and is proved with `make lp-readback-equivalence`.
+lp-readback-trial`, and its proof, which gives no verdict, is `make
+lp-readback-equivalence`.
 
 ## Repository map
 
@@ -146,7 +146,7 @@ lp-readback-trial` and is proved with `make lp-readback-equivalence`.
 | `tools/` | the tools' make includes, scripts, versions and log excerpts in `tools/logs/` |
 | `.ci/` | the CI entry, `run` |
 
-The read-back trial of finding V1 (run record Release 2.1) is no release.
+The read-back trial of findings V1 and V2 (run record Release 2.1) is no release.
 Its files are `lp/trials/readback.patch`, `flow/lanes6_lp_readback.tcl`
 and `signoff/rabaul_hdm_l6_lp_readback.toml`, and only it sets the flow
 options `clock_hand_gate_cells` (gate sizes in the hand-built fabric tree)
