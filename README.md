@@ -54,24 +54,23 @@ Power is the whole block's on the workload at TT (estimate).
 | 2.0 | `076d75e` v2.0 | `rabaul_hdm_l6` | `signoff-l6` | PASS 29, 72 and 73 | +25.5 ps | +4.2 ps | 73.5 mW | 50,388 | 64 | [2.0](runs/rev20.rst) |
 | 2.1 | `fcd086c` v2.1 | `rabaul_hdm_l6_lp` | `signoff-l6-lp` | PASS 30, 86 and 87 | +29.9 ps | +7.6 ps | 71.9 mW | 50,596 | 86 | [2.1](runs/rev21.rst) |
 
-Each configuration is a TOML file of that name in `signoff/`, and each
-target is made with `make`. The [release notes](doc/releases.rst) give
-each release's figures against its limits, its checks and what it leaves
-open.
+Configurations are in `signoff/`. The [release notes](doc/releases.rst)
+give each release's figures against its limits, its checks and what it
+leaves open.
 
 ## Status
 
 All eight releases are signed off, and no item is pending (`signoff/`
-holds no pending list). Two clean checkouts of `fcd086c` signed off release 2.1 (runs 86 and 87),
-release 2.0 (run 88) and releases 1.0 to 1.4.1 with the metal-only proof
-(runs 89 to 94), each with its recorded figures. Clean checkouts of
-`d6710af` and `49b0cbc` built both six-lane layouts again with
-byte-identical final DEFs and signed release 2.1 off (runs 95 and 99).
-The commits after `fcd086c` change CI's target list, add a document check
-to CI, the analysis of release 2.1's SRAM power and fabric tree, a
-read-back trial that is no release, flow options that only the trial
-sets, records and documents. Releases 1.0 to 1.4.1 were not
-built again after them.
+holds no pending list). Two clean checkouts of `fcd086c` signed off
+release 2.1 (runs 86 and 87), release 2.0 (run 88) and releases 1.0 to
+1.4.1 with the metal-only proof (runs 89 to 94), each with its recorded
+figures. Clean checkouts of `d6710af` and `49b0cbc` built both six-lane
+layouts again with byte-identical final DEFs and signed release 2.1 off
+(runs 95 and 99). The commits after `fcd086c` change CI's target list and
+add a document check, the analysis of release 2.1's SRAM power and fabric
+tree, a read-back trial that is no release, flow options that only the
+trial sets, records and documents. Releases 1.0 to 1.4.1 were not built
+again after them.
 
 ## Open items
 
@@ -106,7 +105,8 @@ The test command, which CI runs, is:
     make ci
 
 It runs the model's tests and proof, the four-state check, sign-off's
-design, bench and mutants checks of every release's sources, the flow
+lock, design and bench checks of every release's sources (with coverage
+and mutants for release 1.0), the document check, the flow
 through placement with the floorplan, scan and SLVT checks, the
 equivalence of the placed netlist with the RTL, the early sign-off checks
 and each of the project's checks on a bad input, where it must fail.
@@ -142,12 +142,12 @@ lp-readback-equivalence`.
 | `lp/` | the clock gates of release 2.1, and in `lp/trials/` the read-back trial's patch |
 | `doc/` | specification, interface, design review, integration and release notes, pictures in `doc/images/` |
 | `runs/` | table of runs, run records, sign-off excerpts and generated tables |
-| `tests/` | test inputs written here in `tests/cases/`, four-state models in `tests/models/`, scan flush and four-state benches |
+| `tests/` | test inputs in `tests/cases/`, four-state models in `tests/models/`, scan flush and four-state benches |
 | `tools/` | the tools' make includes, scripts, versions and log excerpts in `tools/logs/` |
 | `.ci/` | the CI entry, `run` |
 
-The read-back trial of findings V1 and V2 (run record Release 2.1) is no release.
-Its files are `lp/trials/readback.patch`, `flow/lanes6_lp_readback.tcl`
+The read-back trial of findings V1 and V2 (run record Release 2.1) is no
+release. Its files are `lp/trials/readback.patch`, `flow/lanes6_lp_readback.tcl`
 and `signoff/rabaul_hdm_l6_lp_readback.toml`, and only it sets the flow
 options `clock_hand_gate_cells` (gate sizes in the hand-built fabric tree)
 and `clock_root_keep_beside_gate` (the fabric root keeps its size beside
