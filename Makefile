@@ -1596,7 +1596,24 @@ sram-pins: scripts/sram_pins.tcl scripts/sram_pins.py l6-gds
 	    --run 2.1 $(SRAM_PINS_OUT)/lp.tsv $(SRAM_PINS_LP_RUN)/power/macro0.lib \
 	    --text $(SRAM_PINS_OUT)/sram_pins.txt --json $(SRAM_PINS_OUT)/sram_pins.json
 
-# The tables must fail a pin that they cannot class
+# SRAM power by pin class in the sign-off runs of releases 1.0 and 1.4, each
+# at its own clock, for the bus energy that the power check leaves unbooked.
+# It reads the runs that make signoff and make signoff-rev2 leave.
+.PHONY: sram-pins-4lanes
+SRAM_PINS_10_RUN := $(BUILD)/signoff/$(DESIGN)
+SRAM_PINS_14_RUN := $(BUILD)/signoff/$(DESIGN)_1g25_rev2
+
+sram-pins-4lanes: scripts/sram_pins.tcl scripts/sram_pins.py
+	@for run in $(SRAM_PINS_10_RUN) $(SRAM_PINS_14_RUN); do \
+	    test -s $$run/report.json || { echo "sram_pins: no sign-off run in $$run"; exit 1; }; \
+	done
+	$(call sram_pins_table,$(SRAM_PINS_10_RUN),rev10)
+	$(call sram_pins_table,$(SRAM_PINS_14_RUN),rev14)
+	$(PYTHON) scripts/sram_pins.py --clock-mhz 1062.5 --run 1.0 $(SRAM_PINS_OUT)/rev10.tsv $(SRAM_PINS_10_RUN)/power/macro0.lib \
+	    --text $(SRAM_PINS_OUT)/sram_pins_rev10.txt --json $(SRAM_PINS_OUT)/sram_pins_rev10.json
+	$(PYTHON) scripts/sram_pins.py --clock-mhz 1250 --run 1.4 $(SRAM_PINS_OUT)/rev14.tsv $(SRAM_PINS_14_RUN)/power/macro0.lib \
+	    --text $(SRAM_PINS_OUT)/sram_pins_rev14.txt --json $(SRAM_PINS_OUT)/sram_pins_rev14.json
+
 # Documents parse without a warning, and the README is short and names only what exists
 DOCS = $(wildcard doc/*.rst runs/*.rst) tools/README.rst
 
@@ -1617,6 +1634,7 @@ docs-check-fails: scripts/check_docs.py
 	done
 	@echo "check_docs: failed the broken documents as it should"
 
+# The tables must fail a pin that they cannot class
 sram-pins-fails: scripts/sram_pins.py tests/cases/sram_pins_unknown.tsv
 	@mkdir -p $(SRAM_PINS_OUT)
 	@if $(PYTHON) scripts/sram_pins.py --clock-mhz 1062.5 --run bad tests/cases/sram_pins_unknown.tsv none.lib \
