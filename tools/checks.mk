@@ -2,3 +2,6 @@
 
 # Compute reset hazard run of a release's RTL
 HAZARD = tools/hazard.sh
+
+# -log table build test of a release's RTL
+NEGLOG = tools/neglog.sh
