@@ -1677,6 +1677,62 @@ picture-lp: lp-gds scripts/draw_layout.py scripts/draw_floorplan.py
 lp-%: $(LP_SRC)/design.json
 	@$(MAKE) --no-print-directory GRADE=lp $*
 
+# The -log unit's table build from a count alone in each corner bin, whose
+# entry 3 is the only one whose search reads thresholds 1 and 2 (design
+# review row W1), on the RTL of releases 1.1 to 2.1. The model writes the
+# histogram words and both expected tables, and a copy with one entry
+# raised for the test that must fail.
+.PHONY: neglog-test neglog-test-fails neglog-coverage
+NEGLOG_OUT := build/neglog
+NEGLOG_CASES := tests/cases/neglog_corner.txt
+NEGLOG_IMAGE := $(NEGLOG_OUT)/neglog_corner.hex
+NEGLOG_WRONG := $(NEGLOG_OUT)/neglog_corner_wrong.hex
+
+$(NEGLOG_IMAGE) $(NEGLOG_WRONG) &: scripts/neglog_cases.py $(NEGLOG_CASES) model/hdm_model.py model/prove_neglog.py
+	$(PYTHON) scripts/neglog_cases.py $(NEGLOG_CASES) --out $(NEGLOG_IMAGE) --wrong $(NEGLOG_WRONG)
+
+neglog-test: $(NEGLOG_IMAGE) $(REV11_SRC)/design.json $(GRADE_SRC)/design.json $(BASE_SRC)/design.json \
+    $(REV2_SRC)/design.json $(L6_SRC)/design.json $(LP_SRC)/design.json
+	$(NEGLOG) $(REV11_SRC) $(NEGLOG_IMAGE)
+	$(NEGLOG) $(GRADE_SRC) $(NEGLOG_IMAGE)
+	$(NEGLOG) $(BASE_SRC) $(NEGLOG_IMAGE)
+	$(NEGLOG) $(REV2_SRC) $(NEGLOG_IMAGE)
+	$(NEGLOG) $(L6_SRC) $(NEGLOG_IMAGE)
+	$(NEGLOG) $(LP_SRC) $(NEGLOG_IMAGE)
+
+# Release 1.1 against the raised entry must fail on that entry in both
+# lanes of X and nowhere else. A copy of release 1.1 whose threshold 2 holds
+# threshold 3's value must fail on the corner entries, which drop to 2.
+NEGLOG_FAULT := $(NEGLOG_OUT)/threshold2/src
+
+neglog-test-fails: $(NEGLOG_IMAGE) $(NEGLOG_WRONG) $(REV11_SRC)/design.json
+	@mkdir -p $(NEGLOG_OUT)
+	@if $(NEGLOG) $(REV11_SRC) $(NEGLOG_WRONG) > $(NEGLOG_OUT)/wrong.log 2>&1; then \
+	    cat $(NEGLOG_OUT)/wrong.log; echo "neglog: passed a wrong expected entry"; exit 1; \
+	fi
+	@grep 'neglog: lane [01] word 0 point 0 reads 0x03, expected 0x04$$' $(NEGLOG_OUT)/wrong.log \
+	    && test "$$(grep -c 'neglog: lane [0-9] word [0-9]* point [0-9]* reads' $(NEGLOG_OUT)/wrong.log)" = 2 \
+	    || { tail -n 20 $(NEGLOG_OUT)/wrong.log; echo "neglog: failed without naming word 0 point 0 of both X lanes alone"; exit 1; }
+	@echo "neglog: failed the wrong entry as it should"
+	@rm -rf $(NEGLOG_FAULT)
+	@mkdir -p $(NEGLOG_FAULT)
+	@cp -r $(REV11_SRC)/rtl $(REV11_SRC)/tb $(NEGLOG_FAULT)/
+	@sed -i "s/6'd2: threshold = 48'd62687932;/6'd2: threshold = 48'd80492898;/" $(NEGLOG_FAULT)/rtl/hdm_neglog.sv
+	@grep -q "6'd2: threshold = 48'd80492898;" $(NEGLOG_FAULT)/rtl/hdm_neglog.sv \
+	    || { echo "neglog: threshold 2 not found in the copy"; exit 1; }
+	@sed 's#"$(REV11_SRC)/#"$(NEGLOG_FAULT)/#' $(REV11_SRC)/design.json > $(NEGLOG_FAULT)/design.json
+	@if $(NEGLOG) $(NEGLOG_FAULT) $(NEGLOG_IMAGE) > $(NEGLOG_OUT)/threshold2.log 2>&1; then \
+	    cat $(NEGLOG_OUT)/threshold2.log; echo "neglog: passed a wrong threshold 2"; exit 1; \
+	fi
+	@grep -m 1 'neglog: lane 0 word 0 point 0 reads 0x02, expected 0x03$$' $(NEGLOG_OUT)/threshold2.log \
+	    || { tail -n 20 $(NEGLOG_OUT)/threshold2.log; echo "neglog: failed the wrong threshold 2 without entry 2 at word 0 point 0"; exit 1; }
+	@echo "neglog: failed the wrong threshold 2 as it should"
+
+# Release 1.1's coverage with the test beside the bench, not in CI
+neglog-coverage: $(NEGLOG_IMAGE) $(REV11_SRC)/design.json
+	signoff run signoff/$(DESIGN)_eco_neglog.toml --only coverage --out $(BUILD)/signoff-neglog-coverage
+	@grep hdm_neglog $(BUILD)/signoff-neglog-coverage/coverage/uncovered.txt || echo "neglog: every item of hdm_neglog covered"
+
 # Continuous integration
 ci: model-test xcheck xcheck-fails bench-check bench-check-rev11 bench-check-1g25 bench-check-base bench-check-rev2 rev2-hazard rev2-hazard-fails rev2-mutant-fails bench-check-l6 l6-config-check-fails l6-carry-guard-fails l6-hazard l6-hazard-fails l6-mutant-fails l6-clock-figures-fails l6-insertion-fails early-l6 rev11-config-check-fails repair check check-supply-pins-fails scan-flush scan-flush-fails spare-flop-checks xcheck-netlist equivalence-placed early bench-check-lp lp-equivalence-config-fails sram-pins-fails docs-check docs-check-fails
 
