@@ -43,16 +43,16 @@ runs 13 and 20).
 
 Power is the whole block's on the workload at TT (estimate).
 
-| Release | Commit, tag | Configuration | Make target | Verdict, runs | Setup SS | Hold FF | Power | Placed cells | Figures' run | Record |
-|---|---|---|---|---|---|---|---|---|---|---|
-| 1.0 | `9338043` v1.0 | `rabaul_hdm` | `signoff` | PASS 29, 13 and 14 | +33.5 ps | +9.4 ps | 54.8 mW | 39,465 | 11 | [1.0](runs/release.rst) |
-| 1.1 | `1dc40ad` v1.1 | `rabaul_hdm_eco` | `signoff-rev11` | PASS 31, 21 and 22 | +33.3 ps | +5.7 ps | 54.9 mW | 39,615 | 21 | [1.1](runs/rev11.rst) |
-| 1.2 | `3e73cf7` v1.2 | `rabaul_hdm_1g25` | `signoff-1g25` | PASS 30, 32 and 33 | +3.6 ps | +6.0 ps | 65.6 mW | 41,815 | 32 | [1.2](runs/rev12.rst) |
-| 1.3 | `37d0686` v1.3 | `rabaul_hdm_1g25_base` | `signoff-base` | PASS 30, 46 to 48 | +8.5 ps | +5.2 ps | 65.7 mW | 41,940 | 46 | [1.3](runs/rev13.rst) |
-| 1.4 | `696fe1d` v1.4 | `rabaul_hdm_1g25_rev2` | `signoff-rev2` | PASS 31, 59 and 60 | +7.3 ps | +5.2 ps | 65.75 mW (run 52) | 41,940 | 59 | [1.4](runs/rev14.rst) |
-| 1.4.1 | `a7369e6` v1.4.1 | `rabaul_hdm_1g25_rev2` | `signoff-rev2` | PASS 31, 70 and 71 | +7.3 ps | +5.2 ps | as 1.4 | 41,940 | 70 | [1.4.1](runs/rev141.rst) |
-| 2.0 | `076d75e` v2.0 | `rabaul_hdm_l6` | `signoff-l6` | PASS 29, 72 and 73 | +25.5 ps | +4.2 ps | 73.5 mW | 50,388 | 64 | [2.0](runs/rev20.rst) |
-| 2.1 | `fcd086c` v2.1 | `rabaul_hdm_l6_lp` | `signoff-l6-lp` | PASS 30, 86 and 87 | +29.9 ps | +7.6 ps | 71.9 mW | 50,596 | 86 | [2.1](runs/rev21.rst) |
+| Release | Commit, tag | Configuration | Make target | Verdict | Checks passed | Runs | Setup SS | Hold FF | Power | Placed cells | Figures' run | Record |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| 1.0 | `9338043` v1.0 | `rabaul_hdm` | `signoff` | PASS | 29 | 13, 14 | +33.5 ps | +9.4 ps | 54.8 mW | 39,465 | 11 | [1.0](runs/release.rst) |
+| 1.1 | `1dc40ad` v1.1 | `rabaul_hdm_eco` | `signoff-rev11` | PASS | 31 | 21, 22 | +33.3 ps | +5.7 ps | 54.9 mW | 39,615 | 21 | [1.1](runs/rev11.rst) |
+| 1.2 | `3e73cf7` v1.2 | `rabaul_hdm_1g25` | `signoff-1g25` | PASS | 30 | 32, 33 | +3.6 ps | +6.0 ps | 65.6 mW | 41,815 | 32 | [1.2](runs/rev12.rst) |
+| 1.3 | `37d0686` v1.3 | `rabaul_hdm_1g25_base` | `signoff-base` | PASS | 30 | 46 to 48 | +8.5 ps | +5.2 ps | 65.7 mW | 41,940 | 46 | [1.3](runs/rev13.rst) |
+| 1.4 | `696fe1d` v1.4 | `rabaul_hdm_1g25_rev2` | `signoff-rev2` | PASS | 31 | 59, 60 | +7.3 ps | +5.2 ps | 65.75 mW (run 52) | 41,940 | 59 | [1.4](runs/rev14.rst) |
+| 1.4.1 | `a7369e6` v1.4.1 | `rabaul_hdm_1g25_rev2` | `signoff-rev2` | PASS | 31 | 70, 71 | +7.3 ps | +5.2 ps | as 1.4 | 41,940 | 70 | [1.4.1](runs/rev141.rst) |
+| 2.0 | `076d75e` v2.0 | `rabaul_hdm_l6` | `signoff-l6` | PASS | 29 | 72, 73 | +25.5 ps | +4.2 ps | 73.5 mW | 50,388 | 64 | [2.0](runs/rev20.rst) |
+| 2.1 | `fcd086c` v2.1 | `rabaul_hdm_l6_lp` | `signoff-l6-lp` | PASS | 30 | 86, 87 | +29.9 ps | +7.6 ps | 71.9 mW | 50,596 | 86 | [2.1](runs/rev21.rst) |
 
 Configurations are in `signoff/`. The [release notes](doc/releases.rst)
 give each release's figures against its limits, its checks and what it
