@@ -1677,6 +1677,78 @@ picture-lp: lp-gds scripts/draw_layout.py scripts/draw_floorplan.py
 lp-%: $(LP_SRC)/design.json
 	@$(MAKE) --no-print-directory GRADE=lp $*
 
+# Same-cycle meetings of requests (Rabaul-HDM Interface, table Outcomes),
+# on the compute side of releases 1.1 and 2.0 with the register handshake
+# driven in chosen cycles
+.PHONY: meet-test meet-test-fails
+MEET_COPIES := build/meet
+MEET_LOGS := build/meet/logs
+
+meet-test: $(REV11_SRC)/design.json $(L6_SRC)/design.json
+	$(MEET) $(REV11_SRC)
+	$(MEET) $(L6_SRC)
+
+# A copy of release 1.1 with one unit made faulty by a patch
+$(MEET_COPIES)/%/src/design.json: $(REV11_SRC)/design.json tests/cases/meet_%.patch
+	@rm -rf $(MEET_COPIES)/$*/src
+	@mkdir -p $(MEET_COPIES)/$*/src
+	@cp -r $(REV11_SRC)/rtl $(REV11_SRC)/tb $(MEET_COPIES)/$*/src/
+	@patch -s -p1 -d $(MEET_COPIES)/$*/src < tests/cases/meet_$*.patch
+	@sed 's#"$(REV11_SRC)/#"$(MEET_COPIES)/$*/src/#' $(REV11_SRC)/design.json > $@
+	@echo "meet: faulty copy in $(MEET_COPIES)/$*/src"
+
+# A run on a bad input must fail with each expected message. The arguments
+# are the log name, the script's arguments and the variable that lists the
+# messages, each an extended regular expression in single quotes.
+define meet_fails
+	@mkdir -p $(MEET_LOGS)
+	@if $(MEET) $(2) > $(MEET_LOGS)/$(1).log 2>&1; then \
+	    cat $(MEET_LOGS)/$(1).log; echo "meet: $(1) passed"; exit 1; \
+	fi
+	@for message in $($(3)); do \
+	    grep -m 1 -E "^ERROR meet: $$message" $(MEET_LOGS)/$(1).log \
+	        || { tail -n 5 $(MEET_LOGS)/$(1).log; echo "meet: $(1) failed without '$$message'"; exit 1; }; \
+	done
+	@echo "meet: $(1) failed as it should"
+endef
+
+# +wrong flips the first outcome bit that each test compares
+MEET_WRONG := 'data_completion: MEM_DATA1 reads 0x12345678, expected 0x12345679' \
+    'valid_last_word: STATUS after both builds reads 0x00000000, expected 0x00000001' \
+    'fresh_window: STATUS after FRESH_X reads 0x00000010, expected 0x00000014' \
+    'ctrl_stream: histogram X, bin of the sample 0 cycles after the cycle aimed at by COUNT_X, bits 31:0, reads 0x00000000, expected 0x00000001' \
+    'overrun_clear: STATUS after the meeting reads 0x000000c0, expected 0x00000080' \
+    'auto_last_word: STATUS read in the cycle after the last word reads 0x00000001, expected 0x00000000'
+
+# +offset=-1 lands every aimed access one cycle early
+MEET_EARLY := $(foreach test,data_completion valid_last_word fresh_window ctrl_stream overrun_clear auto_last_word,\
+    '$(test): meeting not in the cycle')
+
+# Each faulty copy reverses the rule of one row
+MEET_CAPTURE_WINS := 'data_completion: MEM_DATA1 reads 0xb1b10101, expected 0x12345678'
+MEET_LAST_WORD_WINS := 'valid_last_word: STATUS after both builds reads 0x00000003, expected 0x00000000'
+MEET_WINDOW_WINS := 'fresh_window: STATUS after FRESH_X reads 0x00000004, expected 0x00000010'
+MEET_COUNT_LATE := 'ctrl_stream: histogram X, bin of the sample 2 cycles after the cycle aimed at by COUNT_X, bits 63:32, reads 0x00000000, expected 0x00000100' \
+    'ctrl_stream: histogram X, bin of the sample 14 cycles after the cycle aimed at by COUNT_X, bits 63:32, reads 0x00000100, expected 0x00000000'
+MEET_CLEAR_WINS := 'overrun_clear: STATUS after the meeting reads 0x00000000, expected 0x000000c0'
+MEET_BUSY_GAP := 'auto_last_word: rise of BUSY_X in cycle [0-9]+ came 2 cycles after fall of BUSY_X'
+
+meet-test-fails: $(REV11_SRC)/design.json $(L6_SRC)/design.json \
+    $(foreach copy,capture_wins last_word_wins window_wins count_late clear_wins busy_gap,$(MEET_COPIES)/$(copy)/src/design.json)
+	$(call meet_fails,rev11_wrong,$(REV11_SRC) +wrong,MEET_WRONG)
+	$(call meet_fails,l6_wrong,$(L6_SRC) +wrong,MEET_WRONG)
+	$(call meet_fails,rev11_early,$(REV11_SRC) +offset=-1,MEET_EARLY)
+	@if grep '^ERROR meet: overrun_clear: ' $(MEET_LOGS)/rev11_early.log | grep -v -q 'meeting not in the cycle'; then \
+	    echo "meet: overrun_clear one cycle early failed an outcome as well"; exit 1; \
+	fi
+	@echo "meet: overrun_clear one cycle early keeps its outcome and fails on the cycle check alone"
+	$(call meet_fails,capture_wins,$(MEET_COPIES)/capture_wins/src +test=data_completion,MEET_CAPTURE_WINS)
+	$(call meet_fails,last_word_wins,$(MEET_COPIES)/last_word_wins/src +test=valid_last_word,MEET_LAST_WORD_WINS)
+	$(call meet_fails,window_wins,$(MEET_COPIES)/window_wins/src +test=fresh_window,MEET_WINDOW_WINS)
+	$(call meet_fails,count_late,$(MEET_COPIES)/count_late/src +test=ctrl_stream,MEET_COUNT_LATE)
+	$(call meet_fails,clear_wins,$(MEET_COPIES)/clear_wins/src +test=overrun_clear,MEET_CLEAR_WINS)
+	$(call meet_fails,busy_gap,$(MEET_COPIES)/busy_gap/src +test=auto_last_word,MEET_BUSY_GAP)
+
 # Continuous integration
 ci: model-test xcheck xcheck-fails bench-check bench-check-rev11 bench-check-1g25 bench-check-base bench-check-rev2 rev2-hazard rev2-hazard-fails rev2-mutant-fails bench-check-l6 l6-config-check-fails l6-carry-guard-fails l6-hazard l6-hazard-fails l6-mutant-fails l6-clock-figures-fails l6-insertion-fails early-l6 rev11-config-check-fails repair check check-supply-pins-fails scan-flush scan-flush-fails spare-flop-checks xcheck-netlist equivalence-placed early bench-check-lp lp-equivalence-config-fails sram-pins-fails docs-check docs-check-fails
 
