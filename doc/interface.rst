@@ -264,9 +264,11 @@ transfer can land. The edge at which a bus write lands is not aligned to the
 stream, so the order between a register write and a given sample is free.
 
 The Test column names the testbench run (its ``+test`` name) and the check in
-it that covers the row. Most rows marked not covered need a bus write to land
-in one given cycle of the stream, which a testbench cannot arrange from the
-bus.
+it that covers the row. From the bus a write cannot be placed in one given
+cycle of ``clk``, so the rows that need such a write are covered by the tests
+of ``make meet-test``. Their testbench replaces the bridge by a driver of the
+register handshake, which has a write served in a chosen cycle, and each test
+fails unless the write and the event that it meets fall in that cycle.
 
 .. table:: Outcomes
 
@@ -282,8 +284,12 @@ bus.
    +----------------------------+--------------------------------------------------+--------------------------------------+
    | ``MEM_ADDR`` or            | The command keeps the values it copied when it   | build_requests: ``MEM_ADDR`` and     |
    | ``MEM_DATA`` write during  | started. A read's completion loads ``MEM_DATA``, | ``MEM_DATA0`` written while a table  |
-   | a command                  | but a bus write to the same register in the same | write waits. The completion in the   |
-   |                            | cycle wins.                                      | cycle of a bus write is not covered. |
+   | a command                  | but a bus write to the same register in the same | write waits. ``make meet-test``,     |
+   |                            | cycle wins.                                      | data_completion: ``MEM_DATA1`` and   |
+   |                            |                                                  | ``MEM_ADDR`` written in the cycle a  |
+   |                            |                                                  | read completes, and ``MEM_DATA0`` in |
+   |                            |                                                  | the cycle a table write is served,   |
+   |                            |                                                  | on releases 1.1 and 2.0.             |
    +----------------------------+--------------------------------------------------+--------------------------------------+
    | table command, build of    | The command is refused if the build runs when    | idle_phase: table commands during a  |
    | that polarization          | ``MEM_CMD`` is written or starts before the      | build are refused, and a word        |
@@ -319,11 +325,19 @@ bus.
    +----------------------------+--------------------------------------------------+--------------------------------------+
    | ``VALID`` or ``INVALID``   | Takes effect at once. The build still sets the   | protocol: ``VALID_X`` and            |
    | during a build             | bit with its last word.                          | ``INVALID_X`` during build X, table  |
-   |                            |                                                  | valid after it                       |
+   |                            |                                                  | valid after it. ``make meet-test``,  |
+   |                            |                                                  | valid_last_word: ``INVALID_X`` in    |
+   |                            |                                                  | the cycle before the last word, and  |
+   |                            |                                                  | ``INVALID_Y`` alone in the cycle of  |
+   |                            |                                                  | the last word, which leaves the bit  |
+   |                            |                                                  | clear, on releases 1.1 and 2.0.      |
    +----------------------------+--------------------------------------------------+--------------------------------------+
    | ``VALID`` and ``INVALID``  | The table-valid bit is cleared. ``INVALID`` also | directed: ``VALID_Y`` with           |
-   | in one write               | wins in the cycle of a build's last word.        | ``INVALID_Y``. The cycle of a last   |
-   |                            |                                                  | word is not covered.                 |
+   | in one write               | wins in the cycle of a build's last word.        | ``INVALID_Y``. ``make meet-test``,   |
+   |                            |                                                  | valid_last_word: both bits of X in   |
+   |                            |                                                  | the cycle of the last word, and both |
+   |                            |                                                  | bits of Y in the cycle after it, on  |
+   |                            |                                                  | releases 1.1 and 2.0.                |
    +----------------------------+--------------------------------------------------+--------------------------------------+
    | ``FRESH`` or ``NOW``       | No effect, and ``IGNORED`` counts one for each   | build_requests: requests while busy  |
    | during a build             | such ``BUILD`` write.                            |                                      |
@@ -338,14 +352,23 @@ bus.
    +----------------------------+--------------------------------------------------+--------------------------------------+
    | ``NOW`` while armed        | The build starts at once and ``ARMED`` clears.   | build_requests: ``NOW`` while armed  |
    +----------------------------+--------------------------------------------------+--------------------------------------+
-   | ``FRESH`` in the cycle the | ``FRESH`` wins. The histogram and the count are  | not covered                          |
-   | count reaches the window   | cleared and the window restarts, and no build    |                                      |
-   |                            | starts.                                          |                                      |
+   | ``FRESH`` in the cycle the | ``FRESH`` wins. The histogram and the count are  | ``make meet-test``, fresh_window:    |
+   | count reaches the window   | cleared and the window restarts, and no build    | ``FRESH_X`` in the cycle the count   |
+   |                            | starts.                                          | reaches the window, armed and with   |
+   |                            |                                                  | ``AUTO_X``, then an empty histogram  |
+   |                            |                                                  | and a build only after 256 more      |
+   |                            |                                                  | takes, on releases 1.1 and 2.0.      |
    +----------------------------+--------------------------------------------------+--------------------------------------+
    | ``CTRL`` write while       | ``COUNT`` acts at the next take cycle. ``AUTO``  | build_requests: ``WINDOW`` lowered   |
    | samples stream             | and ``WINDOW`` act at the next comparison, so    | below the count of armed builders,   |
-   |                            | lowering ``WINDOW`` below the count starts an    | with the stream stopped. A write     |
-   |                            | automatic or armed build at once.                | during the stream is not covered.    |
+   |                            | lowering ``WINDOW`` below the count starts an    | with the stream stopped.             |
+   |                            | automatic or armed build at once.                | ``make meet-test``, ctrl_stream:     |
+   |                            |                                                  | writes in take cycles that set and   |
+   |                            |                                                  | clear ``COUNT_X`` (histogram read    |
+   |                            |                                                  | back), lower ``WINDOW`` for armed X  |
+   |                            |                                                  | and automatic Y, and set ``AUTO_X``, |
+   |                            |                                                  | with each build starting in the next |
+   |                            |                                                  | cycle, on releases 1.1 and 2.0.      |
    +----------------------------+--------------------------------------------------+--------------------------------------+
    | ``CFG`` write while        | A sample uses the gain and the shift in force    | vectors: ``CFG_X`` written once      |
    | samples stream             | when it is quantized (before edge 1) and the     | during a stream without idle cycles, |
@@ -357,8 +380,10 @@ bus.
    |                            | with a new one. Release 1.0 differs, see section |                                      |
    |                            | Differences between revisions.                   |                                      |
    +----------------------------+--------------------------------------------------+--------------------------------------+
-   | overrun clear and a new    | The flag stays set.                              | not covered                          |
-   | overrun in one cycle       |                                                  |                                      |
+   | overrun clear and a new    | The flag stays set.                              | ``make meet-test``, overrun_clear:   |
+   | overrun in one cycle       |                                                  | both flags cleared in the cycle of a |
+   |                            |                                                  | second overrun of X and Y, on        |
+   |                            |                                                  | releases 1.1 and 2.0.                |
    +----------------------------+--------------------------------------------------+--------------------------------------+
    | build, counting            | A take in progress finishes its write-back       | histogram: counting through a build, |
    |                            | before the builder's first histogram read.       | histogram read back after it.        |
@@ -367,13 +392,14 @@ bus.
    +----------------------------+--------------------------------------------------+--------------------------------------+
    | window reached with        | The running build is not started again. The      | histogram: ``AUTO`` set through      |
    | ``AUTO`` during a build    | count holds while the builder reads and is       | builds started by ``NOW`` over more  |
-   |                            | cleared at its last histogram read, so the next  | than a window. A new window counted  |
-   |                            | automatic build needs a new window. A new window | while the last words wait is not     |
-   |                            | can only be counted while the last words wait    | covered.                             |
-   |                            | for idle cycles, and that build then starts as   |                                      |
-   |                            | soon as ``BUSY`` falls, which leaves ``BUSY``    |                                      |
-   |                            | low for one cycle. Nothing is counted as         |                                      |
-   |                            | ignored.                                         |                                      |
+   |                            | cleared at its last histogram read, so the next  | than a window. ``make meet-test``,   |
+   |                            | automatic build needs a new window. A new window | auto_last_word: a window counted     |
+   |                            | can only be counted while the last words wait    | while the last word waits,           |
+   |                            | for idle cycles, and that build then starts as   | ``STATUS`` read with ``BUSY_X`` low  |
+   |                            | soon as ``BUSY`` falls, which leaves ``BUSY``    | in the one cycle between the builds, |
+   |                            | low for one cycle. Nothing is counted as         | ``IGNORED`` at 0 and one overrun of  |
+   |                            | ignored.                                         | the waiting word, on releases 1.1    |
+   |                            |                                                  | and 2.0.                             |
    +----------------------------+--------------------------------------------------+--------------------------------------+
    | build, samples of that     | Samples never wait. A table write waits for an   | workload, first_build: LLRs checked  |
    | polarization               | idle cycle, and a sample reads the word as it    | against the partly written tables.   |

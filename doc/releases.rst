@@ -139,9 +139,9 @@ Open
   the search for entry 3, which a point whose counts lie in a grid corner
   bin gives (``model/prove_neglog.py --indices``, review row W1), and the
   bench builds no such table.
-* Six meetings of requests in the Rabaul-HDM Interface that need a bus
-  write in one exact cycle have no test, and the interface says so row by
-  row.
+* The six meetings of requests in the Rabaul-HDM Interface that need a
+  register write in one exact cycle are tested on releases 1.1 and 2.0
+  (``make meet-test``), not on this release.
 * The sign-off RTL comparison leaves 24 of 16,587 compare points to random
   cycles (run 20).
 
@@ -211,7 +211,9 @@ Checks
 
 The bench, the gate-level runs, coverage and mutants pass under the ECO
 configuration. The project's scan items of the floorplan check, the scan
-flush and the four-state check passed on the ECO netlist in run 21.
+flush and the four-state check passed on the ECO netlist in run 21. The
+same-cycle meeting tests (``make meet-test``) pass on its RTL, and their
+failing cases (``make meet-test-fails``) run on faulty copies of it.
 
 Open
 ~~~~
@@ -584,7 +586,8 @@ the floorplan check against the specification's die and its failing cases
 the scan flush, the clock figures, the four-state check of ``ID``, the SLVT
 count, the hazard runs at 941 ps and their failing cases, the mutant 14
 case, the planted fault on lane 5's shift, and the drop share, each with its
-failing case.
+failing case. The same-cycle meeting tests (``make meet-test``) pass on its
+RTL.
 
 Open
 ~~~~

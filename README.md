@@ -77,7 +77,7 @@ again after them.
 - Paths at an SRAM, power and drop rest on the typical-only SRAM view (release notes, every release).
 - DRC ran on 42 of 208 windows, and LVS is by trace (release notes, Release 1.0).
 - Eight branches of the -log unit stay uncovered (release notes, Release 1.0; design review row W1).
-- Six same-cycle meetings of requests have no test (Rabaul-HDM Interface, row by row).
+- The same-cycle meetings of requests are tested on releases 1.1 and 2.0 only (Rabaul-HDM Interface, section Requests that meet).
 - No run holds reset at the 13-cycle minimum of releases 1.2 and 1.3 (design review row K3).
 - The sign-off RTL comparison leaves 16 to 35 compare points to random cycles (release notes, releases 1.0 to 2.0).
 - Releases 1.2 to 1.4.1 keep setup of +3.6 to +8.5 ps (release notes, Releases 1.2 to 1.4).
