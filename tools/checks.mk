@@ -5,3 +5,6 @@ HAZARD = tools/hazard.sh
 
 # -log table build test of a release's RTL
 NEGLOG = tools/neglog.sh
+
+# Same-cycle meeting tests of a release's compute side
+MEET = tools/meet.sh
