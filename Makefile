@@ -592,6 +592,48 @@ $(REV2_MUTANT)/design.json: $(REV2_SRC)/design.json tests/cases/rev2_mutant14.pa
 rev2-mutant-fails: rev2-source $(REV2_MUTANT)/design.json
 	$(call hazard_fails,mutant14_10,$(REV2_MUTANT) +test=sweep +reset_cycles=10,mutant 14 at 10 cycles)
 
+# Reset at the 13-cycle minimum of releases 1.2 and 1.3 (review row K3), with
+# revision 2's hazard testbench at the grade's clock. The testbench passes at
+# 12 cycles too, because its reset synchronizer never shortens the reset by a
+# cycle as a real one can, and the minimum keeps that cycle.
+.PHONY: grade-hazard grade-hazard-fails
+GRADE_HAZARD_BENCH = --bench $(REV2_SRC)/tb +period_ns=$(GRADE_PERIOD_NS)
+
+grade-hazard: grade-source base-source rev2-source
+	$(HAZARD) $(GRADE_SRC) $(GRADE_HAZARD_BENCH) +test=sweep +reset_cycles=13
+	$(HAZARD) $(GRADE_SRC) $(GRADE_HAZARD_BENCH) +test=test_mode +reset_cycles=13
+	$(HAZARD) $(BASE_SRC) $(GRADE_HAZARD_BENCH) +test=sweep +reset_cycles=13
+	$(HAZARD) $(BASE_SRC) $(GRADE_HAZARD_BENCH) +test=test_mode +reset_cycles=13
+	$(HAZARD) $(GRADE_SRC) $(GRADE_HAZARD_BENCH) +test=sweep +reset_cycles=12
+	$(HAZARD) $(GRADE_SRC) $(GRADE_HAZARD_BENCH) +test=test_mode +reset_cycles=12
+	$(HAZARD) $(BASE_SRC) $(GRADE_HAZARD_BENCH) +test=sweep +reset_cycles=12
+	$(HAZARD) $(BASE_SRC) $(GRADE_HAZARD_BENCH) +test=test_mode +reset_cycles=12
+
+# A one-edge reset in test mode that the bridge misses, while a write waits
+# for its acknowledge, must let the write be served and end OKAY, because
+# releases 1.2 and 1.3 have no block after the reset. The arguments are those
+# of hazard_fails.
+define hazard_served
+	@mkdir -p $(HAZARD_LOGS)
+	@if $(HAZARD) $(2) > $(HAZARD_LOGS)/$(1).log 2>&1; then \
+	    cat $(HAZARD_LOGS)/$(1).log; echo "hazard: $(3) stalled the bus"; exit 1; \
+	fi
+	@grep -m 1 '^ERROR .* one_edge: the write ended OKAY after' $(HAZARD_LOGS)/$(1).log \
+	    || { tail -n 5 $(HAZARD_LOGS)/$(1).log; echo "hazard: $(3) failed without the expected error"; exit 1; }
+	@echo "hazard: $(3) served the write as it should"
+endef
+
+# Both releases fail at 11 cycles in both modes, one cycle below what the
+# testbench passes
+grade-hazard-fails: HAZARD_LOGS = $(G125)/hazard
+grade-hazard-fails: grade-source base-source rev2-source
+	$(call hazard_fails,grade_11,$(GRADE_SRC) $(GRADE_HAZARD_BENCH) +test=sweep +reset_cycles=11,release 1.2 at 11 cycles)
+	$(call hazard_fails,grade_test_mode_11,$(GRADE_SRC) $(GRADE_HAZARD_BENCH) +test=test_mode +reset_cycles=11,release 1.2 at 11 cycles in test mode)
+	$(call hazard_fails,base_11,$(BASE_SRC) $(GRADE_HAZARD_BENCH) +test=sweep +reset_cycles=11,release 1.3 at 11 cycles)
+	$(call hazard_fails,base_test_mode_11,$(BASE_SRC) $(GRADE_HAZARD_BENCH) +test=test_mode +reset_cycles=11,release 1.3 at 11 cycles in test mode)
+	$(call hazard_served,grade_one_edge,$(GRADE_SRC) $(GRADE_HAZARD_BENCH) +test=one_edge,release 1.2 at one edge)
+	$(call hazard_served,base_one_edge,$(BASE_SRC) $(GRADE_HAZARD_BENCH) +test=one_edge,release 1.3 at one edge)
+
 # A fresh synthesis of the revision's sources, the reference of equivalence
 # for the hand-wired layout
 REV2_NETLIST := $(REV2)/synth/$(DESIGN).v
