@@ -634,6 +634,24 @@ grade-hazard-fails: grade-source base-source rev2-source
 	$(call hazard_served,grade_one_edge,$(GRADE_SRC) $(GRADE_HAZARD_BENCH) +test=one_edge,release 1.2 at one edge)
 	$(call hazard_served,base_one_edge,$(BASE_SRC) $(GRADE_HAZARD_BENCH) +test=one_edge,release 1.3 at one edge)
 
+# Release 1.4's hazard runs on a netlist, by default the final netlist of the
+# metal revision, and release 1.3's final netlist at its minimum. Neither is
+# built here, so the run fails until both are in the build folder.
+.PHONY: rev2-hazard-netlist rev2-hazard-netlist-fails
+rev2-hazard-netlist rev2-hazard-netlist-fails: NETLIST = $(REV2)/final/$(DESIGN).v
+rev2-hazard-netlist rev2-hazard-netlist-fails: BASE_NETLIST = $(BASE)/final/$(DESIGN).v
+
+rev2-hazard-netlist: base-source rev2-source
+	$(HAZARD) $(REV2_SRC) --netlist $(NETLIST) +reset_cycles=10
+	$(HAZARD) $(REV2_SRC) --netlist $(NETLIST) +reset_cycles=11
+	$(HAZARD) $(REV2_SRC) --netlist $(NETLIST) +test=test_mode +reset_cycles=10
+	$(HAZARD) $(REV2_SRC) --netlist $(NETLIST) +test=one_edge
+	$(HAZARD) $(BASE_SRC) --bench $(REV2_SRC)/tb --netlist $(BASE_NETLIST) +reset_cycles=13
+
+rev2-hazard-netlist-fails: base-source rev2-source
+	$(call hazard_fails,base_netlist_11,$(BASE_SRC) --bench $(REV2_SRC)/tb --netlist $(BASE_NETLIST) +reset_cycles=11,release 1.3's netlist at 11 cycles)
+	$(call hazard_fails,rev2_netlist_5,$(REV2_SRC) --netlist $(NETLIST) +reset_cycles=5,revision 2's netlist at 5 cycles)
+
 # A fresh synthesis of the revision's sources, the reference of equivalence
 # for the hand-wired layout
 REV2_NETLIST := $(REV2)/synth/$(DESIGN).v
