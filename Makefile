@@ -634,6 +634,24 @@ grade-hazard-fails: grade-source base-source rev2-source
 	$(call hazard_served,grade_one_edge,$(GRADE_SRC) $(GRADE_HAZARD_BENCH) +test=one_edge,release 1.2 at one edge)
 	$(call hazard_served,base_one_edge,$(BASE_SRC) $(GRADE_HAZARD_BENCH) +test=one_edge,release 1.3 at one edge)
 
+# Listed miss of releases 1.0 to 1.3: the interface once gave one edge of
+# clk as the least rst_n in test mode, and a pulse that short lets a read
+# and a write be served after the bridge answered them with ERROR. Each run
+# must keep failing with its recorded count of failed cases.
+.PHONY: test-mode-reset-miss
+define hazard_miss
+	$(call hazard_fails,$(1),$(2),$(3))
+	@grep -q '^hazard: $(4) cases covered, $(5) failed$$' $(HAZARD_LOGS)/$(1).log \
+	    || { echo "hazard: $(3) no longer fails $(5) of $(4) cases"; exit 1; }
+endef
+
+test-mode-reset-miss: HAZARD_LOGS = $(G125)/hazard
+test-mode-reset-miss: rev11-source grade-source base-source rev2-source
+	$(call hazard_miss,rev10_test_mode_1,. --bench $(REV2_SRC)/tb +period_ns=0.941 +test=test_mode +reset_cycles=1,release 1.0 at one edge in test mode,866,77)
+	$(call hazard_miss,rev11_test_mode_1,$(REV11_SRC) --bench $(REV2_SRC)/tb +period_ns=0.941 +test=test_mode +reset_cycles=1,release 1.1 at one edge in test mode,866,77)
+	$(call hazard_miss,grade_test_mode_1,$(GRADE_SRC) $(GRADE_HAZARD_BENCH) +test=test_mode +reset_cycles=1,release 1.2 at one edge in test mode,912,62)
+	$(call hazard_miss,base_test_mode_1,$(BASE_SRC) $(GRADE_HAZARD_BENCH) +test=test_mode +reset_cycles=1,release 1.3 at one edge in test mode,912,62)
+
 # Release 1.4's hazard runs on a netlist, by default the final netlist of the
 # metal revision, and release 1.3's final netlist at its minimum. Neither is
 # built here, so the run fails until both are in the build folder.
@@ -1890,7 +1908,7 @@ meet-test-fails: $(REV11_SRC)/design.json $(L6_SRC)/design.json \
 	$(call meet_fails,busy_gap,$(MEET_COPIES)/busy_gap/src +test=auto_last_word,MEET_BUSY_GAP)
 
 # Continuous integration
-ci: model-test xcheck xcheck-fails bench-check bench-check-rev11 bench-check-1g25 bench-check-base bench-check-rev2 rev2-hazard rev2-hazard-fails rev2-mutant-fails bench-check-l6 l6-config-check-fails l6-carry-guard-fails l6-hazard l6-hazard-fails l6-mutant-fails l6-clock-figures-fails l6-insertion-fails early-l6 rev11-config-check-fails repair check check-supply-pins-fails scan-flush scan-flush-fails spare-flop-checks xcheck-netlist equivalence-placed early bench-check-lp lp-equivalence-config-fails sram-pins-fails docs-check docs-check-fails neglog-test neglog-test-fails meet-test meet-test-fails
+ci: model-test xcheck xcheck-fails bench-check bench-check-rev11 bench-check-1g25 bench-check-base bench-check-rev2 rev2-hazard rev2-hazard-fails rev2-mutant-fails bench-check-l6 l6-config-check-fails l6-carry-guard-fails l6-hazard l6-hazard-fails l6-mutant-fails l6-clock-figures-fails l6-insertion-fails early-l6 rev11-config-check-fails repair check check-supply-pins-fails scan-flush scan-flush-fails spare-flop-checks xcheck-netlist equivalence-placed early bench-check-lp lp-equivalence-config-fails sram-pins-fails docs-check docs-check-fails neglog-test neglog-test-fails meet-test meet-test-fails grade-hazard grade-hazard-fails test-mode-reset-miss
 
 # Constraints and taps before routing
 early: $(BUILD)/repair/$(DESIGN).odb
