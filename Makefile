@@ -634,6 +634,24 @@ grade-hazard-fails: grade-source base-source rev2-source
 	$(call hazard_served,grade_one_edge,$(GRADE_SRC) $(GRADE_HAZARD_BENCH) +test=one_edge,release 1.2 at one edge)
 	$(call hazard_served,base_one_edge,$(BASE_SRC) $(GRADE_HAZARD_BENCH) +test=one_edge,release 1.3 at one edge)
 
+# The locked bench of releases 1.2 and 1.3 with rst_n held for the grade's
+# 13-cycle minimum instead of its 11 cycles, in a copy of each release's
+# sources, under sign-off's bench check (all twelve runs, stream and bus)
+.PHONY: grade-bench-reset13
+grade-bench-reset13: grade-source base-source
+	@for release in 1g25 base; do \
+	    copy=build/$$release/reset13; rm -rf $$copy; mkdir -p $$copy; \
+	    cp -r build/$$release/src/rtl build/$$release/src/tb $$copy/; \
+	    sed -i 's/localparam int RST_N_MIN_CYCLES = 11;/localparam int RST_N_MIN_CYCLES = 13;/' $$copy/tb/rabaul_hdm_tb.sv; \
+	    grep -q 'localparam int RST_N_MIN_CYCLES = 13;' $$copy/tb/rabaul_hdm_tb.sv \
+	        || { echo "reset13: the bench of $$release sets no 11-cycle reset"; exit 1; }; \
+	    sed "s#\"[^\"]*build/$$release/src/#\"build/$$release/reset13/#" build/$$release/src/design.json > $$copy/design.json; \
+	    ! grep -q '/src/' $$copy/design.json || { echo "reset13: $$copy/design.json names the sources"; exit 1; }; \
+	    signoff run signoff/$(DESIGN)_1g25_reset13.toml -j 4 --only bench -D release=$$release \
+	        --out $(BUILD)/signoff-reset13-$$release || exit 1; \
+	    grep -h 'compute reset of 10.4 ns' $(BUILD)/signoff-reset13-$$release/bench/run.test=reset_access,*.log | head -n 1; \
+	done
+
 # Listed miss of releases 1.0 to 1.3: the interface once gave one edge of
 # clk as the least rst_n in test mode, and a pulse that short lets a read
 # and a write be served after the bridge answered them with ERROR. Each run
