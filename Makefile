@@ -670,6 +670,21 @@ test-mode-reset-miss: rev11-source grade-source base-source rev2-source
 	$(call hazard_miss,grade_test_mode_1,$(GRADE_SRC) $(GRADE_HAZARD_BENCH) +test=test_mode +reset_cycles=1,release 1.2 at one edge in test mode,912,62)
 	$(call hazard_miss,base_test_mode_1,$(BASE_SRC) $(GRADE_HAZARD_BENCH) +test=test_mode +reset_cycles=1,release 1.3 at one edge in test mode,912,62)
 
+# Failed cases of the hazard testbench in test mode by pulse length, for the
+# table of the run record; a run that reports no count fails the target
+.PHONY: test-mode-reset-lengths
+test-mode-reset-lengths: rev11-source grade-source base-source rev2-source
+	@for run in ".:0.941:rev10" "$(REV11_SRC):0.941:rev11" "$(GRADE_SRC):0.800:grade" "$(BASE_SRC):0.800:base"; do \
+	    source=$${run%%:*}; rest=$${run#*:}; period=$${rest%%:*}; name=$${rest#*:}; \
+	    for cycles in 1 9 10 11 12; do \
+	        $(HAZARD) $$source --bench $(REV2_SRC)/tb +period_ns=$$period +test=test_mode +reset_cycles=$$cycles \
+	            > $(G125)/hazard/lengths_$${name}_$$cycles.log 2>&1 || true; \
+	        count=$$(grep -m 1 '^hazard: [0-9]* cases covered' $(G125)/hazard/lengths_$${name}_$$cycles.log) \
+	            || { tail -n 5 $(G125)/hazard/lengths_$${name}_$$cycles.log; echo "hazard: no count for $$name at $$cycles"; exit 1; }; \
+	        echo "hazard: $$name in test mode, rst_n for $$cycles x $$period ns: $${count#hazard: }"; \
+	    done; \
+	done
+
 # Release 1.4's hazard runs on a netlist, by default the final netlist of the
 # metal revision, and release 1.3's final netlist at its minimum. Neither is
 # built here, so the run fails until both are in the build folder.
