@@ -19,7 +19,8 @@ which release 1.4.1 answers, and D1 to D4 from the review of the plan of
 the six-lane derivative, release 2.0. The seventh holds T1 from the review
 of release 2.0 and U1 to U5 from the review of the plan of its power
 recovery, release 2.1. The eighth holds V1 and V2 from the review of
-release 2.1.
+release 2.1, and the ninth Y1 to Y3 from the review of the hand-off and its
+tests.
 
 The testbench has twelve runs: ``workload``, ``directed``, ``vectors``,
 ``first_build``, ``idle_phase``, ``histogram``, ``reset_access``,
@@ -298,23 +299,30 @@ and G5 only in part. W1 comes from the review of release 1.1.
    W1   minor     The README said two of the       Traced. Both lie on the      prove_neglog.py
                   eight uncovered branches of the  search path of entry 3,      --indices and the model
                   -log unit, threshold indices 1   which one count of a point   test of the threshold
-                  and 2, were not traced.          alone in a grid corner bin   indices, which fails on
-                                                   gives (smoothed 4, total     a wrong search path.
-                                                   9), so an input reaches
-                                                   them. The bench never
-                                                   builds such a table, and
-                                                   since it is locked the gap
-                                                   stays open. Indices 0, 56,
-                                                   57, 58, 60 and the default
-                                                   are never tested.
+                  and 2, were not traced.          alone in a grid corner bin   indices; make
+                                                   gives (smoothed 4, total     neglog-test and make
+                                                   9), so an input reaches      neglog-test-fails, in
+                                                   them. Closed by a directed   CI, and make
+                                                   test outside the locked      neglog-coverage (run
+                                                   bench: tables built from     107).
+                                                   such counts in every corner
+                                                   of both polarizations match
+                                                   the model on releases 1.1
+                                                   to 2.1, and thresholds 1
+                                                   and 2 are covered.
+                                                   Thresholds 0, 56, 57, 58
+                                                   and 60 and the default stay
+                                                   uncovered, because no
+                                                   reachable histogram forms
+                                                   them.
    ===  ========  ===============================  ===========================  ========================
 
 Release 1.3 is the grade built again as the tape-out base. Its plan was
 reviewed against the statement of work, the release 1.2 run record, the
 integration notes, the grid and grade scripts and sign-off's frozen check.
 All four findings, H1 to H4, changed the plan. K1 to K3 come from the review
-of release 1.2; K1 and K2 are the gaps that the base closes, and K3 stays
-open.
+of release 1.2. K1 and K2 are the gaps that the base closes. K3 stayed
+open until the tests of the open items (run 109).
 
 .. table:: Findings of release 1.3
 
@@ -369,14 +377,20 @@ open.
                   any fix after tape-out needs     spares in 38 clusters and
                   every mask again.                the metal-only stage (H2,
                                                    H3).
-   K3   minor     The locked bench holds rst_n     None: the bench is locked.   None. Open.
-                  low for 11 cycles, 8.8 ns at     The gap is listed among the
-                  800 ps, shorter than the         open items of the README.
-                  grade's stated 13-cycle
-                  minimum, and every run passes.
-                  No run tests reset at the
-                  minimum length, nor shows what
-                  the shorter pulse would break.
+   K3   minor     The locked bench holds rst_n     Closed by runs outside the   make grade-hazard and
+                  low for 11 cycles, 8.8 ns at     locked bench. Revision 2's   make grade-hazard-fails,
+                  800 ps, shorter than the         hazard testbench at 800 ps   in CI (run 109).
+                  grade's stated 13-cycle          passes on releases 1.2 and
+                  minimum, and every run passes.   1.3 with rst_n at 13 and at
+                  No run tests reset at the        12 cycles, in functional
+                  minimum length, nor shows what   and test mode, and fails at
+                  the shorter pulse would break.   11 with reads and writes
+                                                   served after ERROR. Its
+                                                   synchronizers never lose a
+                                                   cycle of the pulse, a real
+                                                   one can, and the 13-cycle
+                                                   minimum keeps that cycle.
+                                                   The runs found row Y3.
    ===  ========  ===============================  ===========================  ========================
 
 
@@ -384,10 +398,10 @@ Release 1.4 is revision 2 of the base, made by a metal-only change. Two
 findings from a reading of release 1.3, N1 and N2, led to its plan, and the
 plan's review added P1 to P5. All seven changed the plan. With revision 2
 the locked bench's 11-cycle reset lies above the 10-cycle minimum, which
-closes K3 for release 1.4; K3 stays open for release 1.3. The runs are
-those of the run record Release 1.4: the hazard runs come from ``make
-rev2-hazard`` and ``make rev2-hazard-fails``, and sign-off run 52 holds the
-frozen, equivalence and fault results.
+closes K3 for release 1.4. Run 109 later closed it for releases 1.2 and
+1.3. The runs are those of the run record Release 1.4: the hazard runs come
+from ``make rev2-hazard`` and ``make rev2-hazard-fails``, and sign-off run
+52 holds the frozen, equivalence and fault results.
 
 .. table:: Findings of release 1.4
 
@@ -608,4 +622,52 @@ Findings V1 and V2 of the review of release 2.1).
                                                    stands; the trial's tree,
                                                    with the gate sized,
                                                    spreads 2.9 ps.
+   ===  ========  ===============================  ===========================  ========================
+
+The hand-off's front page was then reviewed as landed and accepted with two
+findings, Y1 and Y2. The gaps in the tests that its open items list were
+closed where a test or a run could close them, outside the locked benches
+and with no change to the RTL. The runs are 103 to 111 (run record Tests of
+the open items). They found Y3, a minimum reset length that the interface
+stated too short for releases 1.0 to 1.3.
+
+.. table:: Findings of the hand-off and its tests
+
+   ===  ========  ===============================  ===========================  ========================
+   ID   Severity  Failing case                     Fix, or reason for none      Test or run
+   ===  ========  ===============================  ===========================  ========================
+   Y1   minor     The README's Releases table      The table gives the          README, section
+                  gave the passed checks and the   verdict, the count of        Releases.
+                  runs in one cell ("PASS 29, 13   passed checks and the runs
+                  and 14"), so a reader could not  in columns of their own.
+                  tell which number is a run.
+   Y2   minor     Release 1.0's 2,666 taps, clock  No log of the runs that      Runs 103, 104 and 111.
+                  skews and 42 of 208 DRC          gave them was kept. New
+                  windows, release 1.2's coverage  runs give each figure
+                  and mutants and release 2.1's    again, and the run record
+                  43.5-minute build stood in the   quotes their lines. The
+                  release notes with a run but in  skew and port skew of
+                  no run record.                   releases 1.0 and 1.2 are
+                                                   sign-off's clock figures,
+                                                   taken over the corners, and
+                                                   the release notes no longer
+                                                   say TT for them.
+   Y3   serious   The interface gave one edge of   No RTL change in this job.   make test-mode-reset-miss,
+                  clk as the least rst_n in test   The interface now gives the  in CI, must keep failing
+                  mode for releases 1.0 to 1.3. A  functional minimum in test   with those counts; make
+                  pulse that short lets a read     mode too, 11 cycles and 13   grade-hazard, test mode
+                  and a write be served after the  in releases 1.2 and 1.3,     at 13 and 12 cycles (run
+                  bridge answered them with        because the bypass skips     109).
+                  ERROR, and the write takes       only the compute reset's
+                  effect: 77 of 866 cases at 941   synchronizer, and the
+                  ps (releases 1.0 and 1.1) and    bridge still needs the same
+                  62 of 912 at 800 ps (1.2 and     time to see the reset and
+                  1.3) in revision 2's hazard      withdraw its request. The
+                  testbench.                       testbench passes in test
+                                                   mode from 10 cycles at 941
+                                                   ps and from 12 at 800 ps.
+                                                   Release 1.4 and the
+                                                   derivatives wait for the
+                                                   withdrawal and already
+                                                   state 10 edges.
    ===  ========  ===============================  ===========================  ========================

@@ -128,13 +128,15 @@ Scan
 ----
 
 Every flop is on one of eight chains, ``scan_in[k]`` to ``scan_out[k]``. In
-scan shift set ``scan_en`` and ``test_mode`` high and run both clocks at
-10 ns. ``test_mode`` also hands the compute reset straight to ``rst_n``, so
-drive ``rst_n`` synchronously to ``clk`` in test. The chains hold 650 or 651
-flops each and are stitched by location after placement. One chain starts
-with the 85 flops on ``ahb_hclk`` and crosses to ``clk`` through a lockup
-latch that is open while ``ahb_hclk`` is low. The delivered netlist gives the
-order. Time shift at the chip with the shift timing views and
+scan shift set ``scan_en`` and ``test_mode`` high and run both clocks at 10
+ns. ``test_mode`` also hands the compute reset straight to ``rst_n``, so drive
+``rst_n`` synchronously to ``clk`` in test, and hold it low for 11 cycles as
+in functional mode, because a shorter pulse can let a bus transfer be served
+after it ended with ERROR (design review row Y3). The chains hold 650 or 651
+flops each and are stitched by location after placement. One chain starts with
+the 85 flops on ``ahb_hclk`` and crosses to ``clk`` through a lockup latch
+that is open while ``ahb_hclk`` is low. The delivered netlist gives the order.
+Time shift at the chip with the shift timing views and
 ``rabaul_hdm_shift.sdc``. The block's own shift timing has +4,850.9 ps of
 setup slack at SS and +9.4 ps of hold slack at FF.
 
@@ -160,7 +162,7 @@ chip and the block, because their drops add.
    ==========================================  ==================================
    power on the sustained workload             54.8 mW (estimate), in its parts
                                                below
-   SRAM address and data-in energy             not booked by sign-off, not measured
+   SRAM address and data-in energy             0.375 mW, not booked (run 106)
    current per rail                            78.3 mA (estimate)
    current per M9 pin                          1.9 to 12.3 mA, the most on the
                                                pins over SRAM columns
@@ -192,7 +194,8 @@ delays.
    six SRAMs by their model, dynamic               17.84 mW      17.84 mW
    six SRAMs by their model, leakage               0.77 mW       0.77 mW
    six SRAMs, 4 mW each by the statement of work   24.00 mW      24.00 mW
-   six SRAMs, address and data-in buses            not booked    not booked
+   six SRAMs, address and data-in buses            0.375 mW,     not booked,
+                                                   not booked    not measured
    total                                           54.79 mW      54.88 mW
    each SRAM as sign-off takes it                  7.00 to       7.00 to
                                                    7.17 mW       7.17 mW
@@ -210,10 +213,12 @@ Sign-off's power check leaves out the SRAM model's energy on the address
 and data-in buses (``addr_in`` and ``wd_in``). The model gives that energy
 for each bus as a whole, and the check applies none of it to the bus's
 bits, so no power figure in these notes holds it. It was measured for
-releases 2.0 and 2.1 alone, at 0.497 mW for the eight SRAMs of either
-release (``make sram-pins``, run 98, on the power checks of runs 96 and
-95). No run measured it for releases 1.0 to 1.4.1. If your chip budget
-takes the block's figure, add this energy to it.
+releases 2.0 and 2.1 at 0.497 mW for the eight SRAMs of either release
+(``make sram-pins``, run 98, on the power checks of runs 96 and 95), and
+for releases 1.0 and 1.4 at 0.375 and 0.437 mW for their six (``make
+sram-pins-4lanes``, run 106, on sign-off runs 103 and 105). Releases 1.1 to
+1.3 were not measured, and release 1.4.1 has release 1.4's layout. If your
+chip budget takes the block's figure, add this energy to it.
 
 The drop along a pin is that of a uniformly loaded strap fed at both ends,
 the pin's current per micron times its resistance per micron times the
@@ -349,7 +354,8 @@ workload at TT.
    six SRAMs by their model, dynamic               17.84 mW      20.98 mW
    six SRAMs by their model, leakage               0.77 mW       0.77 mW
    six SRAMs, allowance of the limits              24.00 mW      28.26 mW
-   six SRAMs, address and data-in buses            not booked    not booked
+   six SRAMs, address and data-in buses            not booked,   not booked,
+                                                   not measured  not measured
    total                                           54.88 mW      65.59 mW
    each SRAM as sign-off takes it                  7.00 to       8.22 to
                                                    7.17 mW       8.40 mW
@@ -542,7 +548,7 @@ and answers with ERROR, is never served.
 
 Your reset sequencer must hold ``rst_n`` low for at least 10 ``clk``
 cycles (8.0 ns), also in test mode, against 13 cycles (10.4 ns) for
-releases 1.2 and 1.3. A shorter compute reset with a bus transfer in flight
+releases 1.2 and 1.3 in both modes. A shorter compute reset with a bus transfer in flight
 can leave ``ahb_hreadyout`` low until you assert ``ahb_hresetn``. The
 derivation from the crossing bounds is in the Rabaul-HDM Interface, section
 Metal revision 2 (release 1.4).
@@ -558,7 +564,7 @@ Metal revision 2 (release 1.4).
    mean clock insertion at SS/TT/FF              188.1/143.1/119.1 ps, as 1.3
    clock skew, port skew                         22.6 ps, 11.2 ps, as 1.3
    power on the workload at TT                   65.75 mW (estimate), as 1.3
-   SRAM address and data-in energy               not booked by sign-off, not measured
+   SRAM address and data-in energy               0.437 mW, not booked (run 106)
    static drop                                   0.71% VDD, 0.71% VSS (estimate)
    scan chains                                   657 x 6 and 658 x 2
    spares left                                   451 of 456, 75 of the 76 flops

@@ -513,12 +513,16 @@ compute domain itself clears in one edge of its synchronous reset.
    |                 |                | chain, so the first transfer after       |
    |                 |                | release sees no stale acknowledge.       |
    +-----------------+----------------+------------------------------------------+
-   | ``rst_n`` in    | one ``clk``    | ``test_mode`` bypasses the synchronizer, |
-   | test mode       | edge, 10       | so ``rst_n`` must then be driven         |
-   |                 | edges (8.0 ns) | synchronously to ``clk``. Release 1.4    |
-   |                 | in release 1.4 | needs the bridge to see the reset, which |
-   |                 |                | takes the same time as without the       |
-   |                 |                | bypass.                                  |
+   | ``rst_n`` in    | as without     | ``test_mode`` bypasses the synchronizer, |
+   | test mode       | test mode: 11  | so ``rst_n`` must then be driven         |
+   |                 | ``clk`` edges, | synchronously to ``clk``. The bridge     |
+   |                 | 13 in releases | must still see the reset and withdraw a  |
+   |                 | 1.2 and 1.3,   | pending request, which takes the same    |
+   |                 | 10 in release  | time as without the bypass. A single     |
+   |                 | 1.4            | edge, which this table gave for releases |
+   |                 |                | 1.0 to 1.3 before, can let a transfer be |
+   |                 |                | served after it ended with ERROR (design |
+   |                 |                | review row Y3).                          |
    +-----------------+----------------+------------------------------------------+
 
 .. table:: First edge after a reset
@@ -629,8 +633,10 @@ file does right after a compute reset.
                               reset
    minimum ``rst_n`` length   10 ``clk`` cycles (8.0      13 ``clk`` cycles (10.4
                               ns)                         ns)
-   minimum ``rst_n`` in test  10 ``clk`` edges (8.0 ns)   one ``clk`` edge
-   mode
+   minimum ``rst_n`` in test  10 ``clk`` edges (8.0 ns)   13 ``clk`` edges (10.4
+   mode                                                   ns), stated as one edge
+                                                          before row Y3 of the
+                                                          design review
    shorter compute reset      ``ahb_hreadyout`` can stay  the transfer is served
    with a transfer in flight  low until ``ahb_hresetn``
    =========================  ==========================  ==========================

@@ -80,12 +80,15 @@ drop with 4 mW a SRAM, and signal routing up to M7.
 A clean checkout of ``9338043`` gave ``SIGNOFF PASS rabaul_hdm: 29
 passed`` with ``make signoff`` (run 13), and the same with ``--release`` on
 that build (run 14). Clean checkouts signed it off again with the same
-figures in runs 20, 23, 29, 43, 54, 65, 80 and 89.
+figures in runs 20, 23, 29, 43, 54, 65, 80, 89 and 103.
 
 Figures
 ~~~~~~~
 
-The figures come from run 11, which runs 13 and 20 repeated.
+The figures come from run 11, which runs 13 and 20 repeated. Run 103, on
+a clean checkout of ``f11e1f7``, gave them again with the lines that hold
+the taps, the clock figures and the DRC windows (run record Tests of the
+open items).
 
 .. table:: Targets of the statement of work against release 1.0, run 11
 
@@ -106,8 +109,9 @@ The figures come from run 11, which runs 13 and 20 repeated.
    static IR drop              within 3% per rail                        1.59% VSS, 1.23% VDD (4 mW per SRAM, estimate)
    layers                      M1 to M7 signal, M8 and M9 power          M2 to M7 signal, M9 straps, M8 left to the chip
                                                                          grid
-   clock                       port registers within 30 ps, slew         skew 27 ps, port skew 15 ps, slew 26 ps at TT
-                               within 60 ps
+   clock                       port registers within 30 ps, slew         skew 27 ps and port skew 15 ps (sign-off's
+                               within 60 ps                              clock figures over the corners), slew 26 ps at
+                                                                         TT
    DRC, LVS                    no class of error beyond a stock block's  0 judged markers, LVS by trace (the kit has no
                                                                          deck)
    mutants                     26 of 30, 14 of 20 in control             30 of 30 and 20 of 20 caught
@@ -125,7 +129,8 @@ eight chains of the final netlist, the four-state check that no control
 output is unknown after reset, and the SLVT count. The floorplan check in
 CI holds utilization, keep-outs, pin sides, SRAM orientation, chains and
 routing layers. The block is one flat level, so the flat-timing script of a
-hierarchy does not apply.
+hierarchy does not apply. The same-cycle meeting tests of the Rabaul-HDM
+Interface (``make meet-test``) pass on its RTL (run 108).
 
 Open
 ~~~~
@@ -133,15 +138,16 @@ Open
 * The SRAM figures rest on the typical-only view and are estimates.
 * The DRC deck ran on 42 of the die's 208 windows, as sign-off draws them.
   LVS traced the GDS to the cells' pins because ASAP7 has no LVS deck.
-* Eight branches of the -log unit stay uncovered. Six of them are entries
-  of the threshold table (thresholds 0, 56, 57, 58 and 60 and the default)
-  that no reachable histogram gives. Thresholds 1 and 2 are reachable on
-  the search for entry 3, which a point whose counts lie in a grid corner
-  bin gives (``model/prove_neglog.py --indices``, review row W1), and the
-  bench builds no such table.
-* The six meetings of requests in the Rabaul-HDM Interface that need a
-  register write in one exact cycle are tested on releases 1.1 and 2.0
-  (``make meet-test``), not on this release.
+* Six branches of the -log unit stay uncovered, thresholds 0, 56, 57, 58
+  and 60 and the default of the threshold table, because no reachable
+  histogram forms them. Thresholds 1 and 2 lie on the search for entry 3,
+  which a point whose counts lie in a grid corner bin gives, and ``make
+  neglog-test`` covers them on release 1.1's RTL, whose table builder is
+  this release's (review row W1, run 107).
+* The interface gave one edge of ``clk`` as the least ``rst_n`` in test
+  mode. A pulse that short lets a transfer be served after it ended with
+  ERROR, so hold ``rst_n`` for 11 cycles in test mode too (review row Y3,
+  ``make test-mode-reset-miss``, run 109).
 * The sign-off RTL comparison leaves 24 of 16,587 compare points to random
   cycles (run 20).
 
@@ -212,8 +218,12 @@ Checks
 The bench, the gate-level runs, coverage and mutants pass under the ECO
 configuration. The project's scan items of the floorplan check, the scan
 flush and the four-state check passed on the ECO netlist in run 21. The
-same-cycle meeting tests (``make meet-test``) pass on its RTL, and their
-failing cases (``make meet-test-fails``) run on faulty copies of it.
+-log table test (``make neglog-test``) and the same-cycle meeting tests
+(``make meet-test``) pass on its RTL, and their failing cases run on
+faulty copies of it (runs 107 and 108). With the -log table test beside the
+bench, sign-off's coverage reaches 99.05% of lines and 97.91% of branches
+(``make neglog-coverage``, run 107). The bench alone, which binds at a
+release, keeps 98.7% and 97.2%.
 
 Open
 ~~~~
@@ -257,7 +267,7 @@ scaled with the clock). Its frozen table holds the outline, pins and pin
 order to release 1.0's layout. ``make signoff-1g25`` gave ``SIGNOFF PASS
 rabaul_hdm_1g25: 30 passed`` on a clean checkout of ``3e73cf7`` (run 32),
 and ``--release`` the same (run 33). Clean checkouts signed it off again in
-runs 45, 56, 67, 82 and 91.
+runs 45, 56, 67, 82, 91 and 104.
 
 Figures
 ~~~~~~~
@@ -271,8 +281,9 @@ Figures
    hold slack at FF              +6.0 ps in both modes
    placed cells, cell area       41,815, 5,829.6 um2
    SLVT share                    22.1% of cells
-   clock                         skew 21 ps, port skew 11 ps, slew 25 ps at TT, insertion
-                                 31.8 ps shorter than release 1.1's at SS
+   clock                         skew 21 ps and port skew 11 ps (sign-off's clock figures
+                                 over the corners), slew 25 ps at TT, insertion 31.8 ps
+                                 shorter than release 1.1's at SS
    power on the workload         65.6 mW, with each SRAM at 4.71 mW on top of its model
    static drop                   2.64% VSS, 1.93% VDD (estimate)
    scan chains                   657 and 658 flops
@@ -282,14 +293,20 @@ Figures
    ============================  ============================================================
 
 Outline, pins, pin order and layers are release 1.0's, which sign-off's
-frozen check holds.
+frozen check holds. Run 104, on a clean checkout of ``f11e1f7``, gave the
+clock, coverage and mutant figures again with their lines (run record Tests
+of the open items).
 
 Checks
 ~~~~~~
 
 The project's own checks passed in run 32: the floorplan check, the scan
 items on the final layout, the scan flush, the four-state check and the
-SLVT count.
+SLVT count. Revision 2's hazard testbench passes on its RTL with ``rst_n``
+at the 13-cycle minimum and at 12 cycles, in functional and test mode, and
+fails at 11 cycles with a read and a write served after ERROR (``make
+grade-hazard``, ``make grade-hazard-fails``, run 109). The -log table test
+and the same-cycle meeting tests pass on its RTL (runs 107 and 108).
 
 Open
 ~~~~
@@ -300,8 +317,11 @@ Open
 * The sign-off RTL comparison leaves 16 of 16,736 compare points to random
   cycles (run 28).
 * The locked bench holds ``rst_n`` low for 11 cycles, 8.8 ns at 800 ps,
-  shorter than the 13-cycle minimum, and every run passes, so no run tests
-  reset at the minimum length (review row K3).
+  shorter than the 13-cycle minimum. The hazard runs above test the
+  minimum (review row K3, closed by run 109).
+* The interface gave one edge of ``clk`` as the least ``rst_n`` in test
+  mode. Hold it for 13 cycles in test mode too (review row Y3, ``make
+  test-mode-reset-miss``, run 109).
 
 Make targets
 ~~~~~~~~~~~~
@@ -374,13 +394,16 @@ flops left out), the supply pin comparison with release 1.0, the
 four-state check and the SLVT count. Sign-off's frozen pins item leaves
 supply pins out (a layout with one VDD strap moved 2 um passed it), so
 ``scripts/check_supply_pins.py`` compares them, and ``make
-check-supply-pins-fails`` shows it failing on a moved strap.
+check-supply-pins-fails`` shows it failing on a moved strap. The hazard
+runs at the 13-cycle minimum, the -log table test and the same-cycle
+meeting tests pass on its RTL as on release 1.2's (runs 107 to 109), and
+its final netlist passes the hazard run at 13 cycles and fails it at 11
+(``make rev2-hazard-netlist``, run 110).
 
 Open
 ~~~~
 
 * As release 1.2 but for the drop. Setup is +8.5 ps and hold +5.2 ps.
-* The bench never holds reset for the 13-cycle minimum (review row K3).
 
 Make targets
 ~~~~~~~~~~~~
@@ -445,13 +468,21 @@ failing cases, the spare check (used and unused spares) and its failing
 case, the scan items and the scan flush with the used flop on its chain,
 the clock leaf trace and its failing gated leaf, the four-state check of
 ``ID`` and the SLVT count. Sign-off's faults, the flop on a gated leaf and
-the change without its gate, both fail equivalence.
+the change without its gate, both fail equivalence. The hazard runs at 10
+and 11 cycles, in test mode at 10 cycles and at one edge also pass on the
+final netlist of the metal revision with the kit's cell models, with the
+same case counts as on the RTL, and fail at 5 cycles as the RTL does
+(``make rev2-hazard-netlist``, ``make rev2-hazard-netlist-fails``, run
+110). A stand-in top, ``tests/hazard_gates.sv``, gives the flat netlist the
+names that the testbench watches and forces. Release 1.3's final netlist
+fails at 11 cycles as its RTL does, so the metal change alone closes the
+hazard.
 
 Open
 ~~~~
 
-* As release 1.3. The hazard run is RTL only, since its forces name the
-  synchronizers' first stages, which the flat netlist does not keep.
+* As release 1.3. The hazard runs on the final netlist have no cell or
+  wire delays, and the crossings keep the testbench's bounds.
 * Setup is +7.3 ps.
 * Mutant 14 survives the bench (release 1.4.1 follows it).
 * The locked bench's 11-cycle reset lies above release 1.4's 10-cycle
@@ -492,7 +523,7 @@ Configuration and verdicts
 The configuration is release 1.4's. ``make signoff-rev2``, which now also
 runs the mutant case, gave ``SIGNOFF PASS rabaul_hdm_1g25_rev2: 31
 passed`` on a clean checkout of ``a7369e6`` (run 70), and ``--release`` the
-same (run 71). Clean checkouts signed it off again in runs 85 and 94.
+same (run 71). Clean checkouts signed it off again in runs 85, 94 and 105.
 
 Figures
 ~~~~~~~
@@ -586,8 +617,8 @@ the floorplan check against the specification's die and its failing cases
 the scan flush, the clock figures, the four-state check of ``ID``, the SLVT
 count, the hazard runs at 941 ps and their failing cases, the mutant 14
 case, the planted fault on lane 5's shift, and the drop share, each with its
-failing case. The same-cycle meeting tests (``make meet-test``) pass on its
-RTL.
+failing case. The -log table test and the same-cycle meeting tests pass on
+its RTL (``make neglog-test``, ``make meet-test``, runs 107 and 108).
 
 Open
 ~~~~
@@ -648,7 +679,8 @@ and ``--release`` the same (run 87). Runs 75 to 79 built it. A clean
 checkout of ``d6710af`` signed it off again with every figure of run 86
 (run 95), and one of ``49b0cbc`` with byte-identical final DEFs and the
 same verdict (run 99). Both read ``29 passed``, since the lock check does
-not apply in a checkout outside the project's folder.
+not apply in a checkout outside the project's folder. A clean checkout of
+``561a751`` gave ``30 passed`` with every figure of run 86 again (run 111).
 
 Figures
 ~~~~~~~
@@ -691,7 +723,9 @@ check, the scan items and scan flush, the clock figures against release
 2.0's means with the late log that must fail, the equivalence with release
 2.0's RTL and the configuration gate case that must fail it, the hazard
 runs, the power classes with the case they must fail, the four-state check
-of ``ID``, the SLVT count and the drop share with its failing case.
+of ``ID``, the SLVT count and the drop share with its failing case. The
+-log table test and the same-cycle meeting tests pass on its RTL (runs 107
+and 108).
 
 Open
 ~~~~
@@ -755,4 +789,6 @@ Target                            What it does
 
 ``make signoff-l6-lp`` took 43.5 minutes on a clean checkout of
 ``fcd086c``, release 2.0's build included, beside another checkout's
-sign-offs and CI (run 86).
+sign-offs and CI (run 86). No log of that time was kept. Run 111 took 38.8
+minutes on a clean checkout of ``561a751`` beside other runs (run record
+Tests of the open items).

@@ -114,3 +114,12 @@ Runs 25 and 26 used the files of the grade as they stood before
    100, 49b0cbc, "make sram-pins, same checkout (tables identical to run 98's)", --, --, --, --, --, --, Release 2.1
    101, 9710cfe, "make lp-readback-trial, clean checkout (read-back trial, not a release; power check under 20b0323's configuration)", +22.3 (flow), 0, +7.5 (flow), --, --, --, Release 2.1
    102, 9710cfe, "make lp-readback-equivalence, same checkout", --, --, --, --, --, --, Release 2.1
+   103, f11e1f7, "make signoff, clean checkout (release 1.0 again, the figures of finding Y2)", +33.5, 0, +9.4, 0, 0, "5,535", Tests of the open items
+   104, f11e1f7, "make signoff-1g25, same checkout (release 1.2 again, its coverage and mutants)", +3.6, 0, +6.0, --, 0, "5,830", Tests of the open items
+   105, f11e1f7, "make signoff-rev2, same checkout (release 1.4.1 again, the final netlists of run 110)", +7.3, 0, +5.2, --, 0, "5,874", Tests of the open items
+   106, a82da50, "make sram-pins-4lanes on runs 103 and 105 (SRAM buses 0.375 and 0.437 mW)", --, --, --, --, --, --, Tests of the open items
+   107, 561a751, "make neglog-test, neglog-test-fails and neglog-coverage (thresholds 1 and 2 covered)", --, --, --, --, --, --, Tests of the open items
+   108, 561a751, "make meet-test and meet-test-fails (six same-cycle meetings on releases 1.0 to 2.1)", --, --, --, --, --, --, Tests of the open items
+   109, fde8313, "make grade-hazard, grade-hazard-fails, test-mode-reset-miss, test-mode-reset-lengths and grade-bench-reset13 (K3, Y3)", --, --, --, --, --, --, Tests of the open items
+   110, a82da50, "make rev2-hazard-netlist and rev2-hazard-netlist-fails on run 105's final netlists", --, --, --, --, --, --, Tests of the open items
+   111, 561a751, "make signoff-l6-lp, clean checkout (release 2.1 again, 38.8 minutes)", +29.9, 0, +7.6, --, 0, "6,981", Tests of the open items

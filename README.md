@@ -61,35 +61,34 @@ leaves open.
 ## Status
 
 All eight releases are signed off, and no item is pending (`signoff/`
-holds no pending list). Two clean checkouts of `fcd086c` signed off
-release 2.1 (runs 86 and 87), release 2.0 (run 88) and releases 1.0 to
-1.4.1 with the metal-only proof (runs 89 to 94), each with its recorded
-figures. Clean checkouts of `d6710af` and `49b0cbc` built both six-lane
-layouts again with byte-identical final DEFs and signed release 2.1 off
-(runs 95 and 99). The commits after `fcd086c` change CI's target list and
-add a document check, the analysis of release 2.1's SRAM power and fabric
-tree, a read-back trial that is no release, flow options that only the
-trial sets, records and documents. Releases 1.0 to 1.4.1 were not built
-again after them.
+holds no pending list). Clean checkouts signed them off with their
+recorded figures: `fcd086c` every release (runs 86 to 94), `d6710af` and
+`49b0cbc` release 2.1 with byte-identical final DEFs (runs 95 and 99),
+`f11e1f7` releases 1.0, 1.2 and 1.4.1 (runs 103 to 105) and `561a751`
+release 2.1 (run 111). The commits after `fcd086c` add CI targets, a
+document check, analyses of release 2.1's SRAM power and fabric tree, the
+read-back trial, tests of the open items, records and documents. The tests (run record Tests of
+the open items) closed K3, the six same-cycle meetings, thresholds 1 and 2
+of the -log unit and release 1.4's RTL-only hazard run, measured X2 for
+releases 1.0 and 1.4, and found Y3.
 
 ## Open items
 
 - Paths at an SRAM, power and drop rest on the typical-only SRAM view (release notes, every release).
 - DRC ran on 42 of 208 windows, and LVS is by trace (release notes, Release 1.0).
-- Eight branches of the -log unit stay uncovered (release notes, Release 1.0; design review row W1).
-- The same-cycle meetings of requests are tested on releases 1.1 and 2.0 only (Rabaul-HDM Interface, section Requests that meet).
-- No run holds reset at the 13-cycle minimum of releases 1.2 and 1.3 (design review row K3).
+- Six branches of the -log unit stay uncovered, as no histogram reaches them (design review row W1).
+- Releases 1.0 to 1.3 need `rst_n` for 11 or 13 cycles in test mode, not one edge as first stated (design review row Y3).
 - The sign-off RTL comparison leaves 16 to 35 compare points to random cycles (release notes, releases 1.0 to 2.0).
 - Releases 1.2 to 1.4.1 keep setup of +3.6 to +8.5 ps (release notes, Releases 1.2 to 1.4).
-- Release 1.4's hazard run is RTL only (release notes, Release 1.4).
+- Release 1.4's netlist hazard runs have no delays (release notes, Release 1.4).
 - Mutant 14 is caught by the hazard run alone (run record Release 1.4.1).
 - Release 2.0 keeps +4.2 ps of hold on the bus inputs (release notes, Release 2.0).
-- Release 2.1 meets its 15.1 mW logic goal at 14.877 mW but not the 14.3 mW aim, and each lever was measured before routing only (run record Release 2.1).
+- Release 2.1 meets its 15.1 mW logic goal at 14.877 mW, not the 14.3 mW aim, its levers measured before routing only (run record Release 2.1).
 - Release 2.1's fabric tree spreads 18.8 ps (run record Release 2.1, section The fabric tree's spread (V2)).
 - Release 2.1's read paths cost 0.180 mW more than release 2.0's (run record Release 2.1, section The SRAM model's power (V1)).
 - `make lp-equivalence-fails` gives no verdict (run record Release 2.1, section What failed or went unchecked).
 - The read-back trial's proof gives no verdict (run record Release 2.1, section A trial that takes the loss off the read nets).
-- The power check books no energy on the SRAM address and data-in buses, 0.497 mW in releases 2.0 and 2.1, unmeasured in 1.0 to 1.4.1 (integration notes, section Power in parts).
+- The power check books no energy on the SRAM address and data-in buses, 0.375 mW in release 1.0, 0.437 in 1.4 and 0.497 in 2.0 and 2.1, unmeasured in 1.1 to 1.3 (integration notes, section Power in parts).
 
 ## Tools
 
@@ -106,12 +105,13 @@ The test command, which CI runs, is:
 
 It runs the model's tests and proof, the four-state check, sign-off's
 lock, design and bench checks of every release's sources (with coverage
-and mutants for release 1.0), the document check, the flow
+and mutants for release 1.0), the document check, the -log table,
+same-cycle meeting and reset tests, the flow
 through placement with the floorplan, scan and SLVT checks, the
 equivalence of the placed netlist with the RTL, the early sign-off checks
 and each of the project's checks on a bad input, where it must fail.
 `.ci/run` runs it with three jobs. Results go to the build folder, which
-`make` creates and which can be a link to a cache folder.
+can be a link to a cache folder.
 
 | Release | Build and sign off | Views | Pictures and reports |
 |---|---|---|---|
@@ -123,9 +123,8 @@ and each of the project's checks on a bad input, where it must fail.
 | 2.0 | `make signoff-l6` | `make l6-views` | `make picture-l6`, `make l6-tree-hclk` |
 | 2.1 | `make signoff-l6-lp` | `make lp-views` | `make lp-power`, `make -j2 lp-levers`, `make sram-pins`, `make lp-tree-hclk`, `make picture-lp` |
 
-The read-back trial, which is no release, builds with `make
-lp-readback-trial`, and its proof, which gives no verdict, is `make
-lp-readback-equivalence`.
+The read-back trial, no release, builds with `make lp-readback-trial`, and
+`make lp-readback-equivalence` is its proof, which gives no verdict.
 
 ## Repository map
 
@@ -142,7 +141,7 @@ lp-readback-equivalence`.
 | `lp/` | the clock gates of release 2.1, and in `lp/trials/` the read-back trial's patch |
 | `doc/` | specification, interface, design review, integration and release notes, pictures in `doc/images/` |
 | `runs/` | table of runs, run records, sign-off excerpts and generated tables |
-| `tests/` | test inputs in `tests/cases/`, four-state models in `tests/models/`, scan flush and four-state benches |
+| `tests/` | test inputs in `tests/cases/`, four-state models in `tests/models/`, benches of the scan flush, four states, -log tables, meetings and netlist hazard runs |
 | `tools/` | the tools' make includes, scripts, versions and log excerpts in `tools/logs/` |
 | `.ci/` | the CI entry, `run` |
 
