@@ -445,13 +445,18 @@ from ``make rev2-hazard`` and ``make rev2-hazard-fails``, and sign-off run
                   and every transfer can hang.     A project check traces it    equivalence in sign-off.
                                                    to clk through buffers and
                                                    inverters only.
-   P4   serious   A forced late resolution adds    The hazard run delays the    Hazard runs, RTL only,
-                  no time beyond the worst phase,  compute reset into the       with the count of cases
-                  and forces on hierarchical       bridge by 1.875 ns and       each covered.
-                  synchronizers do not bind in     reg_req into the register
-                  the flat netlist.                file by 0.8 ns, by forces
-                                                   on the first synchronizer
-                                                   stages; it is RTL only.
+   P4   serious   A forced late resolution adds    The hazard run delays the    Hazard runs with the
+                  no time beyond the worst phase,  compute reset into the       count of cases each
+                  and forces on hierarchical       bridge by 1.875 ns and       covered, on the RTL and
+                  synchronizers do not bind in     reg_req into the register    on the final netlist
+                  the flat netlist.                file by 0.8 ns, by forces    (make
+                                                   on the first synchronizer    rev2-hazard-netlist, run
+                                                   stages. On the final         110).
+                                                   netlist a stand-in top
+                                                   gives those stages from the
+                                                   netlist's own flops and
+                                                   checks that each forced pin
+                                                   holds.
    P5   minor     With the layout's own netlist    The configuration's          Equivalence of
                   as reference, equivalence        synthesis netlist is a       rabaul_hdm_1g25_rev2, and
                   compares the layout with         fresh synthesis of the       its faults
