@@ -110,7 +110,7 @@ same-cycle meeting and reset tests, the flow
 through placement with the floorplan, scan and SLVT checks, the
 equivalence of the placed netlist with the RTL, the early sign-off checks
 and each of the project's checks on a bad input, where it must fail.
-`.ci/run` runs it with three jobs. Results go to the build folder, which
+`.ci/run` runs it with four jobs. Results go to the build folder, which
 can be a link to a cache folder.
 
 | Release | Build and sign off | Views | Pictures and reports |
