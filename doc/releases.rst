@@ -45,8 +45,10 @@ the patches in its own folder, which make applies to a copy on top of those
 of the releases before it.
 
 CI (``.ci/run`` on a clean checkout with an empty home folder) took 12.6
-minutes on ``f23567c`` beside two builds with sign-off runs, and 7.6
-minutes on ``ab4a6cd``, with the document check.
+minutes on ``f23567c`` beside two builds with sign-off runs, 7.6 minutes on
+``ab4a6cd``, with the document check, and 8.0 minutes on ``3402437`` with
+four jobs and the tests of the open items, which took it to 9.7 minutes
+with three jobs.
 
 Release 1.0
 -----------

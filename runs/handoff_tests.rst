@@ -315,6 +315,17 @@ hazard and bench runs of run 109. It signed off with release 2.1's figures:
 ``SIGNOFF PASS rabaul_hdm_l6_lp: 30 passed``, setup +29.9 ps, hold +7.6 ps,
 71.871 mW, 50,596 placed cells.
 
+Continuous integration
+----------------------
+
+``make ci`` runs ``neglog-test``, ``neglog-test-fails``, ``meet-test``,
+``meet-test-fails``, ``grade-hazard``, ``grade-hazard-fails`` and
+``test-mode-reset-miss``, 26 s of simulation in all when run alone. With
+them ``.ci/run`` took 616 and 592 s on clean checkouts of ``e0dcd8c`` and
+``c18139d`` with three jobs, and 580 s with the long chains started first
+(``5004092``), too close to ten minutes. With four jobs it took 480 s on a
+clean checkout of ``3402437`` with an empty home folder.
+
 What failed or went unchecked
 -----------------------------
 
