@@ -67,10 +67,10 @@ recorded figures: `fcd086c` every release (runs 86 to 94), `d6710af` and
 `f11e1f7` releases 1.0, 1.2 and 1.4.1 (runs 103 to 105) and `561a751`
 release 2.1 (run 111). The commits after `fcd086c` add CI targets, a
 document check, analyses of release 2.1's SRAM power and fabric tree, the
-read-back trial, tests of the open items, records and documents. The tests (run record Tests of
-the open items) closed K3, the six same-cycle meetings, thresholds 1 and 2
-of the -log unit and release 1.4's RTL-only hazard run, measured X2 for
-releases 1.0 and 1.4, and found Y3.
+read-back trial, tests of the open items, records and documents. The tests
+(run record Tests of the open items) closed K3, the six same-cycle
+meetings, thresholds 1 and 2 of the -log unit and release 1.4's RTL-only
+hazard run, measured X2 for releases 1.0 and 1.4, and found Y3.
 
 ## Open items
 
