@@ -526,7 +526,7 @@ base-%: $(BASE_SRC)/design.json $(BUILD)/floorplan/$(DESIGN).odb
 # own patches to those of the base
 REV2 := build/rev2
 REV2_SRC := $(REV2)/src
-REV2_PATCHES := $(BASE_PATCHES) revision2/rtl.patch revision2/bench.patch
+REV2_PATCHES := $(BASE_PATCHES) revision2/rtl.patch revision2/open.patch revision2/bench.patch
 
 rev2-source: $(REV2_SRC)/design.json
 	@:
@@ -543,8 +543,9 @@ $(REV2_SRC)/design.json: $(REV2_SRC)/inputs.sha256
 
 # Compute reset hazard of the register handshake, at RTL with both crossings
 # at their constraint bounds. Release 1.3 runs its own RTL with the hazard
-# testbench of revision 2.
-.PHONY: rev2-hazard rev2-hazard-fails rev2-mutant-fails
+# testbench of revision 2. late_bus_reset releases ahb_hresetn last, with
+# its crossing at the bound and the request's at none.
+.PHONY: rev2-hazard rev2-hazard-fails rev2-mutant14 rev2-late-fails
 HAZARD_LOGS := $(REV2)/hazard
 
 rev2-hazard: base-source rev2-source
@@ -552,6 +553,7 @@ rev2-hazard: base-source rev2-source
 	$(HAZARD) $(REV2_SRC) +reset_cycles=11
 	$(HAZARD) $(REV2_SRC) +test=test_mode +reset_cycles=10
 	$(HAZARD) $(REV2_SRC) +test=one_edge
+	$(HAZARD) $(REV2_SRC) +test=late_bus_reset
 	$(HAZARD) $(BASE_SRC) --bench $(REV2_SRC)/tb +reset_cycles=13
 
 # A run whose reset is too short for its release must fail, with a read and
@@ -574,11 +576,42 @@ rev2-hazard-fails: base-source rev2-source
 	$(call hazard_fails,base_11,$(BASE_SRC) --bench $(REV2_SRC)/tb +reset_cycles=11,release 1.3 at 11 cycles)
 	$(call hazard_fails,rev2_5,$(REV2_SRC) +reset_cycles=5,revision 2 at 5 cycles)
 
-# Mutant 14 of revision 2's draw leaves the compute reset out of the first
-# flop of the register file's bus reset synchronizer, which lets a request
-# raised before the reset be served. The bench has no crossing delay and sees
-# it only below the minimum rst_n, so the hazard run at 10 cycles must catch
-# it. The sweep is named to keep its work folder apart from revision 2's own.
+# A copy whose block opens only while bus_running is high, the rule of
+# releases 1.4.1 and 2.1, must hang the bus in late_bus_reset. The arguments
+# are those of hazard_fails.
+define hazard_hangs
+	@mkdir -p $(HAZARD_LOGS)
+	@if $(HAZARD) $(2) > $(HAZARD_LOGS)/$(1).log 2>&1; then \
+	    cat $(HAZARD_LOGS)/$(1).log; echo "hazard: $(3) passed"; exit 1; \
+	fi
+	@grep -m 1 '^ERROR .* late_bus_reset: .*ahb_hreadyout low for more than' $(HAZARD_LOGS)/$(1).log \
+	    || { tail -n 5 $(HAZARD_LOGS)/$(1).log; echo "hazard: $(3) failed without the expected stall"; exit 1; }
+	@grep 'phases reached' $(HAZARD_LOGS)/$(1).log
+	@echo "hazard: $(3) hung the bus as it should"
+endef
+
+# The copy sits one folder down, so that its hazard runs get folders of
+# their own
+define open_on_bus_copy
+	@rm -rf $(2)
+	@mkdir -p $(2)
+	@cp -r $(1)/rtl $(1)/tb $(2)/
+	@patch -s -p1 -d $(2) < tests/cases/rev2_open_on_bus.patch
+	@sed 's#"$(1)/#"$(2)/#' $(1)/design.json > $(2)/design.json
+endef
+
+REV2_OPEN_ON_BUS := $(REV2)/open_on_bus/src
+
+rev2-late-fails: rev2-source
+	$(call open_on_bus_copy,$(REV2_SRC),$(REV2_OPEN_ON_BUS))
+	$(call hazard_hangs,rev2_open_on_bus,$(REV2_OPEN_ON_BUS) +test=late_bus_reset,revision 2 opened by bus_running)
+
+# Mutant 14 of the draw of releases 1.4 and 2.0 leaves the compute reset out
+# of the first flop of the register file's bus reset synchronizer, so that
+# bus_running rises one edge early after a compute reset. Now that a low
+# request sample alone opens the block, that edge falls while the block is
+# still shut, and the mutant serves nothing the revision does not: every
+# hazard run must pass on it. A recorded run, outside CI.
 REV2_MUTANT := $(REV2)/mutant14
 
 $(REV2_MUTANT)/design.json: $(REV2_SRC)/design.json tests/cases/rev2_mutant14.patch
@@ -589,8 +622,10 @@ $(REV2_MUTANT)/design.json: $(REV2_SRC)/design.json tests/cases/rev2_mutant14.pa
 	@sed 's#"$(REV2_SRC)/#"$(REV2_MUTANT)/#' $(REV2_SRC)/design.json > $@
 	@echo "rev2: mutant 14 sources in $(REV2_MUTANT)"
 
-rev2-mutant-fails: rev2-source $(REV2_MUTANT)/design.json
-	$(call hazard_fails,mutant14_10,$(REV2_MUTANT) +test=sweep +reset_cycles=10,mutant 14 at 10 cycles)
+rev2-mutant14: rev2-source $(REV2_MUTANT)/design.json
+	$(HAZARD) $(REV2_MUTANT) +test=sweep +reset_cycles=10
+	$(HAZARD) $(REV2_MUTANT) +test=test_mode +reset_cycles=10
+	$(HAZARD) $(REV2_MUTANT) +test=late_bus_reset
 
 # Reset at the 13-cycle minimum of releases 1.2 and 1.3 (review row K3), with
 # revision 2's hazard testbench at the grade's clock. The testbench passes at
@@ -795,7 +830,7 @@ signoff-metal: $(METAL_BASE)/final/$(DESIGN).gds metal metal-check-fails
 # Release 1.4: revision 2 of the base as a metal-only change on its spares.
 # The change description names its cells and nets, the flop's clock leaf
 # and the masks, and the stage keeps the wires of every touched net.
-REV2_CHANGE := revision2/change.tcl
+REV2_CHANGE := revision2/change_open.tcl
 REV2_UNUSED := $(REV2)/check/spares_unused.tsv
 REV2_GATED_LEAF := clknet_leaf_0_u_regs__0243_
 
@@ -898,7 +933,7 @@ bench-check-rev2: $(REV2_SRC)/design.json
 
 # Release 1.4 from the sources: the base, the change, the project's checks
 # and the sign-off under the revision's configuration
-signoff-rev2: base-gds rev2-synth rev2-metal rev2-timing rev2-hazard rev2-hazard-fails rev2-mutant-fails rev2-check-spares \
+signoff-rev2: base-gds rev2-synth rev2-metal rev2-timing rev2-hazard rev2-hazard-fails rev2-late-fails rev2-check-spares \
     rev2-check-spares-fails check-scan-rev2 rev2-clock-leaf rev2-clock-leaf-fails rev2-xcheck
 	$(SCAN_FLUSH) $(REV2)/final/$(DESIGN).v --spares $(REV2_UNUSED)
 	$(PYTHON) scripts/slvt_share.py $(REV2)/final/$(DESIGN).def
@@ -1245,7 +1280,7 @@ $(L6_SRC)/design.json: $(L6_SRC)/inputs.sha256
 	    --sdc constraints/func_l6.sdc
 
 # The bench of the derivative under its own configuration
-.PHONY: bench-check-l6 l6-config-check-fails l6-carry-guard-fails l6-hazard l6-hazard-fails l6-mutant-fails
+.PHONY: bench-check-l6 l6-config-check-fails l6-carry-guard-fails l6-hazard l6-hazard-fails l6-mutant14
 bench-check-l6: $(L6_SRC)/design.json
 	signoff run signoff/$(DESIGN)_l6.toml --only lock,design,bench --out build/signoff-bench-l6
 
@@ -1304,11 +1339,13 @@ l6-hazard: $(L6_SRC)/design.json
 	$(HAZARD) $(L6_SRC) +reset_cycles=11 +period_ns=$(L6_PERIOD_NS)
 	$(HAZARD) $(L6_SRC) +test=test_mode +reset_cycles=9 +period_ns=$(L6_PERIOD_NS)
 	$(HAZARD) $(L6_SRC) +test=one_edge +period_ns=$(L6_PERIOD_NS)
+	$(HAZARD) $(L6_SRC) +test=late_bus_reset +period_ns=$(L6_PERIOD_NS)
 
 # A reset below the minimum must fail, and so must the release 1.3 rule
 # (no block after the reset) at the minimum. The copy without the block sits
 # one folder down, so that its hazard runs get folders of their own.
 L6_NO_BLOCK := $(L6)/no_block/src
+L6_OPEN_ON_BUS := $(L6)/open_on_bus/src
 
 l6-hazard-fails: HAZARD_LOGS := $(L6)/hazard
 l6-hazard-fails: $(L6_SRC)/design.json
@@ -1319,12 +1356,12 @@ l6-hazard-fails: $(L6_SRC)/design.json
 	@patch -s -p1 -d $(L6_NO_BLOCK) < tests/cases/l6_no_block.patch
 	@sed 's#"$(L6_SRC)/#"$(L6_NO_BLOCK)/#' $(L6_SRC)/design.json > $(L6_NO_BLOCK)/design.json
 	$(call hazard_fails,l6_no_block_9,$(L6_NO_BLOCK) +reset_cycles=9 +period_ns=$(L6_PERIOD_NS),release 2.0 without the block at 9 cycles)
+	$(call open_on_bus_copy,$(L6_SRC),$(L6_OPEN_ON_BUS))
+	$(call hazard_hangs,l6_open_on_bus,$(L6_OPEN_ON_BUS) +test=late_bus_reset +period_ns=$(L6_PERIOD_NS),release 2.0 opened by bus_running)
 
-# Mutant 14 of the derivative's draw is release 1.4's survivor, the compute
-# reset left out of the first flop of the register file's bus reset
-# synchronizer. The bench has no crossing delay and cannot see it at a legal
-# rst_n, so the hazard run at 9 cycles must catch it. The copy sits one
-# folder down, so that its hazard run gets a folder of its own.
+# Mutant 14 of the derivative's draw, as rev2-mutant14 has it: every hazard
+# run must pass on it. A recorded run, outside CI. The copy sits one folder
+# down, so that its hazard runs get folders of their own.
 L6_MUTANT := $(L6)/mutant14/src
 
 $(L6_MUTANT)/design.json: $(L6_SRC)/design.json tests/cases/rev2_mutant14.patch
@@ -1335,9 +1372,10 @@ $(L6_MUTANT)/design.json: $(L6_SRC)/design.json tests/cases/rev2_mutant14.patch
 	@sed 's#"$(L6_SRC)/#"$(L6_MUTANT)/#' $(L6_SRC)/design.json > $@
 	@echo "l6: mutant 14 sources in $(L6_MUTANT)"
 
-l6-mutant-fails: HAZARD_LOGS := $(L6)/hazard
-l6-mutant-fails: $(L6_MUTANT)/design.json
-	$(call hazard_fails,l6_mutant14_9,$(L6_MUTANT) +reset_cycles=9 +period_ns=$(L6_PERIOD_NS),release 2.0 mutant 14 at 9 cycles)
+l6-mutant14: $(L6_MUTANT)/design.json
+	$(HAZARD) $(L6_MUTANT) +reset_cycles=9 +period_ns=$(L6_PERIOD_NS)
+	$(HAZARD) $(L6_MUTANT) +test=test_mode +reset_cycles=9 +period_ns=$(L6_PERIOD_NS)
+	$(HAZARD) $(L6_MUTANT) +test=late_bus_reset +period_ns=$(L6_PERIOD_NS)
 
 # Any target of the flow for the derivative: make l6-synth, l6-place and so on
 l6-%: $(L6_SRC)/design.json
@@ -1350,7 +1388,7 @@ l6-%: $(L6_SRC)/design.json
 
 signoff-l6: l6-gds l6-views l6-timing l6-check-floorplan l6-check-floorplan-fails l6-outline-fails \
     l6-check-spare-table l6-check-spares l6-check-spares-fails check-scan-l6 l6-clock-figures l6-clock-figures-fails \
-    l6-hazard l6-hazard-fails l6-mutant-fails l6-config-check-fails l6-carry-guard-fails
+    l6-hazard l6-hazard-fails l6-config-check-fails l6-carry-guard-fails
 	$(SCAN_FLUSH) $(L6)/final/$(DESIGN).v --spares flow/spares_l6.tsv
 	$(XCHECK) $(L6)/final/$(DESIGN).v +identity=48442106
 	$(PYTHON) scripts/slvt_share.py $(L6)/final/$(DESIGN).def
@@ -1653,17 +1691,25 @@ lp-lever-%:
 	@$(MAKE) --no-print-directory power-estimate STAGE=cts_repair ESTIMATE_BUILD=build/lp_trial/$* ESTIMATE_SOURCE=$(L6_SRC)
 
 # Compute reset hazard of release 2.1 at RTL, as for release 2.0
-.PHONY: lp-hazard signoff-l6-lp check-scan-lp lp-drop-share lp-power
+.PHONY: lp-hazard lp-late-fails signoff-l6-lp check-scan-lp lp-drop-share lp-power
 lp-hazard: $(LP_SRC)/design.json
 	$(HAZARD) $(LP_SRC) +reset_cycles=9 +period_ns=$(L6_PERIOD_NS)
 	$(HAZARD) $(LP_SRC) +test=test_mode +reset_cycles=9 +period_ns=$(L6_PERIOD_NS)
+	$(HAZARD) $(LP_SRC) +test=late_bus_reset +period_ns=$(L6_PERIOD_NS)
+
+LP_OPEN_ON_BUS := $(LP)/open_on_bus/src
+
+lp-late-fails: HAZARD_LOGS := $(LP)/hazard
+lp-late-fails: $(LP_SRC)/design.json
+	$(call open_on_bus_copy,$(LP_SRC),$(LP_OPEN_ON_BUS))
+	$(call hazard_hangs,lp_open_on_bus,$(LP_OPEN_ON_BUS) +test=late_bus_reset +period_ns=$(L6_PERIOD_NS),release 2.1 opened by bus_running)
 
 # Release 2.1 from the sources: the layout to GDS with its views and
 # extracted timing, the project's own checks, the sign-off under its own
 # configuration, its drop share and its power tables beside release 2.0's
 signoff-l6-lp: lp-gds lp-views lp-timing lp-check-floorplan lp-check-spare-table lp-check-spares \
     lp-check-spares-fails check-scan-lp lp-clock-figures l6-insertion-fails lp-equivalence lp-equivalence-config-fails \
-    lp-hazard power-classes-fails
+    lp-hazard lp-late-fails power-classes-fails
 	$(SCAN_FLUSH) $(LP)/final/$(DESIGN).v --spares flow/spares_l6.tsv
 	$(XCHECK) $(LP)/final/$(DESIGN).v +identity=48442106
 	$(PYTHON) scripts/slvt_share.py $(LP)/final/$(DESIGN).def
@@ -1941,7 +1987,7 @@ meet-test-fails: $(REV11_SRC)/design.json $(L6_SRC)/design.json \
 	$(call meet_fails,busy_gap,$(MEET_COPIES)/busy_gap/src +test=auto_last_word,MEET_BUSY_GAP)
 
 # Continuous integration
-ci: model-test repair early-l6 lp-equivalence-config-fails xcheck xcheck-fails bench-check bench-check-rev11 bench-check-1g25 bench-check-base bench-check-rev2 rev2-hazard rev2-hazard-fails rev2-mutant-fails bench-check-l6 l6-config-check-fails l6-carry-guard-fails l6-hazard l6-hazard-fails l6-mutant-fails l6-clock-figures-fails l6-insertion-fails rev11-config-check-fails check check-supply-pins-fails scan-flush scan-flush-fails spare-flop-checks xcheck-netlist equivalence-placed early bench-check-lp sram-pins-fails docs-check docs-check-fails neglog-test neglog-test-fails meet-test meet-test-fails grade-hazard grade-hazard-fails test-mode-reset-miss
+ci: model-test repair early-l6 lp-equivalence-config-fails xcheck xcheck-fails bench-check bench-check-rev11 bench-check-1g25 bench-check-base bench-check-rev2 rev2-hazard rev2-hazard-fails rev2-late-fails bench-check-l6 l6-config-check-fails l6-carry-guard-fails l6-hazard l6-hazard-fails l6-clock-figures-fails l6-insertion-fails rev11-config-check-fails check check-supply-pins-fails scan-flush scan-flush-fails spare-flop-checks xcheck-netlist equivalence-placed early bench-check-lp lp-hazard lp-late-fails sram-pins-fails docs-check docs-check-fails neglog-test neglog-test-fails meet-test meet-test-fails grade-hazard grade-hazard-fails test-mode-reset-miss
 
 # Constraints and taps before routing
 early: $(BUILD)/repair/$(DESIGN).odb
