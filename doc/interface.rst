@@ -70,8 +70,10 @@ The sample port has no backpressure. Every rising edge of ``clk`` at which
 ``smp_valid`` is sampled high at edge n, ``llr_valid`` and the LLRs of that
 sample are sampled at edge n + 8, so the latency is exactly 8 cycles and
 ``llr_valid`` is ``smp_valid`` delayed by 8 cycles. ``llr_data`` has meaning
-only while ``llr_valid`` is high. Otherwise it holds its last value, and it is
-unknown after power-up until the first LLRs leave.
+only while ``llr_valid`` is high. Otherwise it holds its last value, except
+that the edge at which a compute reset takes effect can load the LLRs of the
+sample that the reset drops, and it is unknown after power-up until the
+first LLRs leave.
 
 The builders and the bus reach the lane tables only in idle cycles, the
 cycles with ``smp_valid`` low. You must leave at least one idle cycle in
@@ -194,8 +196,10 @@ not listed read 0 and ignore writes, and the three counters wrap at 16 bits.
    ``MEM_CMD``           0       1 write, 0 read
    ====================  ======  =============================================
 
-A ``BUILD`` bit acts only when written as 1. ``STATUS`` bits other than the two
-overrun flags ignore writes.
+A ``BUILD`` bit acts only when written as 1. All bits of one ``BUILD`` write
+act at the same edge, so ``VALID`` and ``INVALID`` change table-valid at the
+edge at which ``BUSY`` rises for ``NOW`` or ``ARMED`` for ``FRESH``. ``STATUS``
+bits other than the two overrun flags ignore writes.
 
 Memory commands
 ---------------
@@ -212,7 +216,7 @@ A command starts when ``MEM_CMD`` is written. It copies ``MEM_ADDR`` and
 ``MEM_REFUSED`` at 1, and a served read loads the word into ``MEM_DATA``. A
 command that is refused as it starts goes straight to ``MEM_REFUSED`` without
 showing ``MEM_BUSY``. A write to ``MEM_CMD`` while ``MEM_BUSY`` is 1 is
-ignored.
+ignored, also one that lands at the edge at which the command ends.
 
 .. table:: Command rules
 
@@ -425,9 +429,14 @@ fails unless the write and the event that it meets fall in that cycle.
    |                            | both count, a stall sets both overrun flags, and |                                      |
    |                            | one ``STATUS`` write can clear both.             |                                      |
    +----------------------------+--------------------------------------------------+--------------------------------------+
-   | ``rst_n`` during a bus     | The transfer ends with ERROR unless it was       | resets: compute reset in each cycle  |
-   | transfer                   | served before the bridge saw the reset. A write  | of a transfer. reset_access: reads   |
-   |                            | served first is then undone by the reset.        | and writes through a compute reset.  |
+   | ``rst_n`` during a bus     | The transfer ends with ERROR unless the bridge   | resets: compute reset in each cycle  |
+   | transfer                   | saw its acknowledge before the reset. A transfer | of a transfer. reset_access: reads   |
+   |                            | served less than one ``ahb_hclk`` period before  | and writes through a compute reset.  |
+   |                            | the reset takes effect can end with either       |                                      |
+   |                            | response. A register write served first is       |                                      |
+   |                            | undone by the reset, but a table write command   |                                      |
+   |                            | keeps its word even when the transfer ends with  |                                      |
+   |                            | ERROR.                                           |                                      |
    +----------------------------+--------------------------------------------------+--------------------------------------+
    | ``ahb_hresetn`` during a   | The transfer gets no response. A write that has  | resets: fabric reset in each cycle   |
    | bus transfer               | not passed its first data cycle is dropped, and  | of a write. reset_access: a transfer |
@@ -458,17 +467,15 @@ Both clocks must run while either reset is asserted.
    ===============  ==========================================================
    ``rst_n``        Every sample in the pipeline is dropped and ``llr_valid``
                     is 0. All registers take their reset values. Both
-                    histograms are emptied, both builders stop and disarm,
-                    and both table-valid bits clear, so LLRs are 0 until a
-                    build completes or ``VALID`` is written. A pending memory
-                    command is dropped. SRAM contents are kept, including any
-                    word already written. The bridge is not reset. From the
-                    cycle it sees the compute reset until it sees it end, it
-                    answers every NONSEQ or SEQ transfer with ERROR, and a
-                    transfer still waiting for its acknowledge ends with
-                    ERROR. A register write either was served first, and the
-                    reset then clears the register, or ends with ERROR and
-                    never takes effect.
+                    histograms are emptied, both builders stop and disarm, and
+                    both table-valid bits clear, so LLRs are 0 until a build
+                    completes or ``VALID`` is written. A pending memory
+                    command is dropped. SRAM contents are kept, including a
+                    word written at the edge at which the reset takes effect.
+                    The bridge is not reset. From the cycle it sees the
+                    compute reset until it sees it end, it answers every
+                    NONSEQ or SEQ transfer with ERROR, and a transfer still
+                    waiting for its acknowledge ends with ERROR.
    ``ahb_hresetn``  The bridge returns to idle with ``ahb_hreadyout`` high and
                     takes no transfer. A transfer in progress gets no
                     response. A write in flight is dropped if it has not yet
@@ -548,7 +555,9 @@ compute domain itself clears in one edge of its synchronous reset.
    +-----------------+--------------------------+-------------------------------+
 
 The internal compute reset falls at the third rising edge of ``clk`` after
-``rst_n`` rises. Software that starts after both resets can read ``ID`` until
+``rst_n`` rises. A falling ``rst_n`` takes effect at the fourth rising edge
+of ``clk`` after it falls, the first in test mode, so up to three more LLR
+sets can leave after the fall. Software that starts after both resets can read ``ID`` until
 it gets OKAY.
 
 Differences between revisions

@@ -249,8 +249,9 @@ take cycles and write cycles. It resets to 0 and toggles every cycle, so the
 sample taken at port edge n (n = 0 at the first edge after the reset ends) can
 be counted only when n is even. A take happens at edge 2 of such a sample when
 the polarization's ``COUNT`` bit is set and its builder is not reading. It
-reads the bin of the next lane of the polarization in round-robin order. At
-the following edge the word is written back with byte ``d`` incremented,
+reads the bin of the next lane of the polarization in round-robin order. The
+pointer moves on each take, and only the compute reset returns it to the
+first lane of the polarization. At the following edge the word is written back with byte ``d`` incremented,
 saturating at 255.
 
 The increment runs from the SRAM's read data straight back to its write data in
@@ -325,16 +326,18 @@ window.
 
 Each word is written in the first idle cycle of its slot. The stream has at
 least one idle cycle in every 64, so each word is written before the next is
-ready. A slot with no idle cycle pulses overrun in the cycle after it, the
-word waits for the next idle cycle, and every later slot moves by the wait.
-If you hold ``smp_valid`` high for longer than a slot, the build falls behind
-but no word is lost. Done pulses and ``BUSY`` falls in the cycle after the
-last write, so at one idle cycle in 64 a build keeps ``BUSY`` high for 16,642
-to 16,705 cycles (15.7 us).
+ready. A slot with no idle cycle pulses overrun in the cycle after it, and
+the whole builder waits for the next idle cycle, its histogram reads
+included, so every later slot, the last histogram read and the restart of
+counting move by the wait. If you hold ``smp_valid`` high for longer than a
+slot, the build falls behind but no word is lost. ``BUSY`` falls and
+``TABLE_VALID`` rises at the edge that writes the last word, so the first
+sample read after it uses the finished table. Done pulses in the next
+cycle. At one idle cycle in 64 a build keeps ``BUSY`` high for 16,642 to
+16,705 cycles (15.7 us).
 
 While a build runs, the table holds new words up to the last one written and
-old words above it, and samples read whichever word is there. The
-table-valid bit is set by the write of word 255.
+old words above it, and samples read whichever word is there.
 
 Memories
 --------
