@@ -155,6 +155,22 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
                 }
             }
         }
+        # The last chain has no later one to trade with: take the nearest
+        # such flop of an earlier chain, short of that chain's own end
+        if {$best eq ""} {
+            for {set other 0} {$other < $chain} {incr other} {
+                set other_order [lindex $chain_segments($other) end]
+                for {set index 0} {$index < [llength $other_order] - 1} {incr index} {
+                    set inst [lindex $other_order $index]
+                    if {[synchronizer_stage $inst] || ![reset_flop $inst]} { continue }
+                    lassign [centre $inst] x y
+                    set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+                    if {$best eq "" || $distance < [lindex $best 0]} {
+                        set best [list $distance $other $index $inst]
+                    }
+                }
+            }
+        }
         if {$best eq ""} {
             error "scan_stitch: chain $chain holds no flop that the reset clears"
         }
