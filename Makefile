@@ -526,7 +526,7 @@ base-%: $(BASE_SRC)/design.json $(BUILD)/floorplan/$(DESIGN).odb
 # own patches to those of the base
 REV2 := build/rev2
 REV2_SRC := $(REV2)/src
-REV2_PATCHES := $(BASE_PATCHES) revision2/rtl.patch revision2/open.patch revision2/bench.patch
+REV2_PATCHES := $(BASE_PATCHES) revision2/rtl.patch revision2/open.patch revision2/bench.patch revision2/hazard.patch
 
 rev2-source: $(REV2_SRC)/design.json
 	@:
