@@ -32,9 +32,10 @@ keep = ["base_layers", "pins", "pin_order", "outline"]
 layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "revision 2 is a metal-only revision of the base that remakes only the masks M1 to M4 and the vias between them, so the cells, the masks from V4 up, the pins and the outline must equal those of the base"
 
-# The new flop on a gated clock leaf would not clear in reset, and without
-# its gate the stale request is served: equivalence with a fresh synthesis of
-# the revision's sources must fail on either
+# The new flop on a gated clock leaf would not clear in reset, without its
+# gate the stale request is served, and with the request synchronizer left
+# high-active its reset value reads as idle: equivalence with a fresh
+# synthesis of the revision's sources must fail on each
 [[fault]]
 patch = "tests/cases/rev2_gated_leaf.patch"
 build = "make rev2-metal-only"
@@ -43,6 +44,12 @@ needs = ["build/base/finish/rabaul_hdm.odb", "build/base/finish/rabaul_hdm.def"]
 
 [[fault]]
 patch = "tests/cases/rev2_no_gate.patch"
+build = "make rev2-metal-only"
+fails = "equiv"
+needs = ["build/base/finish/rabaul_hdm.odb", "build/base/finish/rabaul_hdm.def"]
+
+[[fault]]
+patch = "tests/cases/rev2_request_high.patch"
 build = "make rev2-metal-only"
 fails = "equiv"
 needs = ["build/base/finish/rabaul_hdm.odb", "build/base/finish/rabaul_hdm.def"]
