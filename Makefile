@@ -31,7 +31,7 @@ SDC := constraints/func_l6.sdc
 RTL_SOURCES = $(sort $(wildcard build/l6/src/rtl/*.sv))
 SYNTH_FLAVOURS := LVT SLVT
 FLOW_GRADE := flow/lanes6.tcl
-FLOW_PIN_REFERENCE :=
+FLOW_PIN_REFERENCE := build/pins/$(DESIGN)_l6.def
 export SYNTH_PARAMETERS := LANES=6
 export CHECK_OUTLINE := $(L6_DIE)
 else ifeq ($(GRADE),lp)
@@ -40,7 +40,7 @@ SDC := constraints/func_l6.sdc
 RTL_SOURCES = $(sort $(wildcard build/lp/src/rtl/*.sv))
 SYNTH_FLAVOURS := LVT SLVT
 FLOW_GRADE := flow/lanes6_lp.tcl
-FLOW_PIN_REFERENCE := build/l6/final/$(DESIGN).def
+FLOW_PIN_REFERENCE := build/pins/$(DESIGN)_l6.def
 export SYNTH_PARAMETERS := LANES=6
 export CHECK_OUTLINE := $(L6_DIE)
 else ifeq ($(GRADE),)
@@ -119,13 +119,24 @@ $(BUILD)/floorplan/inputs.sha256: $(NETLIST) $(LIBRARY) flow/floorplan.tcl flow/
 $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha256
 	$(call layout,floorplan,$(NETLIST))
 
-# Release 2.1 takes its pins from release 2.0's final layout, built first.
-# A build of its flow in another folder, whose variables would pass on to
-# this make, builds release 2.0 itself first and sets PIN_REFERENCE_BUILT.
-ifeq ($(GRADE),lp)
-$(FLOW_PIN_REFERENCE): FORCE
-	@$(if $(PIN_REFERENCE_BUILT),test -s $@,$(MAKE) --no-print-directory GRADE= l6-gds)
-endif
+# The six-lane derivative and its power-recovery release take the pins of
+# releases 2.0 and 2.1 from their table, so that a later build keeps their
+# place in the chip whatever its netlist. The DEF is written again only when
+# its content changes.
+build/pins/$(DESIGN)_l6.def: flow/pins_l6.tsv scripts/pin_table.py FORCE
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/pin_table.py def flow/pins_l6.tsv $@.$$$$ > /dev/null && \
+	    if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+
+# The table's reader must fail on a row it cannot read
+.PHONY: pin-table-fails
+pin-table-fails: scripts/pin_table.py tests/cases/pins_bad.tsv
+	@mkdir -p build/pins
+	@if $(PYTHON) scripts/pin_table.py def tests/cases/pins_bad.tsv build/pins/bad.def > build/pins/bad.log 2>&1; then \
+	    cat build/pins/bad.log; echo "pin_table: read a row without its place"; exit 1; \
+	fi
+	@grep '^pin_table: cannot read the row' build/pins/bad.log
+	@echo "pin_table: failed the row without its place as it should"
 
 # Global placement and scan stitching, and the spare cells of the base
 place: $(BUILD)/place/$(DESIGN).odb
@@ -1812,7 +1823,7 @@ sram-pins-fails: scripts/sram_pins.py tests/cases/sram_pins_unknown.tsv
 # make lp-readback-equivalence is its proof against release 2.0's RTL.
 .PHONY: lp-readback-trial lp-readback-equivalence
 LP_READBACK := build/lp_readback
-LP_READBACK_MAKE = $(MAKE) --no-print-directory GRADE=lp BUILD=$(LP_READBACK) PIN_REFERENCE_BUILT=1 \
+LP_READBACK_MAKE = $(MAKE) --no-print-directory GRADE=lp BUILD=$(LP_READBACK) \
     RTL_SOURCES="$$(echo $(LP_READBACK)/src/rtl/*.sv)" FLOW_GRADE=flow/lanes6_lp_readback.tcl
 
 $(LP_READBACK)/src/rtl/hdm_regs.sv: $(LP_SRC)/design.json lp/trials/readback.patch

@@ -18,9 +18,11 @@ set revision_tie_x 131.1
 # Spare cells from the derivative's own table
 set spare_table [file join [file dirname [file normalize [info script]]] spares_l6.tsv]
 
-# Pins of its own, since the derivative goes into another chip
-if {[info exists pin_reference]} {
-    unset pin_reference
+# Pins of its own, since the derivative goes into another chip: those of
+# releases 2.0 and 2.1 from flow/pins_l6.tsv, which the Makefile passes as
+# the pin reference, so that a later netlist keeps their place
+if {![info exists pin_reference] || $pin_reference eq ""} {
+    error "lanes6: no pin reference; the derivative takes its pins from flow/pins_l6.tsv"
 }
 
 # Compute clock at the centre of the south edge

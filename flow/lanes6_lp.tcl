@@ -2,11 +2,6 @@
 
 source [file join [file dirname [info script]] lanes6.tcl]
 
-# Pins of release 2.0, whose place the release takes
-if {[info exists ::env(FLOW_PIN_REFERENCE)] && $::env(FLOW_PIN_REFERENCE) ne ""} {
-    set pin_reference $::env(FLOW_PIN_REFERENCE)
-}
-
 # Keep the bus bridge by the fabric clock pin, where release 2.0's placement
 # put it. Left alone, the placer moved it 25 um west, and the fabric tree
 # grew 10 ps longer than release 2.0's, whose insertion the chip expects.
