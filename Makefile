@@ -1998,7 +1998,7 @@ meet-test-fails: $(REV11_SRC)/design.json $(L6_SRC)/design.json \
 	$(call meet_fails,busy_gap,$(MEET_COPIES)/busy_gap/src +test=auto_last_word,MEET_BUSY_GAP)
 
 # Continuous integration
-ci: model-test repair early-l6 lp-equivalence-config-fails xcheck xcheck-fails bench-check bench-check-rev11 bench-check-1g25 bench-check-base bench-check-rev2 rev2-hazard rev2-hazard-fails rev2-late-fails bench-check-l6 l6-config-check-fails l6-carry-guard-fails l6-hazard l6-hazard-fails l6-clock-figures-fails l6-insertion-fails rev11-config-check-fails check check-supply-pins-fails scan-flush scan-flush-fails spare-flop-checks xcheck-netlist equivalence-placed early bench-check-lp lp-hazard lp-late-fails sram-pins-fails docs-check docs-check-fails neglog-test neglog-test-fails meet-test meet-test-fails grade-hazard grade-hazard-fails test-mode-reset-miss
+ci: model-test repair early-l6 lp-equivalence-config-fails xcheck xcheck-fails bench-check bench-check-rev11 bench-check-1g25 bench-check-base bench-check-rev2 rev2-hazard rev2-hazard-fails rev2-late-fails bench-check-l6 l6-config-check-fails l6-carry-guard-fails l6-hazard l6-hazard-fails l6-clock-figures-fails l6-insertion-fails rev11-config-check-fails check check-supply-pins-fails scan-flush scan-flush-fails spare-flop-checks xcheck-netlist equivalence-placed early bench-check-lp lp-hazard lp-late-fails pin-table-fails sram-pins-fails docs-check docs-check-fails neglog-test neglog-test-fails meet-test meet-test-fails grade-hazard grade-hazard-fails test-mode-reset-miss
 
 # Constraints and taps before routing
 early: $(BUILD)/repair/$(DESIGN).odb
