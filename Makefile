@@ -743,11 +743,23 @@ rev2-hazard-netlist: base-source rev2-source
 	$(HAZARD) $(REV2_SRC) --netlist $(NETLIST) +reset_cycles=11
 	$(HAZARD) $(REV2_SRC) --netlist $(NETLIST) +test=test_mode +reset_cycles=10
 	$(HAZARD) $(REV2_SRC) --netlist $(NETLIST) +test=one_edge
+	$(HAZARD) $(REV2_SRC) --netlist $(NETLIST) +test=late_bus_reset
 	$(HAZARD) $(BASE_SRC) --bench $(REV2_SRC)/tb --netlist $(BASE_NETLIST) +reset_cycles=13
 
 rev2-hazard-netlist-fails: base-source rev2-source
 	$(call hazard_fails,base_netlist_11,$(BASE_SRC) --bench $(REV2_SRC)/tb --netlist $(BASE_NETLIST) +reset_cycles=11,release 1.3's netlist at 11 cycles)
 	$(call hazard_fails,rev2_netlist_5,$(REV2_SRC) --netlist $(NETLIST) +reset_cycles=5,revision 2's netlist at 5 cycles)
+
+# Release 1.4.1's metal change (revision2/change.tcl) on the base, in a
+# folder of its own, must hang the bus in late_bus_reset, run with the
+# sources of its rule. A recorded run, outside CI.
+.PHONY: rev2-late-netlist-fails
+REV141 := build/rev141
+
+rev2-late-netlist-fails: base-source rev2-source
+	@$(MAKE) --no-print-directory GRADE=base METAL=$(REV141) METAL_CHANGE=revision2/change.tcl $(REV141)/final/$(DESIGN).gds
+	$(call open_on_bus_copy,$(REV2_SRC),$(REV2_OPEN_ON_BUS))
+	$(call hazard_hangs,rev141_netlist_late,$(REV2_OPEN_ON_BUS) --netlist $(REV141)/final/$(DESIGN).v +test=late_bus_reset,release 1.4.1's netlist)
 
 # A fresh synthesis of the revision's sources, the reference of equivalence
 # for the hand-wired layout

@@ -48,10 +48,22 @@ def flop_output(instances, register):
     sys.exit(f"hazard_taps: {name} ({cell}) has no Q or QN pin")
 
 
+def request_polarity(rtl):
+    """Return "~" when the RTL's request synchronizer takes reg_req low-active, else ""."""
+    with open(rtl) as handle:
+        text = handle.read()
+    match = re.search(r"\bu_req_sync\s*\((.*?)\);", text, re.S)
+    port = match and re.search(r"\.d\s*\(\s*(!?)\s*reg_req\s*\)", match.group(1))
+    if not port:
+        sys.exit(f"hazard_taps: {rtl} gives u_req_sync no input of reg_req or !reg_req")
+    return "~" if port.group(1) else ""
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the taps of the hazard testbench for a netlist")
     parser.add_argument("netlist")
     parser.add_argument("output")
+    parser.add_argument("--regs", required=True, help="the source's hdm_regs.sv, which gives the request's polarity")
     args = parser.parse_args()
 
     instances = read_instances(args.netlist)
@@ -65,6 +77,7 @@ def main():
 
     # Read the bridge's request, its synchronized reset and the request fields
     lines.append(f"assign reg_req = {flop_output(instances, 'u_bridge.reg_req')[0]};")
+    lines.append(f"assign request_d = {request_polarity(args.regs)}reg_req;")
     lines.append(f"assign bridge_in_reset = {flop_output(instances, 'u_bridge.u_reset_sync.stage[1]')[0]};")
     fields = [flop_output(instances, register)[0] for register in BUS_FIELDS]
     lines.append(f"assign reg_write = {fields[0]};")
@@ -81,14 +94,15 @@ def main():
 
     # Force the first synchronizer flops to the testbench's samples
     for sample, register in (("bridge_first", "u_bridge.u_reset_sync.stage[0]"),
-                             ("request_first", "u_regs.u_req_sync.stage[0]")):
+                             ("request_first", "u_regs.u_req_sync.stage[0]"),
+                             ("bus_first", "u_regs.u_bus_reset_sync.stage[0]")):
         output, name, pin, invert = flop_output(instances, register)
         lines.append(f"always @({sample}) force {reference(name, pin)} = {invert}{sample};")
         lines.append(f"assign {sample}_held = {output};")
 
     with open(args.output, "w") as handle:
         handle.write("".join(f"  {line}\n" if line else "\n" for line in lines))
-    print(f"hazard_taps: {len(BUS_FIELDS) + 5} flops and the reset bypass of {args.netlist}")
+    print(f"hazard_taps: {len(BUS_FIELDS) + 6} flops and the reset bypass of {args.netlist}")
 
 
 if __name__ == "__main__":

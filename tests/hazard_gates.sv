@@ -66,6 +66,9 @@ module rabaul_hdm #(
   wire        bridge_first_held;
   wire        request_first;
   wire        request_first_held;
+  wire        request_d;
+  wire        bus_first;
+  wire        bus_first_held;
 
   hazard_bridge_view u_bridge (
     .compute_in_reset (bridge_in_reset),
@@ -73,12 +76,15 @@ module rabaul_hdm #(
   );
 
   hazard_regs_view u_regs (
-    .reset     (reset),
-    .service   (service),
-    .reg_write (reg_write),
-    .reg_addr  (reg_addr),
-    .reg_wdata (reg_wdata),
-    .first     (request_first)
+    .reset       (reset),
+    .service     (service),
+    .reg_write   (reg_write),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .request_d   (request_d),
+    .ahb_hresetn (ahb_hresetn),
+    .first       (request_first),
+    .bus_first   (bus_first)
   );
 
   // Connect them to the netlist's cells
@@ -97,9 +103,17 @@ module rabaul_hdm #(
     end
   end
 
+  // The bus reset flop is forced only by the tests that force it
+  always @(negedge clk) begin
+    if (bus_first !== 1'bx && bus_first_held !== bus_first) begin
+      $fatal(1, "hazard: the netlist's bus reset flop reads %b, forced %b", bus_first_held, bus_first);
+    end
+  end
+
 endmodule
 
 module hazard_sync_view (
+  input  wire d,
   output wire first
 );
 
@@ -115,6 +129,7 @@ module hazard_bridge_view (
 );
 
   hazard_sync_view u_reset_sync (
+    .d     (),
     .first (first)
   );
 
@@ -126,11 +141,20 @@ module hazard_regs_view (
   input  wire        reg_write,
   input  wire [9:0]  reg_addr,
   input  wire [31:0] reg_wdata,
-  output wire        first
+  input  wire        request_d,
+  input  wire        ahb_hresetn,
+  output wire        first,
+  output wire        bus_first
 );
 
   hazard_sync_view u_req_sync (
+    .d     (request_d),
     .first (first)
+  );
+
+  hazard_sync_view u_bus_reset_sync (
+    .d     (ahb_hresetn),
+    .first (bus_first)
   );
 
 endmodule
