@@ -53,7 +53,7 @@ else
     sed 's/^module rabaul_hdm\([ (]\)/module rabaul_hdm_gates\1/' "$netlist" > "$work/netlist.v"
     grep -q '^module rabaul_hdm_gates[ (]' "$work/netlist.v" \
         || { echo "hazard: no module rabaul_hdm in $netlist" >&2; exit 2; }
-    python3 scripts/hazard_taps.py "$netlist" "$work/hazard_taps.svh"
+    python3 scripts/hazard_taps.py "$netlist" "$work/hazard_taps.svh" --regs "$source/rtl/hdm_regs.sv"
     liberty=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
     python3 scripts/cell_models.py "$netlist" "$work/cells.sv" \
         --liberty "$liberty/asap7sc7p5t_*_LVT_TT_nldm_2*.lib*" \
