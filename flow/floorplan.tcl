@@ -140,7 +140,8 @@ foreach {slot orientation} $sram_columns {
 }
 
 # Keep each lane beside its read pins, in a region sized for the lane at the
-# starting utilization: the read half of its street first, then the band
+# starting utilization, or at region_utilization where the settings give it:
+# the read half of its street first, then the band
 # beyond the read end over its own column and the street. Left alone, the
 # placer puts lanes 0 and 1 halfway to the LLR pins and fills their street
 # with the builder of polarization X.
@@ -166,7 +167,7 @@ foreach {slot orientation} $sram_columns {
         }
         set lane_area [expr {$lane_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     }
-    set target [expr {$lane_area / $utilization}]
+    set target [expr {$lane_area / ([info exists region_utilization] ? $region_utilization : $utilization)}]
 
     # Size the street part, then the band part
     set box [$sram($slot) getBBox]

@@ -21,9 +21,6 @@ set spare_table [file join [file dirname [file normalize [info script]]] spares_
 # Pins of its own, since the derivative goes into another chip: those of
 # releases 2.0 and 2.1 from flow/pins_l6.tsv, which the Makefile passes as
 # the pin reference, so that a later netlist keeps their place
-if {![info exists pin_reference] || $pin_reference eq ""} {
-    error "lanes6: no pin reference; the derivative takes its pins from flow/pins_l6.tsv"
-}
 
 # Compute clock at the centre of the south edge
 set clock_pin_x [expr {$core_margin + [lindex $core_size 0] / 2}]

@@ -2,6 +2,12 @@
 
 source [file join [file dirname [info script]] lanes6.tcl]
 
+# Lane regions of release 2.1's size. Its scan netlist filled 45.47% of
+# the outline (6,480.9 um2), and the regions follow the utilization, so a
+# later netlist of another size would move their edges and the spare
+# clusters that the generator fits inside them.
+set region_utilization 0.4547
+
 # Keep the bus bridge by the fabric clock pin, where release 2.0's placement
 # put it. Left alone, the placer moved it 25 um west, and the fabric tree
 # grew 10 ps longer than release 2.0's, whose insertion the chip expects.
