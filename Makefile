@@ -1727,10 +1727,12 @@ lp-late-fails: $(LP_SRC)/design.json
 	$(call open_on_bus_copy,$(LP_SRC),$(LP_OPEN_ON_BUS))
 	$(call hazard_hangs,lp_open_on_bus,$(LP_OPEN_ON_BUS) +test=late_bus_reset +period_ns=$(L6_PERIOD_NS),release 2.1 opened by bus_running)
 
-# Release 2.1 from the sources: the layout to GDS with its views and
-# extracted timing, the project's own checks, the sign-off under its own
-# configuration, its drop share and its power tables beside release 2.0's
-signoff-l6-lp: lp-gds lp-views lp-timing lp-check-floorplan lp-check-spare-table lp-check-spares \
+# Release 2.1 from the sources: release 2.0's layout first, whose outline,
+# pins and pin order sign-off's frozen check holds it to, then the layout to
+# GDS with its views and extracted timing, the project's own checks, the
+# sign-off under its own configuration, its drop share and its power tables
+# beside release 2.0's
+signoff-l6-lp: l6-gds lp-gds lp-views lp-timing lp-check-floorplan lp-check-spare-table lp-check-spares \
     lp-check-spares-fails check-scan-lp lp-clock-figures l6-insertion-fails lp-equivalence lp-equivalence-config-fails \
     lp-hazard lp-late-fails power-classes-fails
 	$(SCAN_FLUSH) $(LP)/final/$(DESIGN).v --spares flow/spares_l6.tsv
