@@ -657,6 +657,18 @@ bridge raised before it saw the reset, and that it answers with ERROR, is
 therefore never served, and a request raised after the bridge has seen the
 reset end is served as before.
 
+Releases 1.4.2 and 2.1.1 take that sample whether or not ``ahb_hresetn`` has
+ended. Releases 1.4, 1.4.1, 2.0 and 2.1 take it only while the register file
+sees ``ahb_hresetn`` high. After both resets, with ``rst_n`` released first,
+a transfer whose address phase falls at the first rising edge of
+``ahb_hclk`` after the ``ahb_hresetn`` release can then hang the bus: when
+``ahb_hresetn`` reaches the register file less than one ``clk`` edge ahead
+of the request, as the constraints allow, both are first seen at one edge,
+no low sample follows while the bridge waits, and ``ahb_hreadyout`` stays
+low until a reset is asserted again (design review row Z1). With those
+releases, leave the first ``ahb_hclk`` cycle after the ``ahb_hresetn``
+release idle, or release ``ahb_hresetn`` before ``rst_n``.
+
 Both minima follow from the bounds that the constraints put on the two
 crossings: the compute reset reaches the bridge within 0.75 of a fabric
 period (1.875 ns), and ``reg_req`` reaches the register file within one
