@@ -916,7 +916,7 @@ rev2-clock-leaf-fails: rev2-metal
 
 # Arrival at the new flop's clock leaf and slack through the change, beside
 # the base, at SS and FF
-REV2_THROUGH := spare_bridge_flop_0/D spare_bridge_flop_0/QN spare_bridge_nand2_0/Y spare_bridge_aoi22_0/Y
+REV2_THROUGH := spare_bridge_flop_0/D spare_bridge_flop_0/QN spare_bridge_nand2_0/Y spare_bridge_aoi22_0/Y spare_bridge_inv_1/Y
 BASE_THROUGH := u_regs._1383_/B u_regs._2501_/B
 LEAF_REPORT = FLOW_CORNER=$(2) FLOW_SPEF=$(1)/timing/func_$(2)/$(DESIGN)_$(2).spef FLOW_SDC=constraints/func_1g25.sdc \
     FLOW_LEAF=clknet_leaf_69_clk FLOW_THROUGH="$(3)" FLOW_INPUT=$(1)/finish/$(DESIGN).odb FLOW_STAGE_DIR=$(REV2)/check \
