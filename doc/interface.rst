@@ -432,8 +432,8 @@ fails unless the write and the event that it meets fall in that cycle.
    | ``rst_n`` during a bus     | The transfer ends with ERROR unless the bridge   | resets: compute reset in each cycle  |
    | transfer                   | saw its acknowledge before the reset. A transfer | of a transfer. reset_access: reads   |
    |                            | served less than one ``ahb_hclk`` period before  | and writes through a compute reset.  |
-   |                            | the reset takes effect can end with either       |                                      |
-   |                            | response. A register write served first is       |                                      |
+   |                            | the reset takes effect can end with either       | No test drives a table write kept    |
+   |                            | response. A register write served first is       | under ERROR.                         |
    |                            | undone by the reset, but a table write command   |                                      |
    |                            | keeps its word even when the transfer ends with  |                                      |
    |                            | ERROR.                                           |                                      |
