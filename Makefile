@@ -533,8 +533,9 @@ $(BASE_SRC)/design.json: $(BASE_SRC)/inputs.sha256
 base-%: $(BASE_SRC)/design.json $(BUILD)/floorplan/$(DESIGN).odb
 	@$(MAKE) --no-print-directory GRADE=base $*
 
-# Release 1.4: revision 2 of the base, whose sources add the revision's
-# own patches to those of the base
+# Release 1.4.2: revision 2 of the base, whose sources add the revision's
+# own patches, the mend of its handshake rule and the hazard test's patch
+# to those of the base
 REV2 := build/rev2
 REV2_SRC := $(REV2)/src
 REV2_PATCHES := $(BASE_PATCHES) revision2/rtl.patch revision2/open.patch revision2/bench.patch revision2/hazard.patch
@@ -850,9 +851,10 @@ metal-revision2:
 signoff-metal: $(METAL_BASE)/final/$(DESIGN).gds metal metal-check-fails
 	signoff run signoff/$(DESIGN)_1g25_metal.toml -D base=$(METAL_BASE) -D metal=$(METAL)
 
-# Release 1.4: revision 2 of the base as a metal-only change on its spares.
-# The change description names its cells and nets, the flop's clock leaf
-# and the masks, and the stage keeps the wires of every touched net.
+# Release 1.4.2: revision 2 of the base as a metal-only change on its
+# spares, with the request synchronizer taken low-active. The change
+# description names its cells and nets, the flop's clock leaf and the
+# masks, and the stage keeps the wires of every touched net.
 REV2_CHANGE := revision2/change_open.tcl
 REV2_UNUSED := $(REV2)/check/spares_unused.tsv
 REV2_GATED_LEAF := clknet_leaf_0_u_regs__0243_
@@ -936,11 +938,11 @@ picture-rev2: rev2-metal scripts/draw_metal.py
 	@mkdir -p $(REV2)/pictures
 	$(PYTHON) scripts/draw_metal.py $(REV2)/final/$(DESIGN).def $(BASE)/final/$(DESIGN).def $(REV2)/finish/change.txt \
 	    $(REV2)/pictures/bridge.png --window 50 112 72 128 --scale 36 \
-	    --title "Beside the bridge: the flop and four gates of cluster bridge"
+	    --title "Beside the bridge: the flop and four gates of cluster bridge, release 1.4.2"
 	$(PYTHON) scripts/draw_metal.py $(REV2)/final/$(DESIGN).def $(BASE)/final/$(DESIGN).def $(REV2)/finish/change.txt \
 	    $(REV2)/pictures/ties.png --window 70 30 90 46 --scale 36 --title "Revision bits 0 and 1 on their twin ties"
 	convert $(REV2)/pictures/bridge.png $(REV2)/pictures/ties.png -background white -splice 8x0 +append +repage \
-	    -resize 880x -colors 96 PNG8:doc/images/rev2_change.png
+	    -resize 880x -colors 96 PNG8:doc/images/rev142_change.png
 
 # ID reads 0x48442104 after reset, and the four-state check fails on the old value
 rev2-xcheck: rev2-metal
@@ -954,7 +956,7 @@ rev2-xcheck: rev2-metal
 bench-check-rev2: $(REV2_SRC)/design.json
 	signoff run signoff/$(DESIGN)_1g25_rev2.toml --only lock,design,bench --out build/signoff-bench-rev2
 
-# Release 1.4 from the sources: the base, the change, the project's checks
+# Release 1.4.2 from the sources: the base, the change, the project's checks
 # and the sign-off under the revision's configuration
 signoff-rev2: base-gds rev2-synth rev2-metal rev2-timing rev2-hazard rev2-hazard-fails rev2-late-fails rev2-check-spares \
     rev2-check-spares-fails check-scan-rev2 rev2-clock-leaf rev2-clock-leaf-fails rev2-xcheck
