@@ -123,3 +123,16 @@ Runs 25 and 26 used the files of the grade as they stood before
    109, fde8313, "make grade-hazard, grade-hazard-fails, test-mode-reset-miss, test-mode-reset-lengths and grade-bench-reset13 (K3, Y3)", --, --, --, --, --, --, Tests of the open items
    110, a82da50, "make rev2-hazard-netlist and rev2-hazard-netlist-fails on run 105's final netlists", --, --, --, --, --, --, Tests of the open items
    111, 561a751, "make signoff-l6-lp, clean checkout (release 2.1 again, 38.8 minutes)", +29.9, 0, +7.6, --, 0, "6,981", Tests of the open items
+   112, 3e84f75, "make signoff-rev2 (release 1.4.2's first build; SIGNOFF FAIL on lock, the locked bench patch edited, and faults, whose cases patched the old change)", +8.2, 0, +5.2, --, 0, "5,874", Releases 1.4.2 and 2.1.1
+   113, 18a0404, "make signoff-rev2 with the fault cases of 4b2110a (SIGNOFF PASS, 31 passed)", +8.2, 0, +5.2, --, 0, "5,874", Releases 1.4.2 and 2.1.1
+   114, 3e84f75, "make signoff-l6-lp, stopped at release 2.0's scan stitch (chain 7)", --, --, --, --, --, --, Releases 1.4.2 and 2.1.1
+   115, 6dc5d51, "make signoff-l6-lp, stopped at the spare table check (pins moved with the netlist)", --, --, --, --, --, --, Releases 1.4.2 and 2.1.1
+   116, 4b3ae3a, "make signoff-l6-lp, stopped at the spare table check (lane regions)", --, --, --, --, --, --, Releases 1.4.2 and 2.1.1
+   117, 4857b32, "make signoff-l6-lp (SIGNOFF PASS, 30 passed)", +17.8, 0, +6.3, --, 0, "6,971", Releases 1.4.2 and 2.1.1
+   118, 04fafc1, "hazard runs on the RTL of releases 1.3 to 2.1, late_bus_reset and the mutant 14 runs among them", --, --, --, --, --, --, Releases 1.4.2 and 2.1.1
+   119, 04fafc1, "make rev2-hazard-netlist, rev2-hazard-netlist-fails and rev2-late-netlist-fails", --, --, --, --, --, --, Releases 1.4.2 and 2.1.1
+   120, 04fafc1, "make signoff-rev2, clean checkout (release 1.4.2, 1,051 s)", +8.2, 0, +5.2, --, 0, "5,874", Releases 1.4.2 and 2.1.1
+   121, 04fafc1, "sign-off with --release, same build (release 1.4.2)", +8.2, 0, +5.2, --, 0, "5,874", Releases 1.4.2 and 2.1.1
+   122, 04fafc1, "make signoff-l6-lp, clean checkout (release 2.1.1, release 2.0's layout first, 2,552 s beside run 120)", +17.8, 0, +6.3, --, 0, "6,971", Releases 1.4.2 and 2.1.1
+   123, 04fafc1, "sign-off with --release, same build (release 2.1.1)", +17.8, 0, +6.3, --, 0, "6,971", Releases 1.4.2 and 2.1.1
+   124, 04fafc1, "make signoff-l6, same checkout (release 2.0's flow on the mended sources, no release)", +30.7, 0, +6.2, --, 0, "6,975", Releases 1.4.2 and 2.1.1
