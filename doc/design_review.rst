@@ -19,8 +19,8 @@ which release 1.4.1 answers, and D1 to D4 from the review of the plan of
 the six-lane derivative, release 2.0. The seventh holds T1 from the review
 of release 2.0 and U1 to U5 from the review of the plan of its power
 recovery, release 2.1. The eighth holds V1 and V2 from the review of
-release 2.1, and the ninth Y1 to Y3 from the review of the hand-off and its
-tests.
+release 2.1, the ninth Y1 to Y3 from the review of the hand-off and its
+tests, and the tenth Z1 to Z6, which releases 1.4.2 and 2.1.1 answer.
 
 The testbench has twelve runs: ``workload``, ``directed``, ``vectors``,
 ``first_build``, ``idle_phase``, ``histogram``, ``reset_access``,
@@ -675,4 +675,71 @@ stated too short for releases 1.0 to 1.3.
                                                    derivatives wait for the
                                                    withdrawal and already
                                                    state 10 edges.
+   ===  ========  ===============================  ===========================  ========================
+
+Release 1.4.2 and release 2.1.1 answer the findings of the hand-off's
+review below. Z1 is the bus hang after both resets, and Z6 the interface's
+false statements and gaps. Z2 to Z5 came up while the mend was built: the
+fate of mutant 14's case and three defects of the derivative's flow that a
+netlist of another size exposed. Runs 112 to 124 cover them (run record
+Releases 1.4.2 and 2.1.1).
+
+.. table:: Findings of releases 1.4.2 and 2.1.1
+
+   ===  ========  ===============================  ===========================  ========================
+   ID   Severity  Failing case                     Fix, or reason for none      Test or run
+   ===  ========  ===============================  ===========================  ========================
+   Z1   serious   After both resets, with rst_n    The request crosses          Hazard test
+                  released first, a read at the    low-active, so the           late_bus_reset: make
+                  first ahb_hclk edge that         synchronizer's reset value   rev2-hazard, l6-hazard
+                  samples ahb_hresetn high hangs   reads as a request and a     and lp-hazard pass;
+                  the bus when ahb_hresetn         low sample alone clears the  rev2-late-fails,
+                  reaches the register file        block                        l6-hazard-fails and
+                  within one clk edge of the       (revision2/open.patch).      lp-late-fails (CI) and
+                  request, as the constraints      Release 1.4.2 is the metal   rev2-late-netlist-fails
+                  allow: the block cleared only    change made again on the     hang the old rule (runs
+                  with bus_running high and        base with one more spare     118 and 119).
+                  request_seen low, both rose      inverter, release 2.1.1
+                  together, and ahb_hreadyout      release 2.1 built again.
+                  stayed low until a reset
+                  (releases 1.4 to 2.1; 1 of 8
+                  phases at 800 ps, 15 of 38 at
+                  941 ps).
+   Z2   minor     Mutant 14's case, make           Sign-off's mutants check     Runs 118, 120 and 122.
+                  rev2-mutant-fails, passed on     proves the mutant
+                  the mended RTL: the early        equivalent and draws
+                  bus_running falls while the      another, 30 of 30 caught on
+                  block is shut.                   releases 1.4.2 and 2.1.1.
+                                                   The case becomes make
+                                                   rev2-mutant14 and
+                                                   l6-mutant14, which must
+                                                   pass.
+   Z3   serious   Release 2.0's ports were placed  flow/pins_l6.tsv holds the   Run 115; sign-off's
+                  by the pin placer, whose choice  374 signal pins of releases  frozen check of release
+                  follows the netlist. On the      2.0 and 2.1, and both flows  2.1.1 against release
+                  mended netlist they moved        copy them.                   2.0's layout (run 122).
+                  (ahb_haddr[10] by 11.4 um), and
+                  release 2.1, which copies them,
+                  would have left its place in
+                  the chip.
+   Z4   minor     Scan stitch stopped when the     The last chain takes the     Run 114; scan checks and
+                  last chain's column held no      nearest such flop of an      scan flush of run 122.
+                  flop that the compute reset      earlier chain, short of
+                  clears, since only a later       that chain's end; layouts
+                  chain could trade.               that stitched before stitch
+                                                   the same.
+   Z5   minor     Release 2.1's lane regions       Release 2.1's settings size  Run 116; make
+                  followed the netlist's           the regions at its own       lp-check-spare-table in
+                  utilization, and a netlist 6.7   utilization (0.4547).        run 122.
+                  um2 smaller moved a spare
+                  cluster off the committed
+                  table.
+   Z6   minor     The interface stated that        Documents only: the          None: the behaviour is
+                  llr_data holds outside           interface's Samples and      the RTL's, unchanged.
+                  llr_valid and that a transfer    LLRs, Outcomes, Resets,
+                  served before the reset never    fields of BUILD and Memory
+                  ends with ERROR, both false at   commands, and the
+                  a compute reset, and left seven  specification's Counting
+                  edges and timings open.          and Table writes, state
+                                                   them.
    ===  ========  ===============================  ===========================  ========================

@@ -590,6 +590,43 @@ rev2-clock-leaf`` and the floorplan and scan checks with the unused spares
 .. image:: images/rev2_change.png
    :width: 880
 
+Release 1.4.2
+-------------
+
+Release 1.4.2 is revision 2 made again on the base with the handshake rule
+mended (run record Releases 1.4.2 and 2.1.1), and replaces release 1.4.1
+in the same place: pins, pin order, outline, clocks, port budgets, reset
+minima, latency and throughput are release 1.4's, and masks M1 to M4 and
+V1 to V3 are remade from the base's. ``ID`` still reads 0x48442104, so
+software cannot tell releases 1.4, 1.4.1 and 1.4.2 apart, and the chip's
+own records must say which it holds. After both resets the block now
+serves the first transfer at the first ``ahb_hclk`` edge after the
+``ahb_hresetn`` release, whatever the order in which ``ahb_hresetn`` and
+the request reach the register file; with releases 1.4 and 1.4.1 leave
+that first cycle idle (Rabaul-HDM Interface, section Metal revision 2
+(release 1.4)).
+
+.. table:: Release 1.4.2 beside release 1.4.1
+
+   ============================================  ==================================
+   Figure                                        Release 1.4.2 (run 120)
+   ============================================  ==================================
+   setup slack at SS, TT, FF                     +8.2, +56.0, +78.4 ps (1.4.1:
+                                                 +7.3, +56.0, +78.4)
+   hold slack at FF, SS                          +5.2, +21.9 ps, as release 1.4.1
+   clock tree, scan chains                       release 1.4.1's
+   power on the workload at TT                   65.748 mW (estimate), as 1.4.1
+   static drop                                   0.71% VDD, 0.71% VSS (estimate)
+   spares used                                   5 of cluster ``bridge``: the
+                                                 flop, both inverters, the AOI22
+                                                 and the NAND2; its NOR2 is free
+                                                 again
+   masks remade                                  M1, V1, M2, V2, M3, V3, M4
+   ============================================  ==================================
+
+.. image:: images/rev142_change.png
+   :width: 880
+
 
 Release 2.0
 -----------
@@ -800,3 +837,35 @@ Supply split
 
 ``make lp-drop-share`` computes the block's share from sign-off's drop
 analysis as for release 2.0, and fails above 1.40%.
+
+Release 2.1.1
+-------------
+
+Release 2.1.1 is release 2.1 built again from the mended sources (run
+record Releases 1.4.2 and 2.1.1) and takes release 2.1's place: outline,
+pins and pin order (from ``flow/pins_l6.tsv``, held to release 2.0's layout
+by sign-off's frozen check), supply pins, scan ports, the spare table, the
+revision ties, ``ID`` and latency are unchanged, and its clock insertion
+stays within 2.4 ps of release 2.0's at every corner. After both resets
+the first transfer at the first ``ahb_hclk`` edge after the ``ahb_hresetn``
+release is served, as in release 1.4.2; with releases 2.0 and 2.1 leave
+that first cycle idle.
+
+.. table:: Release 2.1.1 beside release 2.1 (sign-off run 122, estimates)
+
+   ============================================  ================================================
+   Figure                                        Release 2.1.1 (release 2.1)
+   ============================================  ================================================
+   setup slack at SS, TT, FF                     +17.8, +158.7, +195.2 ps (+29.9, +144.3, +183.6)
+   hold slack at FF, TT, SS                      +6.3, +15.2, +25.0 ps (+7.6, +14.7, +21.8)
+   mean insertion of ``clk`` at SS, TT, FF       198.2, 151.3, 126.5 ps (198.0, 150.4, 124.9)
+   mean insertion of ``ahb_hclk`` at SS, TT, FF  59.6, 44.2, 35.6 ps (60.9, 45.6, 37.1)
+   fabric registers' spread at SS                14.0 ps (18.8)
+   port skew, clock slew                         9.1 ps, 24.3 ps
+   logic power on the workload at TT             14.951 mW (14.877)
+   power on the workload at TT                   71.964 mW (71.871)
+   block share of the drop                       0.89% VDD, 0.81% VSS of the 1.40% left to it,
+                                                 at 102.8 mA (0.74% and 0.89% at 102.7 mA)
+   placed cells, SLVT share                      50,220, 9.1% (50,596, 8.1%)
+   ============================================  ================================================
+

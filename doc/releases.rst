@@ -2,15 +2,19 @@ Rabaul-HDM release notes
 ========================
 
 Rabaul-HDM has been released as two blocks. The four-lane block,
-``rabaul_hdm``, went through releases 1.0 to 1.4.1, and the six-lane
-derivative, ``rabaul_hdm_l6``, through release 2.0 and its power-recovery
-release 2.1 (``rabaul_hdm_l6_lp``). Each release is a commit of this
-repository with a tag of the same name, a sign-off configuration in
-``signoff/`` and a make target that builds it from a clean checkout and
-signs it off. A checkout of ``a7369e6`` or later builds releases 1.0 to
-1.4.1, one of ``076d75e`` or later also release 2.0, and one of
-``fcd086c`` or later release 2.1. The latest runs of releases 1.0 to 1.4.1
-were on ``fcd086c`` (runs 89 to 94).
+``rabaul_hdm``, went through releases 1.0 to 1.4.2, and the six-lane
+derivative, ``rabaul_hdm_l6``, through release 2.0, its power-recovery
+release 2.1 (``rabaul_hdm_l6_lp``) and release 2.1.1. Each release is a
+commit of this repository with a tag of the same name, a sign-off
+configuration in ``signoff/`` and a make target that builds it from a clean
+checkout of that commit and signs it off; the targets and files that a
+section names are those of its release's commit. Releases 1.0 to 1.3 build
+from any later commit. ``make signoff-rev2`` builds release 1.4.1 from
+``a7369e6`` to ``3eb1b22`` and release 1.4.2 from ``04fafc1`` on, and
+``make signoff-l6-lp`` release 2.1 from ``fcd086c`` to ``3eb1b22`` and
+release 2.1.1 from ``04fafc1`` on, where ``make signoff-l6`` builds
+release 2.0's flow on the mended sources, which is no release. The latest
+runs of releases 1.0 to 1.4.1 were on ``fcd086c`` (runs 89 to 94).
 
 Every release below was signed off with ``SIGNOFF PASS`` by a run on a
 clean checkout, with nothing in ``signoff/pending``. Figures that rest on
@@ -32,14 +36,17 @@ names the run that made it. The table of runs and the run records in
    1.4.1    ``v1.4.1``  ``a7369e6``  ``signoff/rabaul_hdm_1g25_rev2.toml``  ``make signoff-rev2``   70 and 71
    2.0      ``v2.0``    ``076d75e``  ``signoff/rabaul_hdm_l6.toml``         ``make signoff-l6``     72 and 73
    2.1      ``v2.1``    ``fcd086c``  ``signoff/rabaul_hdm_l6_lp.toml``      ``make signoff-l6-lp``  86 and 87
+   1.4.2    ``v1.4.2``  ``04fafc1``  ``signoff/rabaul_hdm_1g25_rev2.toml``  ``make signoff-rev2``   120 and 121
+   2.1.1    ``v2.1.1``  ``04fafc1``  ``signoff/rabaul_hdm_l6_lp.toml``      ``make signoff-l6-lp``  122 and 123
    =======  ==========  ===========  =====================================  ======================  ============
 
 The specification and the Rabaul-HDM Interface describe the function of
 release 1.1. They list release 1.0 as a difference between revisions,
 release 1.2 as a speed grade with its own period and minimum reset, release
 1.3 as that grade with its revision field set by tie cells, release 1.4 as
-its revision 2, release 2.0 as the six-lane derivative of release 1.4 and
-release 2.1 as release 2.0's power-recovery release. The RTL of release 1.0
+its revision 2, release 2.0 as the six-lane derivative of release 1.4,
+release 2.1 as release 2.0's power-recovery release, and releases 1.4.2 and
+2.1.1 as releases 1.4.1 and 2.1 with the handshake rule mended. The RTL of release 1.0
 is frozen at commit ``dcca3c4``. Each later release changes it only through
 the patches in its own folder, which make applies to a copy on top of those
 of the releases before it.
@@ -543,6 +550,58 @@ caught by the hazard run alone, so sign-off's mutants check counts 29 of
 runs 70 and 71, with the unchanged bench. The make targets are release
 1.4's.
 
+Release 1.4.2
+-------------
+
+Release 1.4.2 is release 1.4.1 with revision 2's handshake rule mended.
+Releases 1.4 and 1.4.1 opened the register file after a compute reset only
+on a low request sample taken while the fabric was out of reset, and after
+both resets, with ``ahb_hresetn`` arriving late, a read at the first fabric
+edge could hang the bus (design review row Z1). The request now crosses
+low-active (``revision2/open.patch``), and the metal change is made again on
+the base with one more spare inverter and the NOR2 left free
+(``revision2/change_open.tcl``). Ports, pins, outline, clocks, reset minima
+and ``ID`` (0x48442104) are release 1.4.1's. The run record is Releases
+1.4.2 and 2.1.1.
+
+Configuration and verdicts
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The configuration is release 1.4's, with its fault cases on the change in
+use and a third, the request synchronizer left high-active. ``make
+signoff-rev2`` gave ``SIGNOFF PASS rabaul_hdm_1g25_rev2: 31 passed`` on a
+clean checkout of ``04fafc1`` (run 120), and ``--release`` the same (run
+121).
+
+Figures
+~~~~~~~
+
+Setup +8.2 ps at SS (release 1.4.1: +7.3, on the same sample-input path),
++56.0 at TT and +78.4 at FF; hold +5.2 ps at FF and +21.9 at SS; 65.748 mW
+on the workload; drop 0.71% on both rails; 41,940 placed cells; the frozen
+check finds no change to the base's cells, pins, pin order, outline or any
+mask from V4 up. Through the change at SS: +90.6 ps to the write-data
+registers, +625.9 ps from the bridge's request flop to the synchronizer
+(``make rev2-leaf``). Coverage 98.3% of lines and 97.0% of branches;
+mutants 30 of 30 with mutant 14 proved equivalent, and 20 of 20.
+
+Checks
+~~~~~~
+
+Release 1.4's checks pass in run 120 with the change in use, among them
+the hazard runs with ``late_bus_reset`` (8 phases) and the copy of the old
+rule that must hang (``make rev2-late-fails``). The hazard runs also pass
+on the final netlist, and release 1.4.1's change hangs there (``make
+rev2-hazard-netlist``, ``make rev2-late-netlist-fails``, run 119).
+``make rev2-mutant-fails`` of release 1.4.1 no longer applies; ``make
+rev2-mutant14`` shows every hazard run passing on the mutant.
+
+Open
+~~~~
+
+* As release 1.4, but for mutant 14.
+* ``ID`` does not tell release 1.4.2 from releases 1.4 and 1.4.1.
+
 Release 2.0
 -----------
 
@@ -745,7 +804,7 @@ Open
   read-back's gates across lanes at opposite ends of the block, and the read
   paths as a whole cost 0.180 mW more (``make sram-pins``, runs 96 and 95).
   No lever loses net (``make lp-levers`` with the SRAM model, run 97), so
-  the layout stands and no release 2.1.1 is built.
+  the layout stood; release 2.1.1 changes only the handshake rule.
 * A trial that takes the loss off the read nets (``make
   lp-readback-trial``, run 101) draws 71.666 mW in all with 14.966 mW of
   logic and brings the fabric tree to 2.9 ps, but its proof against release
@@ -794,3 +853,72 @@ Target                            What it does
 sign-offs and CI (run 86). No log of that time was kept. Run 111 took 38.8
 minutes on a clean checkout of ``561a751`` beside other runs (run record
 Tests of the open items).
+
+Release 2.1.1
+-------------
+
+Release 2.1.1 is release 2.1 built again from sources with revision 2's
+handshake rule mended (``revision2/open.patch``, design review row Z1).
+It takes release 2.1's place: outline, pins and pin order (now from
+``flow/pins_l6.tsv``), the spare table, ``ID`` 0x48442106 and latency are
+release 2.1's, and its clock insertion stays within 2.4 ps of release
+2.0's. Three defects of the derivative's flow that the new netlist exposed
+are mended on the way: the last scan chain's end, the pins that followed
+the netlist, and lane regions that followed the netlist's size (rows Z3 to
+Z5). The run record is Releases 1.4.2 and 2.1.1.
+
+Configuration and verdicts
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The configuration is release 2.1's. ``make signoff-l6-lp``, which now
+builds release 2.0's layout first as the frozen check's start, gave
+``SIGNOFF PASS rabaul_hdm_l6_lp: 30 passed`` on a clean checkout of
+``04fafc1`` (run 122), and ``--release`` the same (run 123).
+
+Figures
+~~~~~~~
+
+.. table:: Release 2.1.1 against its limits beside release 2.1, run 122
+
+   ==========================  ========================================  ================================================
+   Target                      Required                                  Measured
+   ==========================  ========================================  ================================================
+   logic power on the          at most 15.1 mW, aim 14.3                 14.951 mW (release 2.1: 14.877), 18.50 mW over
+   workload at TT                                                        the 4,000 streaming cycles (18.34)
+   total power on the          none                                      71.964 mW (71.871)
+   workload at TT
+   drop-in                     release 2.0's outline, pins, pin order,   held (frozen check against release 2.0's
+                               ``ID``, latency 8                         layout), ``ID`` 0x48442106, 8 cycles
+   clock insertion             within 5 ps of release 2.0's means at     clk 198.2/151.3/126.5 ps (+2.3/+2.2/+2.4), hclk
+                               SS, TT, FF                                59.6/44.2/35.6 ps (-0.2/-0.4/-0.7)
+   compute clock at SS         941 ps                                    setup +17.8 ps (+29.9), +158.7 at TT, +195.2 at
+                                                                         FF
+   hold                        met                                       +6.3 ps at FF (+7.6), +15.2 at TT, +25.0 at SS
+   clock                       port registers within 30 ps, slew         port skew 9.1 ps, slew 24.3 ps; fabric
+                               within 60 ps                              registers spread 14.0 ps at SS (18.8)
+   cells, SLVT share           at most 98,000, at most 35% SLVT          50,220 placed (600 spares), 44,935 at
+                                                                         synthesis, SLVT 9.1% (8.1%)
+   static IR drop              within 3%, block share within 1.40%       0.66% VDD, 0.57% VSS, share 0.89% and 0.81% at
+                                                                         102.8 mA
+   coverage, mutants           90% of lines and branches; 26 of 30, 14   98.8% of lines, 96.3% of branches; 30 of 30
+                               of 20 in control                          (mutant 14 proved equivalent), 20 of 20
+   equivalence                 netlist equal to release 2.0's RTL        EQUIVALENT (``make lp-equivalence``), on the
+                                                                         mended sources
+   ==========================  ========================================  ================================================
+
+Checks
+~~~~~~
+
+Release 2.1's checks pass in run 122, with the spare table of release 2.1
+and the hazard runs with ``late_bus_reset`` (38 phases) and the copy of the
+old rule that must hang (``make lp-late-fails``). ``make signoff-l6`` on the
+same checkout signs off release 2.0's flow on the mended sources, which is
+no release (run 124).
+
+Open
+~~~~
+
+* As release 2.1 for power: 14.951 mW against the 14.3 mW aim; the SRAM
+  model's read nets and buses as there.
+* Setup at SS is +17.8 ps, 12.1 ps below release 2.1's, on a lane network
+  path.

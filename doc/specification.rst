@@ -33,7 +33,9 @@ cells and a revision field set by tie cells; section Tape-out base (release
 revision 2). Release 2.0 is a six-lane derivative of release 1.4, a block
 of its own with the width that its SRAM row sets; section Six-lane
 derivative (release 2.0) gives its size and outline, and its figures are in
-the run record Release 2.0.
+the run record Release 2.0. Releases 1.4.2 and 2.1.1 are releases 1.4.1 and
+2.1 with the handshake rule of section Clocks, resets and modes; their
+figures are in the run record Releases 1.4.2 and 2.1.1.
 
 Sizing
 ------
@@ -401,11 +403,14 @@ transfer is taken are given in the Rabaul-HDM Interface, section Resets.
 
 In release 1.4 (revision 2) the register file also holds the handshake shut
 after a compute reset. A flop that the reset sets stays set until the
-request synchronizer delivers a low ``reg_req`` while the bus synchronizer
-shows the fabric out of reset, and while it is set the synchronized request
-is masked ahead of the service logic. The bus synchronizer keeps its reset
-value for exactly as long as the request synchronizer does, so the request
-synchronizer's reset value never clears the flop. The minimum ``rst_n`` is
+request synchronizer delivers a low ``reg_req`` sampled after the reset, and
+while it is set the synchronized request is masked ahead of the service
+logic. The request crosses low-active, so the synchronizer's reset value
+reads as a request and never clears the flop, whether or not the fabric
+reset has ended (releases 1.4.2 and 2.1.1). Releases 1.4, 1.4.1, 2.0 and 2.1
+clear it only while the bus synchronizer shows the fabric out of reset, and
+can then hang the bus after both resets (Rabaul-HDM Interface, section Metal
+revision 2 (release 1.4)). The minimum ``rst_n`` is
 then 10 cycles (8.0 ns) at 800 ps, set by the last request that the bridge
 can raise before it acts on the reset, and the same 8.0 ns in test mode.
 Releases 1.2 and 1.3 need 13 cycles (10.4 ns). The derivation of both from
@@ -730,8 +735,12 @@ V3 alone. Its RTL is release 1.3's with the handshake rule of section
 Clocks, resets and modes and ``REVISION`` 2, so ``ID`` reads 0x48442104.
 
 The change uses one cluster, the one beside the bridge and the register
-file's synchronizers: its flop holds the blocked state, and an inverter,
-NOR2, AOI22 and NAND2 make the flop's next state and mask the request. The
+file's synchronizers: its flop holds the blocked state, an inverter, the
+AOI22 and the NAND2 make the flop's next state and mask the request, and a
+second inverter gives the request synchronizer's first reset gate
+``reg_req`` in place of the bridge flop's QN, so that both stages hold the
+request low-active (release 1.4.2; releases 1.4 and 1.4.1 used the NOR2 in
+place of that inverter, for the rule that needs the fabric out of reset). The
 flop is clocked from ``clknet_leaf_69_clk``, a leaf of the free-running
 compute tree that also clocks ``reg_ack``, takes the compute reset through
 the AOI22 as the register file's other flops do, and stands on a scan chain
@@ -910,7 +919,9 @@ free-running. A saving counts only if it holds in service, over the 4,000
 cycles that stream through valid tables, and not only in the first build.
 
 Release 2.1 keeps the outline, pins and pin order (held to release 2.0's
-layout by sign-off's frozen check), the function, register map, ``ID``
+layout by sign-off's frozen check; both flows take the pins from
+``flow/pins_l6.tsv``, and release 2.1's lane regions are sized at its own
+utilization of 45.47%), the function, register map, ``ID``
 0x48442106 and 8-cycle latency, eight scan chains, the 600 spares and their
 table, the revision ties, the grid and the SLVT bound. The chip balances its
 clocks to release 2.0's insertion, so the mean insertion of ``clk`` and

@@ -8,9 +8,9 @@ own SRAM table and reduce it to four bit LLRs with 36 min* operators. Each
 polarization counts carrier-recovery decisions in a histogram, and a table
 builder turns it into exact -log tables that it writes back into the lane
 memories on idle cycles. Configuration sits behind 32-bit AHB-Lite on its
-own 400 MHz clock. The block was released as 1.0 to 1.4.1 (an ECO, a
+own 400 MHz clock. The block was released as 1.0 to 1.4.2 (an ECO, a
 1.25 GHz grade, a tape-out base and its metal revision), and its six-lane
-derivative as 2.0 with the power-recovery release 2.1.
+derivative as 2.0 with the power-recovery releases 2.1 and 2.1.1.
 
 ![Release 1.0: floorplan, one colour a unit, beside the routed layout](doc/images/layout.png)
 
@@ -53,6 +53,8 @@ Power is the whole block's on the workload at TT (estimate).
 | 1.4.1 | `a7369e6` v1.4.1 | `rabaul_hdm_1g25_rev2` | `signoff-rev2` | PASS | 31 | 70, 71 | +7.3 ps | +5.2 ps | as 1.4 | 41,940 | 70 | [1.4.1](runs/rev141.rst) |
 | 2.0 | `076d75e` v2.0 | `rabaul_hdm_l6` | `signoff-l6` | PASS | 29 | 72, 73 | +25.5 ps | +4.2 ps | 73.5 mW | 50,388 | 64 | [2.0](runs/rev20.rst) |
 | 2.1 | `fcd086c` v2.1 | `rabaul_hdm_l6_lp` | `signoff-l6-lp` | PASS | 30 | 86, 87 | +29.9 ps | +7.6 ps | 71.9 mW | 50,596 | 86 | [2.1](runs/rev21.rst) |
+| 1.4.2 | `04fafc1` v1.4.2 | `rabaul_hdm_1g25_rev2` | `signoff-rev2` | PASS | 31 | 120, 121 | +8.2 ps | +5.2 ps | 65.75 mW | 41,940 | 120 | [1.4.2](runs/request_open.rst) |
+| 2.1.1 | `04fafc1` v2.1.1 | `rabaul_hdm_l6_lp` | `signoff-l6-lp` | PASS | 30 | 122, 123 | +17.8 ps | +6.3 ps | 72.0 mW | 50,220 | 122 | [2.1.1](runs/request_open.rst) |
 
 Configurations are in `signoff/`. The [release notes](doc/releases.rst)
 give each release's figures against its limits, its checks and what it
@@ -60,34 +62,33 @@ leaves open.
 
 ## Status
 
-All eight releases are signed off, and no item is pending (`signoff/`
-holds no pending list). Clean checkouts signed them off with their
-recorded figures: `fcd086c` every release (runs 86 to 94), `d6710af` and
-`49b0cbc` release 2.1 with byte-identical final DEFs (runs 95 and 99),
-`f11e1f7` releases 1.0, 1.2 and 1.4.1 (runs 103 to 105) and `561a751`
-release 2.1 (run 111). The commits after `fcd086c` add CI targets, a
-document check, analyses of release 2.1's SRAM power and fabric tree, the
-read-back trial, tests of the open items, records and documents. The tests
-(run record Tests of the open items) closed K3, the six same-cycle
-meetings, thresholds 1 and 2 of the -log unit and release 1.4's RTL-only
-hazard run, measured X2 for releases 1.0 and 1.4, and found Y3.
+All ten releases are signed off, and no item is pending (`signoff/`
+holds no pending list). Releases 1.4.2 and 2.1.1 (`04fafc1`) mend a bus
+hang after both resets in 1.4 to 2.1 (design review row Z1) and
+supersede 1.4.1 and 2.1; `make signoff-rev2` and `make signoff-l6-lp` build
+them from `04fafc1` on, and the older releases from their tags. Clean
+checkouts signed the older releases off with their recorded figures:
+`fcd086c` all (runs 86 to 94), `f11e1f7` 1.0, 1.2 and 1.4.1 (runs 103 to
+105), and `561a751` 2.1 (run 111). Commits after `04fafc1` change only
+records, documents, comments and a picture.
 
 ## Open items
 
-- Paths at an SRAM, power and drop rest on the typical-only SRAM view (release notes, every release).
+- Paths at an SRAM, power and drop rest on the typical-only SRAM view (release notes).
 - DRC ran on 42 of 208 windows, and LVS is by trace (release notes, Release 1.0).
 - Six branches of the -log unit stay uncovered, as no histogram reaches them (design review row W1).
-- Releases 1.0 to 1.3 need `rst_n` for 11 or 13 cycles in test mode, not one edge as first stated (design review row Y3).
+- Releases 1.0 to 1.3 need `rst_n` for 11 or 13 cycles in test mode, not one edge (design review row Y3).
 - The sign-off RTL comparison leaves 16 to 35 compare points to random cycles (release notes, releases 1.0 to 2.0).
-- Releases 1.2 to 1.4.1 keep setup of +3.6 to +8.5 ps (release notes, Releases 1.2 to 1.4).
-- Release 1.4's netlist hazard runs have no delays (release notes, Release 1.4).
-- Mutant 14 is caught by the hazard run alone (run record Release 1.4.1).
+- Releases 1.2 to 1.4.2 keep setup of +3.6 to +8.5 ps (release notes, Releases 1.2 to 1.4).
+- Netlist hazard runs have no delays (release notes, Release 1.4).
+- Releases 1.4 to 2.1 can hang the bus after both resets (design review row Z1).
+- Releases 1.4 to 1.4.2 read one `ID` (release notes, Release 1.4.2).
 - Release 2.0 keeps +4.2 ps of hold on the bus inputs (release notes, Release 2.0).
-- Release 2.1 meets its 15.1 mW logic goal at 14.877 mW, not the 14.3 mW aim, its levers measured before routing only (run record Release 2.1).
+- Releases 2.1 and 2.1.1 meet the 15.1 mW logic goal at 14.877 and 14.951 mW, not the 14.3 mW aim (run record Release 2.1).
 - Release 2.1's fabric tree spreads 18.8 ps (run record Release 2.1, section The fabric tree's spread (V2)).
 - Release 2.1's read paths cost 0.180 mW more than release 2.0's (run record Release 2.1, section The SRAM model's power (V1)).
-- `make lp-equivalence-fails` gives no verdict (run record Release 2.1, section What failed or went unchecked).
-- The read-back trial's proof gives no verdict (run record Release 2.1, section A trial that takes the loss off the read nets).
+- `make lp-equivalence-fails` gives no verdict (run record Release 2.1).
+- The read-back trial's proof gives no verdict (run record Release 2.1).
 - The power check books no energy on the SRAM address and data-in buses, 0.375 mW in release 1.0, 0.437 in 1.4 and 0.497 in 2.0 and 2.1, unmeasured in 1.1 to 1.3 (integration notes, section Power in parts).
 
 ## Tools
@@ -119,9 +120,9 @@ can be a link to a cache folder.
 | 1.1 | `make signoff-rev11` | `make rev11-views` | `make rev11-paths`, `make picture-rev11` |
 | 1.2 | `make signoff-1g25` | `make grade-views` | `make grade-groups`, `make picture-1g25` |
 | 1.3 | `make signoff-base`, `make base-signoff-metal` | `make base-views` | `make picture-base`, `make picture-drop-base` |
-| 1.4, 1.4.1 | `make signoff-rev2` | | `make rev2-leaf`, `make picture-rev2` |
+| 1.4.2 | `make signoff-rev2` | | `make rev2-leaf`, `make picture-rev2` |
 | 2.0 | `make signoff-l6` | `make l6-views` | `make picture-l6`, `make l6-tree-hclk` |
-| 2.1 | `make signoff-l6-lp` | `make lp-views` | `make lp-power`, `make -j2 lp-levers`, `make sram-pins`, `make lp-tree-hclk`, `make picture-lp` |
+| 2.1.1 | `make signoff-l6-lp` | `make lp-views` | `make lp-power`, `make -j2 lp-levers`, `make sram-pins`, `make lp-tree-hclk`, `make picture-lp` |
 
 The read-back trial, no release, builds with `make lp-readback-trial`, and
 `make lp-readback-equivalence` is its proof, which gives no verdict.
@@ -137,7 +138,7 @@ The read-back trial, no release, builds with `make lp-readback-trial`, and
 | `flow/` | layout scripts by stage, each release's settings, spare tables, the clock tree report |
 | `scripts/` | the project's checks, pictures, power split and classes, SRAM pin tables, drop share, ECO edits, metal splice, GDS merge |
 | `signoff/` | sign-off configurations of the releases, the metal-only proof, the streaming windows and the read-back trial, locked limits, the ECO's frozen table |
-| `eco/`, `grade/`, `revision/`, `revision2/`, `lanes6/` | RTL and bench patches of releases 1.1 to 2.0, each on the one before, and release 1.4's metal change |
+| `eco/`, `grade/`, `revision/`, `revision2/`, `lanes6/` | RTL and bench patches of releases 1.1 to 2.0, each on the one before, and revision 2's metal changes |
 | `lp/` | the clock gates of release 2.1, and in `lp/trials/` the read-back trial's patch |
 | `doc/` | specification, interface, design review, integration and release notes, pictures in `doc/images/` |
 | `runs/` | table of runs, run records, sign-off excerpts and generated tables |
@@ -145,9 +146,7 @@ The read-back trial, no release, builds with `make lp-readback-trial`, and
 | `tools/` | the tools' make includes, scripts, versions and log excerpts in `tools/logs/` |
 | `.ci/` | the CI entry, `run` |
 
-The read-back trial of findings V1 and V2 (run record Release 2.1) is no
-release. Its files are `lp/trials/readback.patch`, `flow/lanes6_lp_readback.tcl`
-and `signoff/rabaul_hdm_l6_lp_readback.toml`, and only it sets the flow
-options `clock_hand_gate_cells` (gate sizes in the hand-built fabric tree)
-and `clock_root_keep_beside_gate` (the fabric root keeps its size beside
-the gate after routing).
+The read-back trial (run record Release 2.1) is no release: its files are
+`lp/trials/readback.patch`, `flow/lanes6_lp_readback.tcl` and
+`signoff/rabaul_hdm_l6_lp_readback.toml`. `revision2/change.tcl`, the change
+of releases 1.4 and 1.4.1, runs at `a7369e6` and in `make rev2-late-netlist-fails`.
