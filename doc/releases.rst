@@ -55,7 +55,8 @@ CI (``.ci/run`` on a clean checkout with an empty home folder) took 12.6
 minutes on ``f23567c`` beside two builds with sign-off runs, 7.6 minutes on
 ``ab4a6cd``, with the document check, and 8.0 minutes on ``3402437`` with
 four jobs and the tests of the open items, which took it to 9.7 minutes
-with three jobs.
+with three jobs, and 6.9 minutes on ``7179ce8`` with releases 1.4.2 and
+2.1.1's tests.
 
 Release 1.0
 -----------
